@@ -53,7 +53,15 @@ endef
 
 comma := ,
 SYNTH_SETTINGS = sed -n '1$(comma)/^\# Floorplan/p' flow/config.mk
-FLOW_SETTINGS  = cat flow/config.mk constraints/func.sdc flow/supply_connect.tcl
+FLOW_SETTINGS  = sed -n '1$(comma)/^\# Clock tree/p' flow/config.mk; \
+	cat constraints/func.sdc constraints/flow.sdc flow/supply_connect.tcl
+TREE_SETTINGS  = sed -n '1$(comma)/^\# Routing/p' flow/config.mk; \
+	cat constraints/func.sdc constraints/flow.sdc flow/parasitics.tcl
+LATE_SETTINGS  = cat flow/config.mk constraints/func.sdc constraints/flow.sdc flow/parasitics.tcl
+
+# Stages after the tree read the SDC with the tree built, so that port
+# budgets count from the registers' mean clock arrival.
+TREE_SDC = printf 'set ::clock_tree_built 1\nsource $(CURDIR)/constraints/flow.sdc\n' >
 
 # ----------------------------------------------------------------------------
 # Grade
@@ -85,8 +93,9 @@ do-synth:
 # Floorplan: size, scan flops, macros, pins, taps, power grid
 # ----------------------------------------------------------------------------
 
-FLOORPLAN_INPUTS = flow/floorplan.tcl flow/scan_replace.tcl flow/macro_place.tcl \
-	flow/pin_place.tcl flow/pdn.tcl flow/south_pin_order.txt
+FLOORPLAN_INPUTS = flow/floorplan.tcl flow/scan_replace.tcl flow/netlist_paths.tcl \
+	flow/macro_place.tcl flow/pin_place.tcl flow/pdn.tcl flow/south_pin_order.txt \
+	flow/fastroute.tcl
 
 .PHONY: floorplan do-floorplan
 floorplan: synth
@@ -95,35 +104,102 @@ floorplan: synth
 # write_sdc drops derates, transition limits and case analysis, so every
 # stage that times the design reads the committed SDC itself.
 do-floorplan:
-	cp constraints/func.sdc $(RESULTS)/1_synth.sdc
+	cp constraints/flow.sdc $(RESULTS)/1_synth.sdc
 	$(ORFS) do-floorplan
-	cp constraints/func.sdc $(RESULTS)/2_floorplan.sdc
+	cp constraints/flow.sdc $(RESULTS)/2_floorplan.sdc
 	cp $(RESULTS)/2_floorplan.odb $(BUILD)/floorplan.odb
 
 # ----------------------------------------------------------------------------
-# Placement
+# Placement and scan chains
 # ----------------------------------------------------------------------------
 
+REPORTS := $(BUILD)/orfs/reports/asap7/aydin_gcm/base
+
+# The chains are stitched at the end of global placement, and the chain list
+# for the scan flush simulation lands in the build folder.
 .PHONY: global_place do-global_place place do-place
 global_place: floorplan
-	$(call run_stage,global_place,$(FLOW_SETTINGS),floorplan,$(BUILD)/global_place.odb)
+	$(call run_stage,global_place,cat flow/scan_stitch.tcl flow/netlist_paths.tcl; $(FLOW_SETTINGS),floorplan,$(BUILD)/global_place.odb)
 
 do-global_place:
-	cp constraints/func.sdc $(RESULTS)/2_floorplan.sdc
+	cp constraints/flow.sdc $(RESULTS)/2_floorplan.sdc
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	cp $(RESULTS)/3_3_place_gp.odb $(BUILD)/global_place.odb
+	cp $(REPORTS)/scan_chains.txt $(BUILD)/scan_chains_placed.txt
+	cp $(REPORTS)/scan_excluded.txt $(BUILD)/
 
 place: global_place
 	$(call run_stage,place,cat flow/report_timing.tcl; $(FLOW_SETTINGS),global_place,$(BUILD)/place.odb)
 
 do-place:
-	cp constraints/func.sdc $(RESULTS)/2_floorplan.sdc
+	cp constraints/flow.sdc $(RESULTS)/2_floorplan.sdc
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $(RESULTS)/3_place.odb $(BUILD)/place.odb
 	$(ORFS) run RUN_LOG_NAME_STEM=place_timing RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl \
 		CORNERS=slow GRADE_ROLE=slow TIMING_DB=$(BUILD)/place.odb TIMING_REPORT=$(BUILD)/place_timing.txt \
 		> /dev/null
 	cat $(BUILD)/place_timing.txt
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl
+
+.PHONY: cts do-cts
+cts: place
+	$(call run_stage,cts,cat $(CTS_INPUTS); $(TREE_SETTINGS),place,$(BUILD)/cts.odb)
+
+do-cts:
+	cp constraints/flow.sdc $(RESULTS)/3_place.sdc
+	$(ORFS) do-4_1_cts do-4_cts
+	cp $(RESULTS)/4_cts.odb $(BUILD)/cts.odb
+	cp $(REPORTS)/scan_chains_cts.txt $(BUILD)/scan_chains.txt
+	$(TREE_SDC) $(RESULTS)/4_cts.sdc
+	-$(MAKE) --no-print-directory -k check-clock-tree check-cells FINAL_DB=$(BUILD)/cts.odb \
+		CHECKS=$(BUILD)/checks_cts CHECK_PARASITICS=placement
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+ROUTE_INPUTS = flow/fastroute.tcl flow/route_pre.tcl
+
+.PHONY: global_route do-global_route route do-route
+global_route: cts
+	$(call run_stage,global_route,cat $(ROUTE_INPUTS); $(LATE_SETTINGS),cts,$(BUILD)/global_route.odb)
+
+do-global_route:
+	$(TREE_SDC) $(RESULTS)/4_cts.sdc
+	$(ORFS) do-5_1_grt
+	cp $(RESULTS)/5_1_grt.odb $(BUILD)/global_route.odb
+	$(TREE_SDC) $(RESULTS)/5_1_grt.sdc
+	-$(MAKE) --no-print-directory -k check-clock-tree check-cells FINAL_DB=$(BUILD)/global_route.odb \
+		CHECKS=$(BUILD)/checks_global_route CHECK_PARASITICS=global_routing
+
+route: global_route
+	$(call run_stage,route,cat flow/route_guides.tcl; $(LATE_SETTINGS),global_route,$(BUILD)/route.odb)
+
+do-route:
+	$(TREE_SDC) $(RESULTS)/5_1_grt.sdc
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.odb $(BUILD)/route.odb
+
+# ----------------------------------------------------------------------------
+# Final database and GDS
+# ----------------------------------------------------------------------------
+
+.PHONY: final do-final
+final: route
+	$(call run_stage,final,$(LATE_SETTINGS),route,$(BUILD)/final.gds)
+
+do-final:
+	$(TREE_SDC) $(RESULTS)/5_route.sdc
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc
+	$(TREE_SDC) $(RESULTS)/6_1_fill.sdc
+	$(ORFS) do-6_final.sdc do-6_report do-gds
+	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb
+	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
 
 IMAGE_DB ?= $(BUILD)/place.odb
 
@@ -162,6 +238,24 @@ check-floorplan: global_place
 	$(ORFS) run RUN_LOG_NAME_STEM=check_floorplan RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
 		FLOORPLAN_DB=$(BUILD)/floorplan.odb CHECK_DB=$(CHECK_DB) > $(BUILD)/check_floorplan.log 2>&1; status=$$?; \
 	grep "^check_floorplan" $(BUILD)/check_floorplan.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# The chains traced in a database must match the chain list and the scan
+# targets. The chains are stitched in placement order and reordered by clock
+# leaf after the tree; scan_chains.txt, the final order, feeds the scan
+# flush simulation.
+SCAN_DB   ?= $(BUILD)/global_place.odb
+SCAN_LIST ?= $(BUILD)/scan_chains_placed.txt
+
+.PHONY: check-scan
+check-scan: global_place
+	$(ORFS) run RUN_LOG_NAME_STEM=check_scan RUN_SCRIPT=$(CURDIR)/scripts/check_scan.tcl \
+		CHECK_DB=$(SCAN_DB) CHECK_CHAINS=$(SCAN_LIST) CHECK_NETLIST=$(BUILD)/synth.v \
+		> $(BUILD)/check_scan.log 2>&1; status=$$?; \
+	grep "^check_scan" $(BUILD)/check_scan.log; exit $$status
 
 # ----------------------------------------------------------------------------
 # Share separation
@@ -204,4 +298,55 @@ ci:
 	$(MAKE) ci-flow
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) check-scan
 	$(MAKE) unit-tests
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The project's own checks on the final database, for the targets that the
+# sign-off command does not measure. Each writes its figures to CHECKS.
+CHECKS   ?= $(BUILD)/checks
+FINAL_DB ?= $(BUILD)/final.odb
+OWN_CHECK = $(ORFS) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(CURDIR)/scripts/$(1).tcl \
+	CHECK_DB=$(FINAL_DB) CHECK_REPORT=$(CHECKS)/$(1).txt > $(CHECKS)/$(1).log 2>&1; status=$$?; \
+	grep "^$(1)" $(CHECKS)/$(1).log; exit $$status
+
+.PHONY: check-clock-layers check-clock-tree check-cells check-scan-final
+check-clock-layers:
+	@mkdir -p $(CHECKS); rm -f $(CHECKS)/check_clock_layers.txt
+	@$(call OWN_CHECK,check_clock_layers)
+
+check-cells:
+	@mkdir -p $(CHECKS); rm -f $(CHECKS)/check_cells.txt
+	@$(call OWN_CHECK,check_cells)
+
+# Skew, insertion delay and clock slew at SS and FF in both modes, one
+# session each, on parasitics extracted from the routed database.
+CHECK_PARASITICS ?= extracted
+
+check-clock-tree:
+	@mkdir -p $(CHECKS); rm -f $(CHECKS)/check_clock_tree.txt
+	@status=0; for corner in slow fast; do for mode in func shift; do \
+	  log=$(CHECKS)/check_clock_tree_$${corner}_$$mode.log; \
+	  $(ORFS) run RUN_LOG_NAME_STEM=check_clock_tree_$${corner}_$$mode \
+	    RUN_SCRIPT=$(CURDIR)/scripts/check_clock_tree.tcl CORNERS=$$corner GRADE_ROLE=$$corner \
+	    CHECK_MODE=$$mode CHECK_PARASITICS=$(CHECK_PARASITICS) CHECK_DB=$(FINAL_DB) \
+	    CHECK_REPORT=$(CHECKS)/check_clock_tree.txt > $$log 2>&1 || status=1; \
+	  grep "^check_clock_tree" $$log || status=1; \
+	done; done; cat $(CHECKS)/check_clock_tree.txt; exit $$status
+
+check-scan-final:
+	@$(MAKE) --no-print-directory check-scan SCAN_DB=$(FINAL_DB) SCAN_LIST=$(BUILD)/scan_chains.txt
+
+# Rebuilds to GDS, then runs the sign-off command and every own check, and
+# fails if any of them failed.
+.PHONY: signoff
+signoff: final
+	@status=0; \
+	signoff run signoff/aydin_gcm.toml || status=1; \
+	for check in check-clock-layers check-clock-tree check-cells check-scan-final; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status

@@ -94,6 +94,14 @@ set_input_delay  {*}$core_clock -min 0   [inputs_of seed_*]
 set_output_delay {*}$core_clock -max 410 [outputs_of seed_*]
 set_output_delay {*}$core_clock -min 0   [outputs_of seed_*]
 
+# scan inputs and outputs
+# The top level drives and reads these pins only in shift mode. Here they
+# take the budget of the seed pins beside them on the north edge.
+set_input_delay  {*}$core_clock -max 410 [inputs_of scan_in*]
+set_input_delay  {*}$core_clock -min 0   [inputs_of scan_in*]
+set_output_delay {*}$core_clock -max 410 [outputs_of scan_out*]
+set_output_delay {*}$core_clock -min 0   [outputs_of scan_out*]
+
 # ----------------------------------------------------------------------------
 # ring_clk interfaces
 # ----------------------------------------------------------------------------
@@ -108,11 +116,13 @@ set_output_delay {*}$ring_clock -min 0    [outputs_of {ring_in_* ring_out_*}]
 # ----------------------------------------------------------------------------
 
 # rst_n and ring_rst_n arrive at any time and reach only their synchronizers.
-# Each gets its own domain's clock so that the timer keeps its paths, and the
-# bound of half a core cycle then keeps each pin close to its synchronizer,
-# so that assertion clears the port flops within the cycle.
-set_input_delay {*}$core_clock 0 [get_ports rst_n]
-set_input_delay {*}$ring_clock 0 [get_ports ring_rst_n]
+# Each gets its own domain's clock so that the timer keeps its paths, counted
+# from the edge at the pin, since the registers' mean arrival would spend the
+# bound on the tree's latency. The bound of half a core cycle then keeps each
+# pin close to its synchronizer, so that assertion clears the port flops
+# within the cycle.
+set_input_delay -clock clk      0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 set_max_delay 450 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]  ;# asynchronous pins have no hold
 

@@ -19,9 +19,10 @@ export VERILOG_FILES = $(RTL_FILES)
 export SDC_FILE      = $(PROJECT_DIR)/constraints/func.sdc
 export GRADE_SDC    ?= $(PROJECT_DIR)/build/grade.sdc
 
-# Own hooks and checks read the committed SDC by this name, since the flow
-# drops SDC_FILE after synthesis.
+# Own hooks and checks read the committed SDCs by these names, since the flow
+# drops SDC_FILE after synthesis. Stages after synthesis read FLOW_SDC.
 export FUNC_SDC      = $(SDC_FILE)
+export FLOW_SDC      = $(PROJECT_DIR)/constraints/flow.sdc
 
 export SRAM_MASTERS    = fakeram_256x128 fakeram_256x64
 export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -89,10 +90,13 @@ export PDN_TCL                = $(FLOW_DIR)/pdn.tcl
 # Routing layers
 # ----------------------------------------------------------------------------
 
-# M1 serves pin access only. M8 and M9 carry power.
+# M1 serves pin access only. M8 and M9 carry power. The clock range holds
+# the tree above its leaves.
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M6
+export MAX_CLK_ROUTING_LAYER = M7
+export FASTROUTE_TCL         = $(FLOW_DIR)/fastroute.tcl
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -100,11 +104,55 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 export PLACE_DENSITY       = 0.62
 
-# Cells that placement and repair add join the supplies after each step.
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/supply_connect.tcl
+# Cells that placement and repair add join the supplies after each step. The
+# chains are stitched once the cells have their global places.
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL        = $(FLOW_DIR)/supply_connect.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/supply_connect.tcl
 export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
 export TNS_END_PERCENT     = 100
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+export SCAN_CHAINS      = 16
+export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_R
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Estimated parasitics everywhere take the clock wires on M5.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
+
+# LVT BUFx16f and BUFx24 in clusters of up to 30 registers within 60 um
+# keep the tree to five or six levels. The builder's own rule on the root
+# nets is left off: the trunk rule comes after repair.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+  -buf_list {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L \
+  -sink_clustering_size 30 -sink_clustering_max_diameter 60
+
+export PRE_CTS_TCL        = $(FLOW_DIR)/cts_pre.tcl
+export CLOCK_INPUT_BUFFER = BUFx24_ASAP7_75t_L
+export CLOCK_GATE_CELL    = ICGx5_ASAP7_75t_L
+export SRAM_CLOCK_BUFFER  = BUFx16f_ASAP7_75t_L
+export POST_CTS_TCL       = $(FLOW_DIR)/cts_post.tcl
+
+# Timing is repaired in the hook, once the SDC has been read with the tree.
+# The flow's derates already take SS's late and FF's early figure at both
+# corners, 4 points beyond sign-off on a fast capture clock, and global
+# routing repairs again on its own estimates, so hold needs only 5 ps more.
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN     = 0
+export HOLD_SLACK_MARGIN      = 5
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_guides.tcl

@@ -11,6 +11,19 @@
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
+# The reset synchronizers' flops stay plain and out of the chains, since
+# scan mode holds their outputs inactive anyway.
+source [file join [file dirname [info script]] netlist_paths.tcl]
+set ::reset_sync_paths [module_paths $::env(RESULTS_DIR)/1_2_yosys.v $::env(DESIGN_NAME) reset_sync]
+proc kept_out {name} {
+  foreach path $::reset_sync_paths {
+    if {[string first "$path/" $name] == 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set scan_enable [[$block findBTerm scan_enable] getNet]
 if {$scan_enable eq "NULL"} {
   error "scan_replace: scan_enable drives nothing"
@@ -19,7 +32,7 @@ if {$scan_enable eq "NULL"} {
 set replaced 0
 foreach inst [$block getInsts] {
   set plain [[$inst getMaster] getName]
-  if {![string match DFFHQN* $plain]} {
+  if {![string match DFFHQN* $plain] || [kept_out [$inst getName]]} {
     continue
   }
   set twin [$db findMaster [string map {DFFHQN SDFH} $plain]]

@@ -335,6 +335,9 @@ if {$min_level < 1 || $max_level != $m7_level} {
   pass "signal layers $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
 }
 set high_wires 0
+set iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -343,12 +346,17 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $m7_level} {
-      incr high_wires
-      break
+  set high 0
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $m7_level} {
+        set high 1
+      }
     }
   }
+  incr high_wires $high
 }
 if {$high_wires} {
   miss "$high_wires signal nets route above M7"

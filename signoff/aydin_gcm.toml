@@ -44,9 +44,30 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by placement in the layout; the RTL ties scan_out low"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where the ring domain's part of a scan chain starts and ends"
+
 # ----------------------------------------------------------------------------
 # Ports the locked budgets leave open
 # ----------------------------------------------------------------------------
+
+# scan pins in func mode: the top level drives and reads them only in shift,
+# so they take the budget of the seed pins beside them
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.410]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.410]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
 
 # clocks, resets and scan pins in func mode: the locked driver and load
 [[timing.port]]

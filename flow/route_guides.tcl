@@ -1,0 +1,146 @@
+# ============================================================================
+# route_guides.tcl
+# Clock route guides moved to their layers before detailed routing
+# ============================================================================
+
+# The global router takes its clock layer range for most nets above the
+# leaves, yet left some seventy of them on M2 to M5, and it routes the leaves
+# with the signals on M2 to M7. Before detailed routing, a clock net's guides
+# that run along a wrong layer move to the layer of the same direction: up to
+# M6 or M7 above the leaves, down to M4 or M5 on the leaves. Via guides stack
+# the moved segments onto their ends, and the guides at the pins stay.
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set gcell [$block getGCellTileSize]
+
+proc layer {name} {
+  return [[ord::get_db_tech] findLayer $name]
+}
+
+proc level {layer} {
+  return [$layer getRoutingLevel]
+}
+
+proc layer_at {level} {
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] == $level} {
+      return $layer
+    }
+  }
+  return NULL
+}
+
+proc is_tree_cell {inst} {
+  return [regexp {^(BUF|CLKBUF|INV|ICG)} [[$inst getMaster] getName]]
+}
+
+# ----------------------------------------------------------------------------
+# Clock nets
+# ----------------------------------------------------------------------------
+
+set nets {}
+foreach port {clk ring_clk} {
+  set pending [list [[$block findBTerm $port] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $nets [$net getName]]} {
+      continue
+    }
+    set leaf 0
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} {
+        continue
+      }
+      set inst [$load getInst]
+      if {![is_tree_cell $inst]} {
+        set leaf 1
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+    dict set nets [$net getName] [list $net $leaf]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Guides
+# ----------------------------------------------------------------------------
+
+# Same direction one or two layers away
+set trunk_target [dict create M2 M6 M3 M7 M4 M6 M5 M7]
+set leaf_target  [dict create M6 M4 M7 M5]
+
+proc add_guide {net layer via_layer x0 y0 x1 y1} {
+  odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+}
+
+# The two end cells of a guide, along its length
+proc ends {box} {
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  if {$x1 - $x0 >= $y1 - $y0} {
+    set side [expr {$y1 - $y0}]
+    return [list [list $x0 $y0 [expr {$x0 + $side}] $y1] [list [expr {$x1 - $side}] $y0 $x1 $y1]]
+  }
+  set side [expr {$x1 - $x0}]
+  return [list [list $x0 $y0 $x1 [expr {$y0 + $side}]] [list $x0 [expr {$y1 - $side}] $x1 $y1]]
+}
+
+set moved_trunk 0
+set moved_leaf 0
+dict for {name item} $nets {
+  lassign $item net leaf
+  foreach guide [$net getGuides] {
+    set layer_name [[$guide getLayer] getName]
+    set via [$guide getViaLayer]
+    set box [$guide getBox]
+    set segment [expr {$via eq "NULL" || $via eq [$guide getLayer]}]
+    if {$leaf} {
+      # leaves: M6 and M7 down to M4 and M5, their vias with them
+      set via_name [expr {$via eq "NULL" ? "" : [$via getName]}]
+      if {![dict exists $leaf_target $layer_name] && $via_name ni {M6 M7}} {
+        continue
+      }
+      if {$segment} {
+        set new_layer [layer [dict get $leaf_target $layer_name]]
+        set new_via $new_layer
+      } else {
+        set new_layer [layer M4]
+        set new_via [layer M5]
+      }
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      odb::dbGuide_destroy $guide
+      add_guide $net $new_layer $new_via $x0 $y0 $x1 $y1
+      incr moved_leaf
+      continue
+    }
+
+    # above the leaves: segments longer than one cell up to M6 and M7
+    if {!$segment || ![dict exists $trunk_target $layer_name]} {
+      continue
+    }
+    if {[$box dx] <= $gcell && [$box dy] <= $gcell} {
+      continue
+    }
+    set target [layer [dict get $trunk_target $layer_name]]
+    set from [level [$guide getLayer]]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    set end_cells [ends $box]
+    odb::dbGuide_destroy $guide
+    add_guide $net $target $target $x0 $y0 $x1 $y1
+    foreach cell $end_cells {
+      for {set step $from} {$step < [level $target]} {incr step} {
+        add_guide $net [layer_at $step] [layer_at [expr {$step + 1}]] {*}$cell
+      }
+    }
+    incr moved_trunk
+  }
+}
+utl::info FLW 915 "route_guides: $moved_trunk guides up to M6 and M7 above the leaves, $moved_leaf down to M4 and M5 on the leaves"

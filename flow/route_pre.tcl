@@ -1,0 +1,57 @@
+# ============================================================================
+# route_pre.tcl
+# Routing layers and the clock trunk rule before global routing
+# ============================================================================
+
+source [file join [file dirname [info script]] fastroute.tcl]
+
+# M6 and M7 lose a third of their tracks to the straps already, and the tree
+# above its leaves has no other layer, so the router keeps more of the rest
+# there than placement assumed.
+set_global_routing_layer_adjustment M6-$::env(MAX_ROUTING_LAYER) 0.10
+
+# ----------------------------------------------------------------------------
+# Trunk rule
+# ----------------------------------------------------------------------------
+
+# The ungated tree's nets above its leaves, from each clock pin to the clock
+# gates, get double spacing on M6 and M7. The width stays at the minimum,
+# since the deck rejects M6 and M7 wires at an even multiple of it (M6.W.3,
+# M7.W.3) and the width table's next step is five times it. The gated
+# branches are short and sit in the densest logic, where the rule cost the
+# router more than it could give.
+proc is_register_clock {iterm} {
+  set master [[$iterm getInst] getMaster]
+  set port [get_lib_pins -quiet */[$master getName]/[[$iterm getMTerm] getName]]
+  return [expr {[llength $port] && [get_property [lindex $port 0] is_register_clock]}]
+}
+
+set block [ord::get_db_block]
+create_ndr -name clock_trunk -spacing {M6:M7 *2} -width *1
+set trunk 0
+foreach port {clk ring_clk} {
+  set pending [list [[$block findBTerm $port] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set leaf 0
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} {
+        continue
+      }
+      set inst [$load getInst]
+      if {[regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } elseif {[is_register_clock $load]} {
+        set leaf 1
+      }
+    }
+    if {!$leaf} {
+      assign_ndr -ndr clock_trunk -net [$net getName]
+      incr trunk
+    }
+  }
+}
+utl::info FLW 912 "route_pre: $trunk ungated clock nets above the leaves on the trunk rule"
