@@ -84,3 +84,22 @@ input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "gcm_key_load"
+text   = ["else if (rst)"]
+reason = "rst and rst_port_n are released at the same clk edge by two flops each from the same rst_n, and rst asserts two edges after rst_port_n, so rst is never high while rst_port_n is high; only a metastable split of the two synchronizers in silicon reaches this term"
+
+[[coverage.exclude]]
+module = "gcm_seq_hash"
+text   = ["if (h_ready) begin"]
+reason = "the hash unit asks for the next subkey only after the previous packet's tag, which follows the multiplier's finish by two cycles, and the subkey re-share buffer refills within two cycles of a take, so h_ready is always high in HASH_SUBKEY"
+
+[[coverage.exclude]]
+module = "ring_slave"
+text   = ["end else if (~ack_sync) begin"]
+reason = "RING_WAIT is entered at least eight ring_clk cycles after req_q last fell (a response sent and a new frame received, or a ring reset, lie between), while ack_q falls within four clk cycles of req_q and ack_sync two ring_clk edges later, so ack_sync is always low there at the specified clocks"

@@ -247,6 +247,7 @@
       logic [127:0] key;
       in_beat_t     beats [$];
       in_beat_t     more [$];
+      longint       start;
 
       start_run(20, 20, 0, 0);
       watchdog_ns = 300000.0;
@@ -419,12 +420,60 @@
       good_pair(flow, key);
       good_pair(other, '0);
 
+      // The received tag is read while the keystream of the packet's own text
+      // reads the ingress buffer. The packets are sent 801 cycles apart, with
+      // no ingress gaps, so each start moves one cycle against the block
+      // cipher's rotation and meets another cycle of those reads. The last
+      // four carry a wrong tag bit.
+      wait_idle(40000);
+      in_gap_pct = 0;
+      start = cycle;
+      for (int d = 0; d < 8; d++) begin
+        while (cycle < start + 801 * d) @(negedge clk);
+        send_good_decrypt(flow, key, random_bytes(32), random_bytes(128), d < 4 ? 0 : 1);
+      end
+      wait_idle(40000);
+      in_gap_pct = 20;
+
       finish_run();
     endtask
 
     // ==========================================================================
     // keyload: key loads in back-to-back traffic
     // ==========================================================================
+
+    // A load waits for the 1 KB packet of its own flow ahead of it, while the
+    // 1 KB packet of another flow behind it must go on. The block cipher then
+    // runs on with only the load's derivation job between the two packets, so
+    // the second ends at most 42 cycles a block after the first, as in the
+    // workload figure.
+    static task other_flow_behind_load(input int flow, input int other);
+      int     first_packet;
+      int     first_end;
+      longint cycles;
+
+      wait_key_loads(20000);
+      wait_idle(100000);
+      first_packet = packet_next_id;
+      first_end = egress_end_cycle.size();
+      key_gap_pct = 0;
+      send_packet(flow, 1'b0, no_bytes, random_bytes(1024), '0);
+      send_packet(other, 1'b0, no_bytes, random_bytes(1024), '0);
+      while (!packet_is_open) @(negedge clk);
+      load_key(flow, rnd128());
+      while (key_queue.size() != 0) @(negedge clk);
+      if (key_accept_first_id != first_packet + 1)
+        fail("bench error: the key load was not taken between the two packets");
+      wait_idle(100000);
+      key_gap_pct = 30;
+
+      cycles = egress_end_cycle[first_end + 1] - egress_end_cycle[first_end];
+      $display("packet of another flow behind a waiting key load ended %0d cycles after the one before it (bound %0d)",
+               cycles, 42 * 64);
+      if (cycles > 42 * 64)
+        fail($sformatf("packet of flow %0d behind a key load of flow %0d ended %0d cycles after the one before it, over %0d",
+                       other, flow, cycles, 42 * 64));
+    endtask
 
     static task test_keyload();
       int           busy;
@@ -462,7 +511,9 @@
       end
       wait_idle(300000);
 
-      // a load accepted on the same edge as a first beat of its flow
+      // a load accepted on the same edge as a first beat of its flow, offered
+      // without gaps so that it cannot miss every first beat
+      key_gap_pct = 0;
       for (int n = 0; n < 3; n++) begin
         wait_key_loads(20000);
         pair_key_with_first = 1;
@@ -474,6 +525,7 @@
         pair_key_with_first = 0;
         wait_idle(100000);
       end
+      key_gap_pct = 30;
       if (same_edge_loads < 3) fail($sformatf("only %0d key loads met a first beat on the same edge", same_edge_loads));
 
       // a load of a flow with no packets, accepted behind ten short packets
@@ -485,6 +537,8 @@
       load_key(fresh, rnd128());
       wait_key_loads(20000);
       wait_idle(100000);
+
+      other_flow_behind_load(busy, quiet);
 
       $display("key loads completed at worst %0d cycles after acceptance or the flow's last earlier packet (bound 1000)",
                key_wait_worst);
@@ -603,8 +657,9 @@
 
     // Key loads of an idle flow placed cycle by cycle around the arrival of
     // one short packet of another flow, so that the load's key and subkey
-    // writes meet the packet's key and subkey reads
-    static task load_sweep(input int flow, input int idle, input int first, input int last);
+    // writes meet the packet's key and subkey reads. With use_key, a packet
+    // of the idle flow follows each load.
+    static task load_sweep(input int flow, input int idle, input int first, input int last, input bit use_key);
       plan_iv[flow] = iv_word[flow];
       for (int offset = first; offset <= last; offset++) begin
         fork
@@ -618,6 +673,7 @@
           end
         join
         wait_key_loads(20000);
+        if (use_key) send_packet(idle, 1'b0, no_bytes, random_bytes(16), '0);
         wait_idle(20000);
       end
     endtask
@@ -685,7 +741,13 @@
       // buffer turnover on the stepping and exhausted flows and the keyless one
       turnover(stepping, near_end, idle, no_key, 320);
       wait_idle(40000);
-      load_sweep(stepping, idle, -8, 40);
+      load_sweep(stepping, idle, -8, 40, 1'b0);
+
+      // Packets sent 151 to 158 cycles after the load, so that a packet's
+      // subkey read meets the load's subkey write. Three passes, because the
+      // write falls on a four-cycle grid that the ports do not show, and a
+      // packet of the loaded flow after each load checks the stored subkey.
+      for (int n = 0; n < 3; n++) load_sweep(stepping, idle, -158, -151, 1'b1);
 
       // the keyless flow works once keyed, from its untouched IV word
       key = rnd128();
