@@ -200,6 +200,7 @@ do-final:
 	$(ORFS) do-6_final.sdc do-6_report do-gds
 	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb
 	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
+	cp $(RESULTS)/6_final.v $(BUILD)/final.v
 
 IMAGE_DB ?= $(BUILD)/place.odb
 
@@ -340,13 +341,42 @@ check-clock-tree:
 check-scan-final:
 	@$(MAKE) --no-print-directory check-scan SCAN_DB=$(FINAL_DB) SCAN_LIST=$(BUILD)/scan_chains.txt
 
+# ----------------------------------------------------------------------------
+# Gate-level simulations
+# ----------------------------------------------------------------------------
+
+# Every chain of the final netlist flushed in shift mode, and the four-state
+# reset simulation on the same netlist.
+NETLIST ?= $(BUILD)/final.v
+CHAINS  ?= $(BUILD)/scan_chains.txt
+
+.PHONY: scan-flush reset-sim-netlist check-shares-final check-floorplan-final
+scan-flush:
+	BUILD_DIR=$(BUILD) NETLIST=$(NETLIST) CHAINS=$(CHAINS) sh scripts/scan_flush.sh
+
+reset-sim-netlist:
+	BUILD_DIR=$(BUILD) NETLIST=$(NETLIST) sh scripts/reset_sim.sh
+
+# Share separation and single mask use on the final netlist, with the scan
+# enable held off.
+check-shares-final:
+	bash scripts/netlist_json.sh $(NETLIST) $(BUILD)/final.json
+	$(PYTHON) scripts/check_shares.py $(BUILD)/final.json scripts/share_rules.txt > $(BUILD)/check_shares_final.log; \
+	status=$$?; tail -n 40 $(BUILD)/check_shares_final.log; exit $$status
+
+check-floorplan-final:
+	@$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FINAL_DB)
+
 # Rebuilds to GDS, then runs the sign-off command and every own check, and
 # fails if any of them failed.
+OWN_CHECKS = check-clock-layers check-clock-tree check-cells check-scan-final \
+	check-floorplan-final check-shares-final scan-flush reset-sim-netlist
+
 .PHONY: signoff
 signoff: final
 	@status=0; \
 	signoff run signoff/aydin_gcm.toml || status=1; \
-	for check in check-clock-layers check-clock-tree check-cells check-scan-final; do \
+	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

@@ -90,18 +90,37 @@ dict for {chain cells} $chains {
     }
     set insts [lmap cell $part {$block findInst [lindex $cell 1]}]
 
+    # A synchronizer's first stage must stay straight ahead of its second
+    # stage, so that its output reaches no other flop. The pair moves as
+    # one unit, grouped by its second stage's leaf.
+    set units {}
+    for {set index 0} {$index < [llength $part]} {incr index} {
+      set cell [lindex $part $index]
+      set next [lindex $part $index+1]
+      if {[regexp {^(.*)/stage1} [lindex $cell 1] -> path] && $next ne ""
+          && [string first "$path/stage2" [lindex $next 1]] == 0} {
+        lappend units [list $cell $next]
+        incr index
+      } else {
+        lappend units [list $cell]
+      }
+    }
+
     # leaves in the order first reached
     set groups {}
     set previous ""
-    foreach inst $insts cell $part {
-      set leaf [[[$inst findITerm CLK] getNet] getName]
-      dict lappend groups $leaf $cell
-      if {$previous ne "" && $leaf ne $previous} {
-        incr links_before
+    foreach unit $units {
+      foreach cell $unit {
+        set leaf [[[$block findInst [lindex $cell 1]] findITerm CLK] getNet]
+        set leaf [$leaf getName]
+        if {$previous ne "" && $leaf ne $previous} {
+          incr links_before
+        }
+        set previous $leaf
       }
-      set previous $leaf
+      dict lappend groups $leaf $unit
     }
-    set order [concat {*}[dict values $groups]]
+    set order [concat {*}[concat {*}[dict values $groups]]]
     incr links_after [expr {[dict size $groups] - 1}]
 
     # where the part starts, and the pin that carries it on: the lockup

@@ -205,6 +205,21 @@ dict for {chain cells} $traced {
   }
 }
 
+# A first stage's output may reach only its own second stage, so the next
+# cell in its chain must be that stage.
+dict for {chain cells} $traced {
+  foreach cell $cells next [lrange $cells 1 end] {
+    set name [lindex $cell 1]
+    if {$name ni $first_stages} {
+      continue
+    }
+    regexp {^(.*)/stage1} $name -> path
+    if {$next eq "" || [string first "$path/stage2" [lindex $next 1]] != 0} {
+      miss "chain $chain: the synchronizer first stage $name is followed by [lindex $next 1]"
+    }
+  }
+}
+
 # The chain list must name the same cells in the same order.
 set listed {}
 set channel [open $::env(CHECK_CHAINS) r]

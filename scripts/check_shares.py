@@ -23,6 +23,14 @@ SEQUENTIAL = re.compile(
     r"|^fakeram\w*$")
 OUTPUT_PINS = {"Q", "QN", "GCLK", "rd_out", "Y", "CON", "SN"}
 
+# Functional mode holds the scan enable low, so a scan flop's scan input
+# reads nothing there.
+SCAN_INPUTS = {"SI", "SE"}
+
+
+def is_scan_input(cell, pin):
+    return cell["type"].startswith("SDF") and pin in SCAN_INPUTS
+
 
 # ----------------------------------------------------------------------------
 # Rules
@@ -98,7 +106,8 @@ def load(path):
         for pin, bit in outputs:
             drivers[bit] = cell_name
         for pin, bit in inputs:
-            readers[bit].append(cell_name)
+            if not is_scan_input(cell, pin):
+                readers[bit].append(cell_name)
         sequential[cell_name] = (seq, cell, inputs, outputs)
     return module, names, drivers, readers, sequential
 
@@ -184,7 +193,8 @@ def main(argv):
     for cell_name, (seq, cell, inputs, outputs) in sequential.items():
         if not seq:
             continue
-        data_bits = [bit for pin, bit in inputs if pin not in ("CLK", "clk", "C", "GCLK")]
+        data_bits = [bit for pin, bit in inputs
+                     if pin not in ("CLK", "clk", "C", "GCLK") and not is_scan_input(cell, pin)]
         sources = cone_sources(data_bits, drivers, sequential, cache)
         seen = defaultdict(set)
         for source in sources:

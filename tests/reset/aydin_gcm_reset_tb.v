@@ -98,7 +98,11 @@ module aydin_gcm_reset_tb;
   // Checks
   // ==========================================================================
 
-  localparam integer CHECKS = 10;
+  // A netlist drives scan_out from the last flop of each chain, which no
+  // reset clears, so scan_out is checked only in the RTL, where it is tied low.
+  parameter integer NETLIST = 0;
+
+  localparam integer CHECKS = NETLIST ? 9 : 10;
 
   reg              watching;
   reg [CHECKS-1:0] unknown;
@@ -106,7 +110,7 @@ module aydin_gcm_reset_tb;
   integer          port;
 
   // one flag a port, set by any X or Z bit while watching
-  wire [CHECKS-1:0] now_unknown = {
+  wire [9:0] ports_unknown = {
     ^scan_out       === 1'bx,
     ^ring_out_valid === 1'bx,
     ^ring_in_ready  === 1'bx,
@@ -118,6 +122,7 @@ module aydin_gcm_reset_tb;
     ^m_axis_tvalid  === 1'bx,
     ^s_axis_tready  === 1'bx
   };
+  wire [CHECKS-1:0] now_unknown = ports_unknown[CHECKS-1:0];
 
   function [8*16-1:0] port_name;
     input integer index;
@@ -182,6 +187,9 @@ module aydin_gcm_reset_tb;
         $display("PASS %0s known for %0d clk cycles after release", port_name(i), WATCH_CYCLES);
         passed = passed + 1;
       end
+    end
+    if (NETLIST) begin
+      $display("NOTE scan_out not checked in a netlist, %0s at the end", ^scan_out === 1'bx ? "unknown" : "known");
     end
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
