@@ -24,12 +24,12 @@ proc is_register_clock {iterm} {
 # SRAM clocks
 # ----------------------------------------------------------------------------
 
-# Each SRAM clock pin gets a buffer of its own, placed beside the ungated
-# leaf buffer nearest to the pin (one that clocks registers or clock gates)
-# and fed from that leaf buffer's input, so the SRAM is clocked about when
-# the ungated registers and clock gates are. The read-data registers and
-# their gates sit wherever their loads pulled them, often far from the SRAM,
-# so their gate's clock is no tap.
+# Each SRAM clock pin gets a buffer of its own, fed from the input of the
+# ungated leaf buffer nearest to the pin (one that clocks registers or clock
+# gates) and placed halfway between the two, so the SRAM is clocked about
+# when the registers are. The read-data registers and their gates sit
+# wherever their loads pulled them, often far from the SRAM, so their gate's
+# clock is no tap.
 proc ungated_leaf_buffers {port} {
   set found {}
   set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
@@ -52,7 +52,8 @@ proc ungated_leaf_buffers {port} {
         incr sinks
       }
     }
-    if {$sinks && $driver ne "NULL" && [regexp {^(BUF|CLKBUF)} [[[$driver getInst] getMaster] getName]]} {
+    if {$sinks && $driver ne "NULL" && [regexp {^(BUF|CLKBUF)} [[[$driver getInst] getMaster] getName]]
+        && ![string match sram_clock_buffer_* [[$driver getInst] getName]]} {
       lappend found [$driver getInst]
     }
   }
@@ -90,7 +91,8 @@ foreach item $sram_clock_pins {
   [$buffer findITerm A] connect $tap
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  $buffer setLocation {*}[$leaf getLocation]
+  lassign [$leaf getLocation] leaf_x leaf_y
+  $buffer setLocation [expr {($leaf_x + $x) / 2}] [expr {($leaf_y + $y) / 2}]
   $buffer setPlacementStatus PLACED
   utl::info FLW 911 [format "cts_post: %s/%s through %s beside %s, %.1f um away" $name $pin_name \
     [$buffer getName] [$leaf getName] [expr {[lindex $nearest 0] / double([$block getDbUnitsPerMicron])}]]
@@ -113,6 +115,89 @@ source [file join [file dirname [info script]] scan_reorder.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Ungated registers
+# ----------------------------------------------------------------------------
+
+# Every clock gate drives its registers straight, and the builder balances
+# the gates' clock pins against the ungated registers, so those registers are
+# clocked a gate delay and more ahead of the rest. Their branch gets delay
+# buffers at its root until the two mean arrivals are within 10 ps.
+proc mean_arrivals {clock} {
+  set gated {}
+  set ungated {}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      continue
+    }
+    set driver [driver_of [[sta::sta_to_db_pin $pin] getNet]]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      lappend gated $arrival
+    } else {
+      lappend ungated $arrival
+    }
+  }
+  if {![llength $gated] || ![llength $ungated]} {
+    return {0 0 {}}
+  }
+  return [list [expr {[tcl::mathop::+ {*}$gated] / [llength $gated]}] \
+    [expr {[tcl::mathop::+ {*}$ungated] / [llength $ungated]}]]
+}
+
+proc ungated_root {port} {
+  set block [ord::get_db_block]
+  set input [$block findInst ${port}_input_buffer]
+  foreach pin [all_registers -clock_pins -clock $port] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [driver_of [$iterm getNet]]
+    if {$driver eq "NULL" || [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    while {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      set above [driver_of [[$inst findITerm A] getNet]]
+      if {$above eq "NULL" || [$above getInst] eq $input} {
+        return $inst
+      }
+      set driver $above
+    }
+  }
+  return NULL
+}
+
+set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
+foreach port {clk ring_clk} {
+  set root [ungated_root $port]
+  if {$root eq "NULL"} {
+    continue
+  }
+  for {set added 0} {$added < 8} {incr added} {
+    lassign [mean_arrivals $port] gated ungated
+    if {$gated - $ungated <= 10.0} {
+      break
+    }
+    set input [$root findITerm A]
+    set feed [$input getNet]
+    set buffer [odb::dbInst_create $block $delay_master ${port}_ungated_delay_$added]
+    set net [odb::dbNet_create $block ${port}_ungated_delay_$added]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $input disconnect
+    $input connect $net
+    $buffer setLocation {*}[$root getLocation]
+    $buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
+  }
+  utl::info FLW 915 [format "cts_post: %s ungated registers behind %d delay buffers, mean arrivals %.1f and %.1f ps gated and ungated" \
+    $port $added {*}[lrange [mean_arrivals $port] 0 1]]
+}
+global_connect
 
 # ----------------------------------------------------------------------------
 # Repair

@@ -64,37 +64,86 @@ global_connect
 # Clock gates
 # ----------------------------------------------------------------------------
 
-# The wrapper's gate is the smallest, and it would drive each gated branch's
-# trunk with a slew far over the clock limit. Every gate takes the clock
-# buffers' Vt and a strong size before the tree is built.
-#
-# Each gate also moves to the centre of the registers that it clocks, where
-# the builder puts the root of its branch, so that the gate drives no long
-# wire to it. Its enable path has the rest of the cycle to cover the step.
+# The builder stops at the clock gates, and each gate drives its registers
+# straight. A gate with more than CLOCK_GATE_SINKS registers is cloned, one
+# copy for each group of registers that lie close together, placed at the
+# group's centre. The copies share the original's clock, enable and test
+# enable. Left to the builder, the gated branches were three buffers deep and
+# the tree's insertion delay was 500 ps at SS.
+proc sink_groups {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [sink_groups [lrange $sorted 0 $half-1] $limit] \
+    [sink_groups [lrange $sorted $half end] $limit]]
+}
+
 set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
-set gates 0
+set limit $::env(CLOCK_GATE_SINKS)
+set gates {}
+set clones 0
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
   }
-  if {[$inst getMaster] ne $gate_master} {
-    $inst swapMaster $gate_master
-  }
-  set sum_x 0.0
-  set sum_y 0.0
-  set count 0
-  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+}
+foreach inst $gates {
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach load [$gated_net getITerms] {
     if {[$load isOutputSignal]} {
       continue
     }
     set box [[$load getInst] getBBox]
-    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-    incr count
+    lappend sinks [list $load [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
-  if {$count} {
-    $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+  set index 0
+  foreach group [sink_groups $sinks $limit] {
+    if {$index == 0} {
+      set gate $inst
+      set net $gated_net
+    } else {
+      set gate [odb::dbInst_create $block $gate_master "[$inst getName]_clone_$index"]
+      foreach pin {CLK ENA SE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated_net getName]_clone_$index"]
+      $net setSigType [$gated_net getSigType]
+      [$gate findITerm GCLK] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr clones
+    }
+    set xs [lmap sink $group {lindex $sink 1}]
+    set ys [lmap sink $group {lindex $sink 2}]
+    set x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    incr index
   }
-  incr gates
 }
-utl::info FLW 913 "cts_pre: $gates clock gates now [$gate_master getName], each at the centre of its registers"
+global_connect
+
+# every gate in the clock buffers' Vt and size
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [$inst getMaster] ne $gate_master} {
+    $inst swapMaster $gate_master
+  }
+}
+# The builder would move each clock pin's buffer to the root of its tree,
+# which leaves the pin's own driver a long wire.
+detailed_placement
+foreach port {clk ring_clk} {
+  [$block findInst ${port}_input_buffer] setPlacementStatus LOCKED
+}
+utl::info FLW 913 "cts_pre: [llength $gates] clock gates and $clones copies, [$gate_master getName], each at the centre of its registers"

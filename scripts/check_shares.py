@@ -78,6 +78,11 @@ def load(path):
         sys.exit(f"FAIL: {path}: expected one top module, found {tops}")
     module = design["modules"][tops[0]]
 
+    # The layout writes hierarchical names with slashes, and synthesis with
+    # dots. The rules use dots.
+    module["netnames"] = {name.replace("/", "."): net for name, net in module["netnames"].items()}
+    module["cells"] = {name.replace("/", "."): cell for name, cell in module["cells"].items()}
+
     names = defaultdict(list)
     for name, net in sorted(module["netnames"].items()):
         if net.get("hide_name", 0):
