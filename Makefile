@@ -202,6 +202,28 @@ do-final:
 	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
 	cp $(RESULTS)/6_final.v $(BUILD)/final.v
 
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# GDS, netlist, abstract, a timing view and parasitics for each corner with
+# the grade's derates, the constraints by mode and the south-edge pin order.
+VIEWS = $(BUILD)/views
+
+.PHONY: views
+views: final
+	rm -rf $(VIEWS); mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+	  $(ORFS) run RUN_LOG_NAME_STEM=views_$$corner RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
+	    CORNERS=$$corner GRADE_ROLE=$$corner VIEW_DB=$(BUILD)/final.odb VIEW_DIR=$(VIEWS) \
+	    > $(BUILD)/views_$$corner.log 2>&1 || { tail -n 20 $(BUILD)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD)/final.gds $(VIEWS)/aydin_gcm.gds
+	cp $(BUILD)/final.v $(VIEWS)/aydin_gcm.v
+	cp constraints/func.sdc constraints/shift.sdc $(BUILD)/grade.sdc $(VIEWS)/
+	cp flow/south_pin_order.txt $(VIEWS)/
+	ls -l $(VIEWS)
+
 IMAGE_DB ?= $(BUILD)/place.odb
 
 .PHONY: image

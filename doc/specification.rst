@@ -426,16 +426,26 @@ and 2 mW for each 256x64 SRAM (25.5 mW for the nine, an estimate).
 9.4 Clock Tree
 --------------
 
-``clk`` enters at the north centre. Its trunk runs to a root buffer near the
-die centre and spreads as a balanced tree on M6 and M7 with a non-default rule
-down to the last buffer level. Leaf nets, from the last buffer or clock gate to
-the registers and SRAM clock pins, route on M2 to M5. The targets are 80 ps of
-skew, 350 ps of insertion delay and 60 ps of clock slew at every corner. Port
-registers are clocked within 30 ps of the mean clock arrival, because the port
-budgets count from it. SRAM clock pins hang on the register tree, tapped early
-enough to cover the 50 ps hold with at most one delay cell an input.
-``ring_clk`` has a small tree of its own at the ring node, under the same
-layer rule.
+``clk`` enters at the north centre, where a strong buffer stands beside the
+pin. Its trunk runs to a root buffer near the die centre and spreads as a
+balanced tree of SLVT buffers to the clock gates and the ungated registers.
+The clock gates form the last level. Each drives at most 16 registers
+straight, so a gate of the RTL with more registers is cloned in the layout,
+one copy for each group of up to 16 registers that lie close together,
+placed at the group's centre. The copies share the gate's enable and test
+enable. The ungated registers' branch gets delay buffers at its root until
+its mean arrival equals the gated registers'.
+
+Nets from the root to the clock gates and the last buffers route on M6 and
+M7 with double spacing. Leaf nets, from a clock gate or last buffer to the
+registers and SRAM clock pins, route on M2 to M5. The targets are 80 ps of
+skew, 350 ps of insertion delay and 60 ps of clock slew at every corner.
+Port registers are clocked within 30 ps of the mean clock arrival, because
+the port budgets count from it. Each SRAM clock pin has a buffer of its own,
+fed from the input of the nearest ungated last-level buffer, so that the
+SRAM is clocked about when the registers are and its 50 ps hold takes at
+most a few delay cells an input. ``ring_clk`` has a small tree of its own at
+the ring node, built the same way.
 
 10 Timing Budget
 ================

@@ -170,7 +170,6 @@ proc ungated_root {port} {
   return NULL
 }
 
-set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
 foreach port {clk ring_clk} {
   set root [ungated_root $port]
   if {$root eq "NULL"} {
@@ -181,23 +180,19 @@ foreach port {clk ring_clk} {
     if {$gated - $ungated <= 10.0} {
       break
     }
-    set input [$root findITerm A]
-    set feed [$input getNet]
-    set buffer [odb::dbInst_create $block $delay_master ${port}_ungated_delay_$added]
-    set net [odb::dbNet_create $block ${port}_ungated_delay_$added]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    $input disconnect
-    $input connect $net
-    $buffer setLocation {*}[$root getLocation]
-    $buffer setPlacementStatus PLACED
+    set root_pin [get_pins [$root getName]/A]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [$root getLocation] root_x root_y
+    insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -load_pins $root_pin \
+      -location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]] \
+      -buffer_name ${port}_ungated_delay_$added -net_name ${port}_ungated_delay_$added
     estimate_parasitics -placement
   }
   utl::info FLW 915 [format "cts_post: %s ungated registers behind %d delay buffers, mean arrivals %.1f and %.1f ps gated and ungated" \
     $port $added {*}[lrange [mean_arrivals $port] 0 1]]
 }
 global_connect
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Repair
