@@ -95,11 +95,12 @@ set_output_delay {*}$core_clock -max 410 [outputs_of seed_*]
 set_output_delay {*}$core_clock -min 0   [outputs_of seed_*]
 
 # scan inputs and outputs
-# The top level drives and reads these pins only in shift mode. Here they
-# take the budget of the seed pins beside them on the north edge.
-set_input_delay  {*}$core_clock -max 410 [inputs_of scan_in*]
+# The specification gives these pins no budget in func mode, since the top
+# level drives and reads them only in shift. They keep 100 ps each way, so
+# that their paths stay timed.
+set_input_delay  {*}$core_clock -max 100 [inputs_of scan_in*]
 set_input_delay  {*}$core_clock -min 0   [inputs_of scan_in*]
-set_output_delay {*}$core_clock -max 410 [outputs_of scan_out*]
+set_output_delay {*}$core_clock -max 100 [outputs_of scan_out*]
 set_output_delay {*}$core_clock -min 0   [outputs_of scan_out*]
 
 # ----------------------------------------------------------------------------

@@ -123,8 +123,9 @@ estimate_parasitics -placement
 # Every clock gate drives its registers straight, and the builder balances
 # the gates' clock pins against the ungated registers, so those registers are
 # clocked a gate delay and more ahead of the rest. Their branch gets delay
-# buffers at its root until the two mean arrivals are within 10 ps.
-proc mean_arrivals {clock} {
+# buffers at its root until the middle of their arrivals is within half a
+# buffer of the gated registers' middle, which sets the skew.
+proc arrival_spans {clock} {
   set gated {}
   set ungated {}
   foreach pin [all_registers -clock_pins -clock $clock] {
@@ -143,10 +144,10 @@ proc mean_arrivals {clock} {
     }
   }
   if {![llength $gated] || ![llength $ungated]} {
-    return {0 0 {}}
+    return {0 0 0 0}
   }
-  return [list [expr {[tcl::mathop::+ {*}$gated] / [llength $gated]}] \
-    [expr {[tcl::mathop::+ {*}$ungated] / [llength $ungated]}]]
+  return [list [tcl::mathfunc::min {*}$gated] [tcl::mathfunc::max {*}$gated] \
+    [tcl::mathfunc::min {*}$ungated] [tcl::mathfunc::max {*}$ungated]]
 }
 
 proc ungated_root {port} {
@@ -176,8 +177,9 @@ foreach port {clk ring_clk} {
     continue
   }
   for {set added 0} {$added < 8} {incr added} {
-    lassign [mean_arrivals $port] gated ungated
-    if {$gated - $ungated <= 10.0} {
+    lassign [arrival_spans $port] gated_low gated_high ungated_low ungated_high
+    set offset [expr {($gated_low + $gated_high - $ungated_low - $ungated_high) / 2.0}]
+    if {$offset <= $::env(CLOCK_DELAY_STEP) / 2.0} {
       break
     }
     set root_pin [get_pins [$root getName]/A]
@@ -188,8 +190,8 @@ foreach port {clk ring_clk} {
       -buffer_name ${port}_ungated_delay_$added -net_name ${port}_ungated_delay_$added
     estimate_parasitics -placement
   }
-  utl::info FLW 915 [format "cts_post: %s ungated registers behind %d delay buffers, mean arrivals %.1f and %.1f ps gated and ungated" \
-    $port $added {*}[lrange [mean_arrivals $port] 0 1]]
+  utl::info FLW 915 [format "cts_post: %s ungated registers behind %d delay buffers, gated %.1f to %.1f ps, ungated %.1f to %.1f ps" \
+    $port $added {*}[arrival_spans $port]]
 }
 global_connect
 estimate_parasitics -placement

@@ -65,27 +65,29 @@ global_connect
 # ----------------------------------------------------------------------------
 
 # The builder stops at the clock gates, and each gate drives its registers
-# straight. A gate with more than CLOCK_GATE_SINKS registers is cloned, one
-# copy for each group of registers that lie close together, placed at the
-# group's centre. The copies share the original's clock, enable and test
-# enable. Left to the builder, the gated branches were three buffers deep and
-# the tree's insertion delay was 500 ps at SS.
-proc sink_groups {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
-  }
+# straight. A gate with more than CLOCK_GATE_SINKS registers, or with
+# registers more than CLOCK_GATE_SPAN apart, is cloned, one copy for each
+# group of registers that lie close together, placed at the group's centre.
+# The copies share the original's clock, enable and test enable. Left to the
+# builder, the gated branches were three buffers deep and the tree's
+# insertion delay was 500 ps at SS.
+proc sink_groups {sinks limit span} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] == 1 || ([llength $sinks] <= $limit && max($width, $height) <= $span)} {
+    return [list $sinks]
+  }
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [sink_groups [lrange $sorted 0 $half-1] $limit] \
-    [sink_groups [lrange $sorted $half end] $limit]]
+  return [concat [sink_groups [lrange $sorted 0 $half-1] $limit $span] \
+    [sink_groups [lrange $sorted $half end] $limit $span]]
 }
 
 set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
 set limit $::env(CLOCK_GATE_SINKS)
+set span  [expr {round($::env(CLOCK_GATE_SPAN) * [$block getDbUnitsPerMicron])}]
 set gates {}
 set clones 0
 foreach inst [$block getInsts] {
@@ -104,7 +106,7 @@ foreach inst $gates {
     lappend sinks [list $load [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
   set index 0
-  foreach group [sink_groups $sinks $limit] {
+  foreach group [sink_groups $sinks $limit $span] {
     if {$index == 0} {
       set gate $inst
       set net $gated_net
@@ -146,4 +148,13 @@ detailed_placement
 foreach port {clk ring_clk} {
   [$block findInst ${port}_input_buffer] setPlacementStatus LOCKED
 }
+# The copies share one enable and one test enable net each, up to a few
+# dozen pins across the die, which the repair of the placement stage never
+# saw. Transitions and loads are repaired here, with the margin of the later
+# stages.
+set ::env(SLEW_MARGIN) $::env(TREE_SLEW_MARGIN)
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
 utl::info FLW 913 "cts_pre: [llength $gates] clock gates and $clones copies, [$gate_master getName], each at the centre of its registers"

@@ -10,6 +10,11 @@ source [file join [file dirname [info script]] fastroute.tcl]
 # there than placement assumed.
 set_global_routing_layer_adjustment M6-$::env(MAX_ROUTING_LAYER) 0.10
 
+# Repair after global routing aims under the transition limits by a margin,
+# since sign-off reads extracted wires at SS. Without it, 421 pins of the
+# first routed trial were up to 100 ps over 120 ps.
+set ::env(SLEW_MARGIN) $::env(TREE_SLEW_MARGIN)
+
 # ----------------------------------------------------------------------------
 # Trunk rule
 # ----------------------------------------------------------------------------

@@ -50,22 +50,57 @@ names  = ["scan_lockup_*"]
 reason = "lockup latches where the ring domain's part of a scan chain starts and ends"
 
 # ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.port_stage1_n", "u_core_reset.port_stage2_n", "u_core_reset.core_stage1_n"]
+modes  = ["func"]
+reason = "the core reset is asserted at any time and released through the two-flop synchronizers of reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset.port_stage1_n", "u_ring_reset.port_stage2_n", "u_ring_reset.core_stage1_n"]
+modes  = ["func"]
+reason = "the ring reset is asserted at any time and released through the two-flop synchronizers of reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.req_q", "u_ring.ack_q", "u_core_reset.core_stage2_n"]
+reason = "the ring request, the core acknowledge and the core's reset state are levels held until the other side answers, each through a sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.cross_op", "u_ring.flow_select", "u_ring.g_iv[*].value", "u_ring.frame_data"]
+to     = ["u_ring.capture_op", "u_ring.capture_flow", "u_ring.capture_wdata", "u_ring.capture_reseed"]
+reason = "ring-side request words held from the request's rise until the acknowledge falls; the core captures them through a clock gate opened by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.response_high", "u_ring.response_low"]
+to     = ["u_ring.g_iv[*].value", "u_ring.frame_data"]
+reason = "core-side response words held from the acknowledge's rise until the request falls; the ring side loads them only once the synchronized acknowledge is high"
+
+# ----------------------------------------------------------------------------
 # Ports the locked budgets leave open
 # ----------------------------------------------------------------------------
 
-# scan pins in func mode: the top level drives and reads them only in shift,
-# so they take the budget of the seed pins beside them
+# scan pins in func mode: the specification gives them no budget, since the
+# top level drives and reads them only in shift
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["func"]
-input_ns  = [0.0, 0.410]
+input_ns  = [0.0, 0.100]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
 
 [[timing.port]]
 name      = "scan_out*"
 modes     = ["func"]
-output_ns = [0.0, 0.410]
+output_ns = [0.0, 0.100]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
 
