@@ -8,7 +8,9 @@ Aydin-GCM Design Review
 The plan was reviewed before any design work against the requirements, by
 working concrete cases through it and recomputing its budgets. Rows R1 to R12
 come from the review of the first plan. Rows S1 to S5 come from the review of
-the corrected plan and its unit contracts. Every fix below is in the plan, and
+the corrected plan and its unit contracts. Rows C1 to C6 come from the review
+of the clock tree as changed after the first routed trial (section 9.4 of the
+specification), with figures from run T4's clock-tree stage at SS. Every fix below is in the plan, and
 the table names the test or run that covers each row. Bench runs are named by
 their ``+test`` option.
 
@@ -159,3 +161,56 @@ their ``+test`` option.
        count is corrected instead, to 96,997 placed (run T1), over the 50,000
        planned.
      - ``+test=workload``, synthesis run in runs/
+   * - C1
+     - Gate copies were split by register count alone, so a gate with 16 or
+       fewer registers was never split however far apart they lay. One AES
+       byte gate drove 12 registers over 103 um of leaf net, with 114 ps of
+       slew against 60 ps and 79 ps from its clock pin to its registers,
+       against 25 to 38 ps for a compact group.
+     - serious
+     - A group is split until it holds at most 16 registers within 20 um.
+     - clock tree check (slew at every tree pin, skew) at the tree stage and
+       on the final database, run T5
+   * - C2
+     - The ungated branch was delayed until the two mean arrivals matched,
+       but skew is set by the extremes. Gated registers ran from 293 to 360
+       ps and ungated ones from 272 to 346 ps, so the skew was 88 ps against
+       80 ps.
+     - serious
+     - Ungated registers are clustered like the gates (16 within 20 um), and
+       their branch is delayed until the middles of the two arrival spans
+       meet.
+     - clock tree check at SS and FF, run T5
+   * - C3
+     - The copies share the RTL gate's enable and test enable unbuffered.
+       One enable reached 32 copies over 177 um with 797 ps of transition,
+       and 1,100 of the 1,392 gate enable pins were over 120 ps, since the
+       tree stage ran no transition repair.
+     - serious
+     - Transitions and loads are repaired after the split, before the tree
+       is built, with a 20% margin.
+     - sign-off electrical and slack checks, run T5
+   * - C4
+     - No net above the gates was bounded in length. One trunk net drove ten
+       last-level buffers over 113 um with 158 ps of slew at SS.
+     - moderate
+     - The builder places a buffer every 50 um at most.
+     - clock tree check (slew at every tree pin) at SS and FF, run T5
+   * - C5
+     - The 64 seed port registers sit behind one gate, 40 to 44 ps after the
+       mean clock arrival, against the 30 ps that the port budgets of
+       section 10 of the specification assume. Their paths still pass with
+       115 ps of setup slack.
+     - minor
+     - None in the tree. Sign-off's clocks check judges the port registers'
+       spread against its own limit.
+     - sign-off ``clocks`` check
+   * - C6
+     - With the test enable held at 1, OpenSTA passes no clock edge through a
+       gate, so the project's clock tree check in shift mode sees only the
+       669 ungated registers.
+     - moderate
+     - None in the design. Sign-off times every register in shift mode, and
+       the check's shift figures are stated to cover the ungated registers
+       only.
+     - sign-off ``slack`` in shift mode

@@ -430,11 +430,13 @@ and 2 mW for each 256x64 SRAM (25.5 mW for the nine, an estimate).
 pin. Its trunk runs to a root buffer near the die centre and spreads as a
 balanced tree of SLVT buffers to the clock gates and the ungated registers.
 The clock gates form the last level. Each drives at most 16 registers
-straight, so a gate of the RTL with more registers is cloned in the layout,
-one copy for each group of up to 16 registers that lie close together,
+within 20 um straight, so a gate of the RTL with more registers, or with
+registers further apart, is cloned in the layout, one copy for each group,
 placed at the group's centre. The copies share the gate's enable and test
-enable. The ungated registers' branch gets delay buffers at its root until
-its mean arrival equals the gated registers'.
+enable, whose nets are buffered after the split. The ungated registers are
+clustered the same way, and their branch gets delay buffers at its root
+until the middle of their arrivals meets the gated registers' middle. The
+tree has a buffer every 50 um at most.
 
 Nets from the root to the clock gates and the last buffers route on M6 and
 M7 with double spacing. Leaf nets, from a clock gate or last buffer to the
