@@ -438,9 +438,10 @@ clustered the same way, and their branch gets delay buffers at its root
 until the middle of their arrivals meets the gated registers' middle. The
 tree has a buffer every 50 um at most.
 
-Nets from the root to the clock gates and the last buffers route on M6 and
-M7 with double spacing. Leaf nets, from a clock gate or last buffer to the
-registers and SRAM clock pins, route on M2 to M5. The targets are 80 ps of
+Nets from the root to the last buffers route on M6 and M7 with double
+spacing. Leaf nets, from a last buffer to the clock gates, registers and
+SRAM clock buffers, and from a clock gate to its registers, route on M2 to
+M5. The targets are 80 ps of
 skew, 350 ps of insertion delay and 60 ps of clock slew at every corner.
 Port registers are clocked within 30 ps of the mean clock arrival, because
 the port budgets count from it. Each SRAM clock pin has a buffer of its own,

@@ -35,6 +35,12 @@ proc is_tree_cell {inst} {
   return [regexp {^(BUF|CLKBUF|INV|ICG)} [[$inst getMaster] getName]]
 }
 
+# The clock gates are the tree's last level, so a net that reaches one is a
+# leaf net.
+proc is_buffer {inst} {
+  return [regexp {^(BUF|CLKBUF|INV)} [[$inst getMaster] getName]]
+}
+
 # ----------------------------------------------------------------------------
 # Clock nets
 # ----------------------------------------------------------------------------
@@ -53,8 +59,10 @@ foreach port {clk ring_clk} {
         continue
       }
       set inst [$load getInst]
-      if {![is_tree_cell $inst]} {
+      if {![is_buffer $inst]} {
         set leaf 1
+      }
+      if {![is_tree_cell $inst]} {
         continue
       }
       foreach output [$inst getITerms] {

@@ -19,18 +19,11 @@ set ::env(SLEW_MARGIN) $::env(TREE_SLEW_MARGIN)
 # Trunk rule
 # ----------------------------------------------------------------------------
 
-# The ungated tree's nets above its leaves, from each clock pin to the clock
-# gates, get double spacing on M6 and M7. The width stays at the minimum,
+# The tree's nets above its leaves, from each clock pin's buffer to the last
+# buffers, get double spacing on M6 and M7. The width stays at the minimum,
 # since the deck rejects M6 and M7 wires at an even multiple of it (M6.W.3,
-# M7.W.3) and the width table's next step is five times it. The gated
-# branches are short and sit in the densest logic, where the rule cost the
-# router more than it could give.
-proc is_register_clock {iterm} {
-  set master [[$iterm getInst] getMaster]
-  set port [get_lib_pins -quiet */[$master getName]/[[$iterm getMTerm] getName]]
-  return [expr {[llength $port] && [get_property [lindex $port 0] is_register_clock]}]
-}
-
+# M7.W.3) and the width table's next step is five times it. Nets from the
+# last buffers to the clock gates and registers are leaf nets.
 set block [ord::get_db_block]
 create_ndr -name clock_trunk -spacing {M6:M7 *2} -width *1
 set trunk 0
@@ -49,7 +42,7 @@ foreach port {clk ring_clk} {
         if {$output ne "NULL"} {
           lappend pending $output
         }
-      } elseif {[is_register_clock $load]} {
+      } else {
         set leaf 1
       }
     }
@@ -59,4 +52,4 @@ foreach port {clk ring_clk} {
     }
   }
 }
-utl::info FLW 912 "route_pre: $trunk ungated clock nets above the leaves on the trunk rule"
+utl::info FLW 912 "route_pre: $trunk clock nets above the leaves on the trunk rule"

@@ -3,11 +3,11 @@
 # Routing layers of the clock nets in a routed database
 # ============================================================================
 
-# Clock nets above the leaves (those that drive only buffers and clock
-# gates) must route on M6 and M7, and leaf nets on M2 to M5. A wire on
-# another layer counts as pin access when it lies within the access window
-# around one of the net's own pins. Figures go to CHECK_REPORT, and the exit
-# status is 1 on any miss.
+# Clock nets above the leaves (those that drive only buffers) must route on
+# M6 and M7, and leaf nets (those that reach a clock gate, a register or an
+# SRAM) on M2 to M5. A wire on another layer counts as pin access when it
+# lies within the access window around one of the net's own pins. Figures
+# go to CHECK_REPORT, and the exit status is 1 on any miss.
 #
 # With CHECK_GUIDES set, a globally routed database is read instead: its
 # route guides stand for the wires, and a guide of one routing cell on
@@ -25,6 +25,12 @@ set gcell [expr {[$block getGCellTileSize] > 0 ? [$block getGCellTileSize] : rou
 
 proc is_tree_cell {master} {
   return [regexp {^(BUF|CLKBUF|INV|ICG)} [$master getName]]
+}
+
+# The clock gates are the tree's last level, so a net that reaches one is a
+# leaf net.
+proc is_buffer {master} {
+  return [regexp {^(BUF|CLKBUF|INV)} [$master getName]]
 }
 
 # ----------------------------------------------------------------------------
@@ -45,8 +51,10 @@ foreach port {clk ring_clk} {
         continue
       }
       set inst [$load getInst]
-      if {![is_tree_cell [$inst getMaster]]} {
+      if {![is_buffer [$inst getMaster]]} {
         set leaf 1
+      }
+      if {![is_tree_cell [$inst getMaster]]} {
         continue
       }
       foreach output [$inst getITerms] {
