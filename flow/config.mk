@@ -75,6 +75,7 @@ export POST_FLOORPLAN_TCL     = $(FLOW_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL    = $(FLOW_DIR)/macro_place.tcl
 export MACRO_HALO             = 2.0
 export MACRO_CHANNEL          = 10.0
+export MACRO_STACK_GAP        = 1.08
 export MACRO_ROWS_HALO_X      = 2.0
 export MACRO_ROWS_HALO_Y      = 2.0
 export POST_MACRO_PLACE_TCL   = $(FLOW_DIR)/pin_place.tcl

@@ -69,18 +69,22 @@ set channel $::env(MACRO_CHANNEL)
 lassign [size_of $macro(ingress_low)] buffer_width buffer_height
 lassign [size_of $macro(key0)] context_width context_height
 
-# Buffer pairs stand in the south corners, flush with the core.
+# Buffer pairs stand in the south corners, flush with the core. The two
+# SRAMs of a pair stand MACRO_STACK_GAP apart: abutted, the upper one's
+# lowest pin could only be reached along the lower one's edge, which left
+# two M4 spacing markers after detailed routing.
+set stack_y [expr {$core_y0 + $buffer_height + $::env(MACRO_STACK_GAP)}]
 set place(ingress_low)  [list $core_x0 $core_y0 MY]
-set place(ingress_high) [list $core_x0 [expr {$core_y0 + $buffer_height}] MY]
+set place(ingress_high) [list $core_x0 $stack_y MY]
 set place(egress_low)   [list [expr {$core_x1 - $buffer_width}] $core_y0 R0]
-set place(egress_high)  [list [expr {$core_x1 - $buffer_width}] [expr {$core_y0 + $buffer_height}] R0]
+set place(egress_high)  [list [expr {$core_x1 - $buffer_width}] $stack_y R0]
 
 # The context row stands flush with the north edge. Where it comes down beside
 # the corner stacks, it keeps clear of their channels.
 set row_y [expr {$core_y1 - $context_height}]
 set west_limit $core_x0
 set east_limit $core_x1
-if {$row_y < $core_y0 + 2 * $buffer_height + $halo} {
+if {$row_y < $stack_y + $buffer_height + $halo} {
   set west_limit [expr {$core_x0 + $buffer_width + $channel + $halo}]
   set east_limit [expr {$core_x1 - $buffer_width - $channel - $halo}]
 }

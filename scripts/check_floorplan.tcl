@@ -101,6 +101,7 @@ set core [$block getCoreArea]
 set halo    [expr {round($::env(MACRO_HALO) * [$block getDbUnitsPerMicron])}]
 set channel [expr {round($::env(MACRO_CHANNEL) * [$block getDbUnitsPerMicron])}]
 set step    [expr {round(0.05 * [$block getDbUnitsPerMicron])}]
+set stack   [expr {round(($::env(MACRO_STACK_GAP) + 0.05) * [$block getDbUnitsPerMicron])}]
 
 set macros {}
 foreach inst [$block getInsts] {
@@ -123,12 +124,12 @@ foreach {role pattern orientation corner} $roles {
   }
   switch $corner {
     south_west {
-      if {[$box xMin] - [$core xMin] > $step || [$box yMin] - [$core yMin] > [[$inst getMaster] getHeight]} {
+      if {[$box xMin] - [$core xMin] > $step || [$box yMin] - [$core yMin] > [[$inst getMaster] getHeight] + $stack} {
         append where " away from the south-west corner"
       }
     }
     south_east {
-      if {[$core xMax] - [$box xMax] > $step || [$box yMin] - [$core yMin] > [[$inst getMaster] getHeight]} {
+      if {[$core xMax] - [$box xMax] > $step || [$box yMin] - [$core yMin] > [[$inst getMaster] getHeight] + $stack} {
         append where " away from the south-east corner"
       }
     }
