@@ -1348,9 +1348,11 @@ module aydin_gcm_tb;
   // Run
   // ==========================================================================
 
+  // Both resets are asserted from power-up, as the interface requires, so
+  // that no monitor judges the ports before reset has acted.
   initial begin : main
-    rst_n = 1'b1;
-    ring_rst_n = 1'b1;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
     s_axis_tvalid = 1'b0;
     s_axis_tdata = '0;
     s_axis_tkeep = '0;
