@@ -389,15 +389,15 @@ check-shares-final:
 check-floorplan-final:
 	@$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FINAL_DB)
 
-# Rebuilds to GDS, then runs the sign-off command and every own check, and
-# fails if any of them failed.
+# Rebuilds to GDS, then runs the sign-off command, which records its figures
+# in runs/signoff.csv, and every own check, and fails if any of them failed.
 OWN_CHECKS = check-clock-layers check-clock-tree check-cells check-scan-final \
 	check-floorplan-final check-shares-final scan-flush reset-sim-netlist
 
 .PHONY: signoff
 signoff: final
 	@status=0; \
-	signoff run signoff/aydin_gcm.toml || status=1; \
+	signoff run signoff/aydin_gcm.toml --record || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \

@@ -1,6 +1,6 @@
-===================
+====================
 Aydin-GCM Run Record
-===================
+====================
 
 1 Runs
 ======
@@ -8,7 +8,7 @@ Aydin-GCM Run Record
 Every implementation run that decided something is listed below, failed ones
 too. Timing is at SS (0.63 V, 100 C) with the grade's derates (cells 0.95 early
 and 1.09 late, nets 0.95 and 1.05, SRAMs 0.90 and 1.14) and 30 ps of setup
-uncertainty, unless a row says otherwise. Runs use eight threads.
+uncertainty, unless a row says otherwise.
 
 =====  ==========  ===================  ========  =====  ====  ========  ===  ===========================
 Run    Commit      Stage reached        WNS (ps)  TNS    Hold  Overflow  DRC  Cell area (um2), cells
@@ -16,11 +16,16 @@ Run    Commit      Stage reached        WNS (ps)  TNS    Hold  Overflow  DRC  Ce
 T0     (none)      detailed placement   +109.5    0      n/a   n/a       n/a  15,002, 98,400 (33.1% SLVT)
 T1     baef2b9     detailed placement   +82.1     0      n/a   n/a       n/a  14,763, 96,997 (0.1% SLVT)
 T2     734d7e2     detailed placement   +57.1     0      n/a   n/a       n/a  14,764, 97,019 (0.1% SLVT)
+T3     95dc63e     detailed routing     -2.3      -2.3   22.1  0         n/a  16,507, 111,765 (0.3% SLVT)
+X3     (95dc63e)   GDS, sign-off        -15.9     -320.8 -9.9  0         2    n/a
+T4     0b67182     global routing       +8.1      0      5.8   stopped   n/a  15,752, 104,536 (1.6% SLVT)
 =====  ==========  ===================  ========  =====  ====  ========  ===  ===========================
 
-Placement slack is taken with ideal clocks and placement parasitics. Hold,
-global-route overflow and DRC are not reached before the clock tree and
-routing.
+Placement slack is taken with ideal clocks and placement parasitics. T3 and
+T4 give the figures of their clock-tree stage (placement parasitics, hold at
+FF for T4 and at SS for T3). X3's timing is sign-off's, on extracted
+parasitics (hold at FF), and its DRC count is the router's markers. Runs use
+eight threads unless their section says otherwise.
 
 2 T0: first placement, SLVT at synthesis
 ========================================
@@ -121,3 +126,83 @@ The share check found no fault on the synthesized netlist (17,049 registers).
 The picture below is T2's.
 
 .. image:: trial_place.png
+
+5 T3 and X3: first clock tree, first routed layout
+==================================================
+
+T3 ran commit ``95dc63e`` on eight threads through scan stitching, the first
+clock tree and global routing, and was stopped in detailed routing to free
+the cores once X3 had answered its questions. X3 is the same flow on the
+working tree that became ``95dc63e``, which differed only in the scan pins'
+budget in func mode and a scan-stitch edit. X3 ran on six threads to GDS,
+and the sign-off command ran on it without the bench groups.
+
+The first tree let the builder make a branch below every clock gate. At the
+clock-tree stage of T3 (placement parasitics, SS):
+
+::
+
+    clk skew                     108.4 ps   (limit 80)
+    clk insertion delay          507.9 ps   (limit 350)
+    clk mean latency             445.3 ps
+    clock slew                   156.2 ps   (limit 60) at clkbuf_leaf_17_clk_trunk/A
+    hold buffers                 2.82 % of cell area
+    cells, cell area             111,765, 16,507 um2
+
+The gated branches were three buffers deep, the builder delayed every other
+branch to match, and two trees (gates and ungated registers) were balanced
+with six delay buffers. X3's global route had no overflow; detailed routing
+took 97 minutes and ended with two M4 spacing markers, one where each corner
+SRAM pair abuts:
+
+::
+
+    violation type: Metal Spacing
+        srcs: inst:u_ingress/u_buffer_low/u_macro net:net18437
+        bbox = (21.0160, 46.3200) - (21.0400, 46.3680) on Layer M4
+
+Sign-off on X3 passed design, size, structure, placement, grid, equiv, rtl,
+macros, lvs, power and ir (VDD 1.73% at the workload's power). It failed:
+
+::
+
+    setup/func/SS      -15.9 ps, u_aes/round_select[2] to u_aes/u_share2 bank; 39 of 34,826 endpoints
+    output_setup/func  -62.4 ps, last flop of chain 15 to scan_out[15] against the seed pins' 410 ps
+    hold/func/FF       -9.9 ps, u_ingress skid register to the ingress SRAM's wd_in; 20 endpoints
+    slew/func/SS       421 pins over 120 ps, worst 221.5 ps at the reset synchronizers' outputs
+    crossings          289 crossings with no entry
+
+Fixes that followed: the tree of T4, crossing entries for the ring handshake
+and both resets, a 100 ps func budget for the scan pins (the specification
+gives them none), a 20% transition margin for repair after the tree and
+after global routing, and a 1.08 um gap between the SRAMs of each corner pair.
+
+6 T4: tree stops at the clock gates
+===================================
+
+T4 (``0b67182``, six threads) reused T3's placement. The builder now stops
+at the clock gates, every gate drives at most 16 registers straight as
+clones at their group's centre, clock buffers and gates are SLVT, and the
+ungated registers are delayed at their root to match. At the clock-tree stage:
+
+======================  ==========  ==========
+Figure (SS)             T3          T4
+======================  ==========  ==========
+skew                    108.4 ps    88.3 ps
+insertion delay         507.9 ps    360.2 ps
+mean latency            445.3 ps    315.9 ps
+clock slew              156.2 ps    158.0 ps
+setup WNS               -2.3 ps     +8.1 ps
+hold buffers (area)     2.82%       1.90%
+cells                   111,765     104,536
+cell area               16,507 um2  15,752 um2
+======================  ==========  ==========
+
+A review of this tree (rows C1 to C6 of the design review) found the causes
+of what was left: gate groups spread over up to 103 um, shared enables at
+up to 797 ps of transition, trunk nets of 113 um, and the ungated branch's
+own 74.5 ps spread. Global routing then needed more than 70 extra iterations
+and dropped the trunk rule on congested nets, since the rule and the M6/M7
+range covered some 250 nets into the gates. T4 was stopped there. T5 takes
+the fixes of the review, treats nets into the gates as leaf nets, and
+starts again from the floorplan for the SRAM gap.
