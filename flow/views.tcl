@@ -6,6 +6,7 @@
 # Run once for each corner, with CORNERS set to that corner alone: with two
 # corners loaded, the fast view takes the slow corner's clock to output.
 
+source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(VIEW_DB)
 set corner $::env(CORNERS)
