@@ -3,11 +3,12 @@
 # Routing layers of the clock nets in a routed database
 # ============================================================================
 
-# Clock nets above the leaves (those that drive only buffers) must route on
-# M6 and M7, and leaf nets (those that reach a clock gate, a register or an
-# SRAM) on M2 to M5. A wire on another layer counts as pin access when it
-# lies within the access window around one of the net's own pins. Figures
-# go to CHECK_REPORT, and the exit status is 1 on any miss.
+# Clock nets above the leaves (those that drive a buffer of the next level)
+# must route on M6 and M7, and leaf nets (those that drive only clock gates,
+# registers and SRAM clock pins) on M2 to M5. A wire on another layer counts
+# as pin access when it lies within the access window around one of the
+# net's own pins. Figures go to CHECK_REPORT, and the exit status is 1 on any
+# miss.
 #
 # With CHECK_GUIDES set, a globally routed database is read instead: its
 # route guides stand for the wires, and a guide of one routing cell on
@@ -27,8 +28,8 @@ proc is_tree_cell {master} {
   return [regexp {^(BUF|CLKBUF|INV|ICG)} [$master getName]]
 }
 
-# The clock gates are the tree's last level, so a net that reaches one is a
-# leaf net.
+# The clock gates are the tree's last level. A net that drives a buffer is
+# above the last buffer level, whatever else it drives.
 proc is_buffer {master} {
   return [regexp {^(BUF|CLKBUF|INV)} [$master getName]]
 }
@@ -45,14 +46,14 @@ foreach port {clk ring_clk} {
     if {[dict exists $nets [$net getName]]} {
       continue
     }
-    set leaf 0
+    set leaf 1
     foreach load [$net getITerms] {
       if {[$load isOutputSignal]} {
         continue
       }
       set inst [$load getInst]
-      if {![is_buffer [$inst getMaster]]} {
-        set leaf 1
+      if {[is_buffer [$inst getMaster]]} {
+        set leaf 0
       }
       if {![is_tree_cell [$inst getMaster]]} {
         continue

@@ -26,8 +26,14 @@ switch $::env(CHECK_PARASITICS) {
   placement      { estimate_parasitics -placement }
   global_routing { estimate_parasitics -global_routing }
   extracted {
+    # The extraction reaches the timer only through a SPEF read for the
+    # corner. Without it every wire is ideal, which read 259 ps of insertion
+    # delay and 34 ps of clock slew where sign-off saw 169 ps.
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef [file join [file dirname $::env(CHECK_REPORT)] check_clock_tree_$corner.spef]
+    write_spef $spef
+    read_spef -corner $corner $spef
   }
   default { error "check_clock_tree: unknown parasitics $::env(CHECK_PARASITICS)" }
 }
