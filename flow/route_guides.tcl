@@ -35,8 +35,8 @@ proc is_tree_cell {inst} {
   return [regexp {^(BUF|CLKBUF|INV|ICG)} [[$inst getMaster] getName]]
 }
 
-# The clock gates are the tree's last level, so a net that reaches one is a
-# leaf net.
+# The clock gates are the tree's last level. A net that drives a buffer is
+# above the last buffer level, whatever else it drives.
 proc is_buffer {inst} {
   return [regexp {^(BUF|CLKBUF|INV)} [[$inst getMaster] getName]]
 }
@@ -53,14 +53,14 @@ foreach port {clk ring_clk} {
     if {[dict exists $nets [$net getName]]} {
       continue
     }
-    set leaf 0
+    set leaf 1
     foreach load [$net getITerms] {
       if {[$load isOutputSignal]} {
         continue
       }
       set inst [$load getInst]
-      if {![is_buffer $inst]} {
-        set leaf 1
+      if {[is_buffer $inst]} {
+        set leaf 0
       }
       if {![is_tree_cell $inst]} {
         continue

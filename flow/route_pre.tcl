@@ -22,8 +22,10 @@ set ::env(SLEW_MARGIN) $::env(TREE_SLEW_MARGIN)
 # The tree's nets above its leaves, from each clock pin's buffer to the last
 # buffers, get double spacing on M6 and M7. The width stays at the minimum,
 # since the deck rejects M6 and M7 wires at an even multiple of it (M6.W.3,
-# M7.W.3) and the width table's next step is five times it. Nets from the
-# last buffers to the clock gates and registers are leaf nets.
+# M7.W.3) and the width table's next step is five times it. A net that
+# drives a buffer is above the last buffer level, whatever else it drives,
+# and nets that drive only clock gates, registers and SRAM clock pins are
+# leaf nets.
 set block [ord::get_db_block]
 create_ndr -name clock_trunk -spacing {M6:M7 *2} -width *1
 set trunk 0
@@ -31,19 +33,18 @@ foreach port {clk ring_clk} {
   set pending [list [[$block findBTerm $port] getNet]]
   while {[llength $pending]} {
     set pending [lassign $pending net]
-    set leaf 0
+    set leaf 1
     foreach load [$net getITerms] {
       if {[$load isOutputSignal]} {
         continue
       }
       set inst [$load getInst]
       if {[regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]]} {
+        set leaf 0
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend pending $output
         }
-      } else {
-        set leaf 1
       }
     }
     if {!$leaf} {
