@@ -19,12 +19,14 @@ T2     734d7e2     detailed placement   +57.1     0      n/a   n/a       n/a  14
 T3     95dc63e     detailed routing     -2.3      -2.3   22.1  0         n/a  16,507, 111,765 (0.3% SLVT)
 X3     (95dc63e)   GDS, sign-off        -15.9     -320.8 -9.9  0         2    n/a
 T4     0b67182     global routing       +8.1      0      5.8   stopped   n/a  15,752, 104,536 (1.6% SLVT)
+T5     b68033d     GDS, sign-off        -16.3     -361.4 +1.1  0         0    16,362, 107,925 (2.8% SLVT)
 =====  ==========  ===================  ========  =====  ====  ========  ===  ===========================
 
 Placement slack is taken with ideal clocks and placement parasitics. T3 and
 T4 give the figures of their clock-tree stage (placement parasitics, hold at
-FF for T4 and at SS for T3). X3's timing is sign-off's, on extracted
-parasitics (hold at FF), and its DRC count is the router's markers. Runs use
+FF for T4 and at SS for T3). The timing of X3 and T5 is sign-off's, on
+extracted parasitics (hold at FF), and their DRC count is the router's
+markers. runs/signoff.csv holds the figures that sign-off recorded for T5. Runs use
 eight threads unless their section says otherwise.
 
 2 T0: first placement, SLVT at synthesis
@@ -206,3 +208,68 @@ and dropped the trunk rule on congested nets, since the rule and the M6/M7
 range covered some 250 nets into the gates. T4 was stopped there. T5 takes
 the fixes of the review, treats nets into the gates as leaf nets, and
 starts again from the floorplan for the SRAM gap.
+
+7 T5: groups by span, repaired enables, routed to GDS
+=====================================================
+
+T5 ran commit ``b68033d`` on eight threads from the floorplan, which now
+stands the SRAMs of each corner pair 1.08 um apart, with the review's fixes
+in the tree stage (gate groups of at most 16 registers within 20 um,
+transition repair after the split, a buffer every 50 um, the ungated branch
+balanced on the middle of its span) and nets into the clock gates counted
+as leaf nets. The split made 2,157 gate copies.
+
+Global routing ended with no overflow after 5 extra iterations, and detailed
+routing took 53 minutes and ended with no violation:
+
+::
+
+    Total          6818304       1424908           20.90%             0 /  0 /  0
+    [INFO DRT-0199]   Number of violations = 0.
+    Design area 26381 um^2 57% utilization.
+
+The tree came out worse than T4's at the tree stage (skew 118.4 ps and
+insertion delay 383.8 ps at placement parasitics), since the ICG copies
+nearly doubled the builder's sinks and its balance across them is coarse.
+Three probes on T5's placement, each taking back one of the tree changes,
+kept the gated registers' spread at 90 to 97 ps, so the span split is the
+cause. On the routed and extracted layout at SS the own check reads:
+
+::
+
+    slow   func  clk skew (ps)                           100.3     80.0  MISS
+    slow   func  clk insertion delay (ps)                342.6    350.0  ok
+    slow   func  clk clock slew (ps)                     156.7     60.0  MISS
+    slow   func    worst at clkbuf_leaf_94_clk_trunk/A
+    fast   func  clk skew (ps)                            85.4     80.0  MISS
+
+The slew is on one trunk net that drives eleven last-level buffers, an SRAM
+clock buffer and a gate copy over some 110 um. That net, and 50 others that
+drive buffers and registers or gates together, counted as leaf nets in the
+flow, so they took neither the trunk rule nor M6 and M7: the layer check
+finds 51 nets above the leaves off M6 and M7 for 1,848 um in all. The
+definition is corrected in the flow (not yet run) and in the check.
+
+An earlier version of the clock check read the extraction without handing
+it to the timer and reported 259 ps of insertion delay and 34 ps of slew.
+Sign-off's 160 to 169 ps at one trunk buffer showed the fault, and the check
+now reads a SPEF for its corner.
+
+Sign-off on T5 (``signoff run signoff/aydin_gcm.toml --record`` at commit
+``e061b3d``, which changed no flow input) passed lock, design, size, bench,
+coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement,
+macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics,
+sdc, constrained, exceptions and goals. It left three checks open:
+
+::
+
+    setup/func/SS   -16.3 ps, u_aes/round_select[2] to u_aes/u_share2 bank; 73 of 36,983 endpoints
+    port_skew/SS    seed port registers 52.6 ps after the mean (at most 45.5); 64 of 1,076
+    slew/func/SS    141 pins over 120 ps, worst 201 ps at u_ring_reset/_06_/A
+    figures: synth_cells=91820 cell_area_um2=16362 power_mw=111 ir_drop_pct=1.82
+
+Compared with X3, routing is clean, hold is met (+1.1 ps at FF against
+-9.9 ps), transitions over the limit fell from 421 pins to 141, and the
+setup miss is unchanged on the same round-select paths. Not run on T5: an
+ECO on the routed database, which is the next step for the setup miss.
+

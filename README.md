@@ -9,62 +9,89 @@ in OpenROAD-flow-scripts on ASAP7 at 909 ps (1.1 GHz) at SS, 0.63 V, 100 C,
 with the grade's aging derates. `LANES` = 4 masked S-box lanes give 40 cycles
 a block, or 3.5 Gb/s.
 
-![Placed trial layout, run T2](runs/trial_place.png)
+![Routed layout, run T5](runs/final_layout.png)
 
-The design is not signed off. It is placed on its floorplan with scan flops
-in, and the clock tree, routing and sign-off runs are still to come.
+**The design is not signed off.** It is routed and streamed to GDS (run T5),
+and `signoff run` has run on it in both modes (`func` and `shift`). The
+misses stand in `signoff/pending` with their figures and in the table below.
+
+The RTL is frozen at commit `734d7e2`: no RTL change has been made since, and
+the runs of this pass called for none. The floorplan gives a die of
+283.500 x 177.120 um.
 
 ## Targets
 
 The table gives each target of the specification against the latest measured
 figure and the run that made it. Runs are described in `runs/README.rst`.
-Placement figures of run T2 come from commit `734d7e2`, as do the bench,
-coverage and mutant figures.
+Run T5 was built from commit `b68033d`, and the sign-off run on it, with
+the bench, coverage and mutant figures, came from commit `e061b3d`, which
+changed no flow input. Commits after `e061b3d` change the flow and the own
+clock checks (see Status) and have not been run to GDS yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 909 ps, derates and 30 ps uncertainty | WNS >= 0 | +57.1 ps after placement, ideal clocks | T2 |
-| Setup and hold at FF, with routing parasitics | >= 0 | not yet run | |
+| Setup at SS, 909 ps, derates and 30 ps uncertainty | WNS >= 0 | -16.3 ps, 73 of 36,983 endpoints (TNS -361 ps) | T5, sign-off |
+| Hold at FF, derates and 10 ps uncertainty | >= 0 | met (no endpoint misses) | T5, sign-off |
+| Skew, all registers | <= 80 ps | 100.3 ps SS, 85.4 ps FF | T5, own check |
+| Insertion delay | <= 350 ps | 342.6 ps SS, 247.6 ps FF | T5, own check |
+| Clock slew, every tree pin | <= 60 ps | 156.7 ps SS, 169.0 ps FF, one trunk net | T5, own check |
+| Data transition | <= 120 ps | 141 pins over at SS (worst 201 ps), 43 at TT, 36 at FF | T5, sign-off |
+| Clock nets above the leaves on M6 and M7 | every net | 51 nets leave them for 1,848 um | T5, own check |
+| Hold buffers | < 8% of cell area | 2.21% | T5, own check |
+| SLVT share | <= 28% of cells | 2.82% | T5, own check |
+| Static IR drop | <= 2% per rail | 1.82% VDD, 1.54% VSS (estimate, SRAM power as specified) | T5, sign-off |
+| Starting utilization | 52% | 52.08% | T5, own check |
+| Outline | 1.6:1, long edge south | 283.500 x 177.120 um (1.601) | T5, own check |
+| South and north pins | 587 and 172, in interface order | 587 and 172, order checked | T5, own check |
+| Scan | 16 balanced chains | 16 chains of 1,051 or 1,052 flops, 2 lockup latches, flushed | T5, own checks |
+| Share separation, single mask use | no fault | no fault on the final netlist (19,208 registers) | T5, own check |
+| Routing and DRC | no violation | router 0, deck 0 outside the 17 rule classes that stock blocks break too | T5, sign-off |
 | Sustained 1 KB workload | <= 42 cycles a block | 40.47 | bench `+test=workload` |
-| Starting utilization | 52% | 52.03% | T2 |
-| Outline | 1.6:1, long edge south | 283.500 x 177.120 um (1.601) | T2 |
-| South and north pins | 587 and 172, in interface order | 587 and 172, order checked | T2 |
-| SLVT share | <= 28% of cells | 0.1% after placement | T2 |
-| Cells | about 50,000 | 91,829 at synthesis, 97,019 placed | T2 |
-| Share separation, single mask use | no fault | no fault on the synthesized netlist | T2 |
-| Mutants | 85% of 30, 70% of 20 in control | 93% and 95% | signoff `mutants` |
-| Coverage | 90% of lines and of branches | 99.8% and 99.2% | signoff `coverage` |
-| Skew and insertion delay | <= 80 ps, <= 350 ps | not yet run | |
-| Clock and data slew | <= 60 ps, <= 120 ps | not yet run | |
-| Hold buffers | < 8% of cell area | not yet run | |
-| Static IR drop | <= 2% per rail | not yet run | |
-| Clock nets above the leaves on M6 and M7 | every net | not yet run | |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | sign-off `mutants` |
+| Coverage | 90% of lines and of branches | 100% and 100% (three justified exclusions) | sign-off `coverage` |
+| Cells | about 50,000 | 91,8xx at synthesis, 107,925 placed and routed | T5 |
 
-The cell count is nearly twice the planned 50,000. `LANES` = 4 is the
+The cell count is about twice the planned 50,000. `LANES` = 4 is the
 smallest count that meets the throughput goal, so the planned size was
 corrected in the specification instead, and the design was neither padded
-nor cut.
+nor cut. Figures that rest on the SRAMs' typical-only timing view are
+estimates.
 
 ## Status
 
-Closed: the specification, interface and review table (`doc/`), the Python
-reference model and its known-answer checks (`model/`, `tests/model/`), the
-full RTL at `LANES` = 4 (`rtl/`), the self-checking testbench with twelve
-runs (`tb/`), unit benches for each unit (`tests/unit/`), constraints for the
-`func` and `shift` modes (`constraints/`), the grade set-up, synthesis,
-floorplan, macro and pin placement, power grid, scan-flop swap and placement
-scripts (`flow/`), the share-separation check, and the four-state reset
-simulation (`scripts/reset_sim.sh`, 10 passed).
+Closed: the specification, interface, integration notes and review table
+(`doc/`), the Python reference model (`model/`, `tests/model/`), the RTL at
+`LANES` = 4 (`rtl/`), the self-checking testbench with twelve runs (`tb/`),
+unit benches (`tests/unit/`), constraints for `func` and `shift`
+(`constraints/`), the flow from synthesis through scan stitching, clock
+tree, routing, ECO and GDS (`flow/`), the hand-off views (`make views`), and
+the project's own checks (`scripts/`).
 
-Open: scan chain stitching and the scan flush simulation, the clock tree,
-routing, GDS, the sign-off run in both modes, and the hand-off views. Three
-mutants of the default draw survive. One changes only mask values, which no
-port can show. One releases the ring node's port reset a ring cycle early,
-which the ports do not show because the ring node also waits for its
-internal reset. The third makes the sequencer treat every waiting packet as
-one of the loading flow's, and no run yet checks that packets of other flows
-keep moving while a load waits. The open items of sign-off stand in
-`signoff/pending`.
+Open:
+- Setup at SS misses by 16.3 ps on 73 endpoints, all on the block cipher's
+  round select into the share banks (14 levels). The ECO stage that is to
+  repair the last misses on the routed database is not built yet: a trial on
+  X3 repaired them in its own timing with 50 resizes, but its detailed route
+  of the touched nets reran the whole design at 20 GB and did not fit beside
+  the main run.
+- The clock tree misses skew (100.3 ps at SS against 80 ps) and clock slew
+  (157 ps at one trunk net against 60 ps). Three trees were built (T3, T4,
+  T5), and `runs/README.rst` gives each one's figures and cause. 51 nets
+  above the last buffer level leave M6 and M7, which fails exit criterion 2;
+  the flow's definition of those nets is corrected but not yet run.
+- Sign-off also finds data transitions over 120 ps (141 pins at SS, worst
+  201 ps at the reset synchronizers' output inverters) and the seed port's
+  registers clocked 52.6 ps after the mean arrival against its 45.5 ps limit
+  for port registers.
+- Two mutants of the default draw survive with no port or specified
+  behaviour that could show them: a Trivium state bit that changes only mask
+  values, and the ring node's first port-reset stage never reset, which the
+  ring node's internal reset hides for every reset that spans a ring clock
+  edge (section 8.3 of the interface requires four).
+- The requirements plan about 50,000 cells; the locked limit says 100,000.
+  The design has 107,925 as placed (row `lock_cells` of `signoff/pending`).
+- The hand-off views in `build/views/` come from T5, which is not signed
+  off.
 
 ## Use
 
@@ -74,18 +101,25 @@ The test command, which CI runs, is
 
 It runs `signoff run signoff/aydin_gcm.toml --only lock,design,bench,coverage,mutants`,
 the share-separation check on the synthesized netlist, the four-state reset
-simulation, the flow through
-global placement with its checks for unconstrained endpoints, constraints
-that match nothing, illegal macros and unconnected supplies, `signoff run
---early` on the placed database, the floorplan check, and the unit benches.
-`make place` runs the flow through detailed placement and writes
-`build/place_timing.txt`. Every stage keeps its database in `build/` and
-runs again only when the content of its inputs changes.
+simulation, the flow through global placement with its checks for
+unconstrained endpoints, constraints that match nothing, illegal macros and
+unconnected supplies, `signoff run --early` on the placed database, the
+floorplan and scan-chain checks, and the unit benches.
+
+`make signoff` rebuilds every stage to GDS, runs `signoff run` in both modes
+and records its figures in `runs/signoff.csv`, then runs the project's own
+checks: clock layers, skew, insertion delay and clock slew at SS and FF in
+both modes, hold-buffer and SLVT shares, the floorplan and scan chains on
+the final database, share separation on the final netlist, the scan flush
+simulation and the four-state reset simulation on the final netlist. It
+fails where any of them fails. `make views` writes the hand-off views into
+`build/views/`. Every stage keeps its database in `build/` and runs again
+only when the content of its inputs changes.
 
 The project needs the machine's `signoff` command (sign-off is its verdict,
 and only SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME`
-with the asap7 platform, OpenROAD, Yosys, Verilator, Icarus Verilog and
-Python 3.11 with its standard library.
+with the asap7 platform, OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout
+and Python 3.11 with its standard library.
 
 ## Layout of the repository
 
@@ -94,10 +128,10 @@ Python 3.11 with its standard library.
 | `rtl/` | the design, one module per file |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the Python reference model |
-| `doc/` | specification, interface and design review |
+| `doc/` | specification, interface, integration notes and design review |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS configuration and Tcl hooks |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `tests/` | unit benches, test cases and fixtures |
-| `runs/` | run table and records |
+| `tests/` | unit benches, scan and reset benches, test cases and fixtures |
+| `runs/` | run table, records and the layout picture |
