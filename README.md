@@ -31,7 +31,8 @@ clock checks (see Status) and have not been run to GDS yet.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Setup at SS, 909 ps, derates and 30 ps uncertainty | WNS >= 0 | -16.3 ps, 73 of 36,983 endpoints (TNS -361 ps) | T5, sign-off |
-| Hold at FF, derates and 10 ps uncertainty | >= 0 | met (no endpoint misses) | T5, sign-off |
+| Hold at FF, derates and 10 ps uncertainty | >= 0 | +1.1 ps | T5, sign-off |
+| Bench on the synthesized and final netlists | every run passes | 12 runs from four starts on each, all pass | T5, sign-off `gatesim` |
 | Skew, all registers | <= 80 ps | 100.3 ps SS, 85.4 ps FF | T5, own check |
 | Insertion delay | <= 350 ps | 342.6 ps SS, 247.6 ps FF | T5, own check |
 | Clock slew, every tree pin | <= 60 ps | 156.7 ps SS, 169.0 ps FF, one trunk net | T5, own check |
@@ -49,7 +50,7 @@ clock checks (see Status) and have not been run to GDS yet.
 | Sustained 1 KB workload | <= 42 cycles a block | 40.47 | bench `+test=workload` |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | sign-off `mutants` |
 | Coverage | 90% of lines and of branches | 100% and 100% (three justified exclusions) | sign-off `coverage` |
-| Cells | about 50,000 | 91,8xx at synthesis, 107,925 placed and routed | T5 |
+| Cells | about 50,000 | 91,820 at synthesis, 107,925 placed and routed | T5 |
 
 The cell count is about twice the planned 50,000. `LANES` = 4 is the
 smallest count that meets the throughput goal, so the planned size was
@@ -64,7 +65,7 @@ Closed: the specification, interface, integration notes and review table
 `LANES` = 4 (`rtl/`), the self-checking testbench with twelve runs (`tb/`),
 unit benches (`tests/unit/`), constraints for `func` and `shift`
 (`constraints/`), the flow from synthesis through scan stitching, clock
-tree, routing, ECO and GDS (`flow/`), the hand-off views (`make views`), and
+tree, routing and GDS (`flow/`), the hand-off views (`make views`), and
 the project's own checks (`scripts/`).
 
 Open:
@@ -88,8 +89,11 @@ Open:
   values, and the ring node's first port-reset stage never reset, which the
   ring node's internal reset hides for every reset that spans a ring clock
   edge (section 8.3 of the interface requires four).
-- The requirements plan about 50,000 cells; the locked limit says 100,000.
-  The design has 107,925 as placed (row `lock_cells` of `signoff/pending`).
+- The requirements plan about 50,000 cells, and the locked limit says
+  100,000, against which sign-off's size check counts 84,834 cells without
+  buffers and ties.
+  The design has 107,925 cells as placed (row `lock_cells` of
+  `signoff/pending`).
 - The hand-off views in `build/views/` come from T5, which is not signed
   off.
 
