@@ -1245,6 +1245,33 @@
     // reseed: exponent 8, overdue reseed, engine going on
     // ==========================================================================
 
+    // Reads are spread over a random few clk cycles each, so that a bit which
+    // changes from cycle to cycle cannot pass by being sampled in step.
+    static task check_overdue(input bit expected, input string when);
+      logic [31:0] status;
+      for (int i = 0; i < 10; i++) begin
+        wait_cycles(rnd_below(12));
+        ring_read(REG_STATUS, status);
+        if (status[1] != expected)
+          fail($sformatf("STATUS %08h %s: reseed overdue should read %0d (read %0d of 10)", status, when,
+                         expected, i + 1));
+      end
+    endtask
+
+    // Words are let through until the open request holds this many. The hold
+    // changes between a rising edge and the driver's falling edge only.
+    static task release_seed_until(input int words);
+      forever begin
+        @(posedge clk);
+        #(period_ns / 4.0);
+        if (seed_in_request && seed_window_words + int'(seed_valid && !seed_taken) >= words) begin
+          seed_hold = 1;
+          return;
+        end
+        seed_hold = 0;
+      end
+    endtask
+
     static task test_reseed();
       int           flow;
       logic [127:0] key;
@@ -1271,6 +1298,7 @@
                          seed_rise_cycle[i + 1]));
       end
       wait_idle(40000);
+      check_overdue(1'b0, "while reseeds are answered in time");
 
       // hold the seed words back
       seed_hold = 1;
@@ -1280,10 +1308,26 @@
       send_encrypt(flow, random_bytes(5), random_bytes(100));
       send_good_decrypt(flow, key, random_bytes(5), random_bytes(100), 0);
       wait_idle(40000);
+      check_overdue(1'b1, "with the seed words held back");
+
+      // Seven words are let through just after an interval starts, and STATUS
+      // is read before that interval ends, so a bit cleared by any word shows.
+      while ((cycle - seed_rise_cycle[first]) % 256 != 4) @(negedge clk);
+      release_seed_until(7);
+      wait_cycles(4);
+      if (seed_window_words != 7)
+        fail($sformatf("overdue request holds %0d seed words, expected 7", seed_window_words));
+      ring_read(REG_STATUS, status);
+      if ((cycle - seed_rise_cycle[first]) % 256 < 4)
+        fail("STATUS read after seven seed words was answered past the interval end");
+      if (!status[1]) fail($sformatf("STATUS %08h no longer shows the reseed overdue after seven words", status));
+      check_overdue(1'b1, "after seven of the eight words");
+
       seed_hold = 0;
       wait_cycles(600);
       ring_read(REG_STATUS, status);
       if (status[1]) fail($sformatf("STATUS %08h still shows the reseed overdue", status));
+      check_overdue(1'b0, "after the overdue reseed completed");
 
       // the overdue request took its eight words, and no second one was stacked
       for (int i = first; i < seed_rise_cycle.size(); i++)
