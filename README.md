@@ -84,11 +84,14 @@ Open:
   201 ps at the reset synchronizers' output inverters) and the seed port's
   registers clocked 52.6 ps after the mean arrival against its 45.5 ps limit
   for port registers.
-- Two mutants of the default draw survive with no port or specified
-  behaviour that could show them: a Trivium state bit that changes only mask
-  values, and the ring node's first port-reset stage never reset, which the
-  ring node's internal reset hides for every reset that spans a ring clock
-  edge (section 8.3 of the interface requires four).
+- Sign-off's mutant draw on T5 caught 27 of 30. One survivor, the
+  reseed-overdue bit inverted, now fails the reseed run, which reads the bit
+  repeatedly; sign-off's mutants check has not run again since. Two survive
+  with no port or specified behaviour that could show them: a Trivium state
+  bit that changes only mask values, and the ring node's first port-reset
+  stage never reset, which the ring node's internal reset hides for every
+  reset that spans a ring clock edge (section 8.3 of the interface requires
+  four).
 - The requirements plan about 50,000 cells, and the locked limit says
   100,000, against which sign-off's size check counts 84,834 cells without
   buffers and ties.
