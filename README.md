@@ -97,6 +97,12 @@ Open:
   buffers and ties.
   The design has 107,925 cells as placed (row `lock_cells` of
   `signoff/pending`).
+- The interface leaves four reseed details open, which the bench does not
+  judge: whether the first interval after the masks are ready asks for
+  words, whether `seed_ready` may drop in the middle of a request (the RTL
+  toggles it after the seventh word), the cycle on which the overdue bit
+  sets and clears, and a smaller RESEED written while a reseed is pending,
+  which ends the interval at once.
 - The hand-off views in `build/views/` come from T5, which is not signed
   off.
 
