@@ -48,7 +48,7 @@ clock checks (see Status) and have not been run to GDS yet.
 | Share separation, single mask use | no fault | no fault on the final netlist (19,208 registers) | T5, own check |
 | Routing and DRC | no violation | router 0, deck 0 outside the 17 rule classes that stock blocks break too | T5, sign-off |
 | Sustained 1 KB workload | <= 42 cycles a block | 40.47 | bench `+test=workload` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (27 of 30 at `e061b3d`) | sign-off `mutants` at `d38ce3e` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (27 of 30 at `e061b3d`) | sign-off `mutants` at `e3d6203` |
 | Coverage | 90% of lines and of branches | 100% and 100% (three justified exclusions) | sign-off `coverage` |
 | Cells | about 50,000 | 91,820 at synthesis, 107,925 placed and routed | T5 |
 
@@ -86,7 +86,7 @@ Open:
   for port registers.
 - Sign-off's mutant draw on T5 caught 27 of 30. One survivor, the
   reseed-overdue bit inverted, now fails the reseed run, which reads the bit
-  repeatedly, and the mutants check on commit `d38ce3e` caught 28 of 30 and
+  repeatedly, and the mutants check on commit `e3d6203` (CI) caught 28 of 30 and
   20 of 20. Two survive with no port or specified behaviour that could show
   them: a Trivium state bit that changes only mask values, and the ring
   node's first port-reset stage never reset, which the ring node's internal
