@@ -91,3 +91,7 @@ fakeram_256x64 = 2.0
 [[goal]]
 figure = "bench_cycles_per_block"
 max = 42.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 50214.0
