@@ -119,7 +119,7 @@ REPORTS := $(BUILD)/orfs/reports/asap7/aydin_gcm/base
 # for the scan flush simulation lands in the build folder.
 .PHONY: global_place do-global_place place do-place
 global_place: floorplan
-	$(call run_stage,global_place,cat flow/scan_stitch.tcl flow/netlist_paths.tcl; $(FLOW_SETTINGS),floorplan,$(BUILD)/global_place.odb)
+	$(call run_stage,global_place,cat flow/scan_stitch.tcl flow/netlist_paths.tcl flow/mode_buffers.tcl; $(FLOW_SETTINGS),floorplan,$(BUILD)/global_place.odb)
 
 do-global_place:
 	cp constraints/flow.sdc $(RESULTS)/2_floorplan.sdc

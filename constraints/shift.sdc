@@ -112,10 +112,9 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]  ;# asynchronous pins 
 # Crossings between clk and ring_clk
 # ----------------------------------------------------------------------------
 
-# While shifting, the functional crossings carry nothing that is captured, and
-# a chain passes between the domains only through a lockup latch. The
-# functional bound of one core cycle is kept.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]  ;# same bound back
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]  ;# lockup latches hold the chains
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]  ;# lockup latches hold the chains
+# The tester drives clk and ring_clk from one source, in phase, so in shift
+# the two clocks are synchronous and every path between them is timed for
+# setup and hold. A chain crosses between the domains only through a lockup
+# latch on the launching clock, which holds the bit for half a period. With
+# scan_enable held at 1 every scan flop takes SI, and the Liberty's D checks
+# apply only with SE at 0, so the functional crossings end at no check.

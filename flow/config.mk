@@ -64,8 +64,10 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The die is sized from the synthesized area in the floorplan hook. The margin
-# of 16 rows leaves room for the pins' escapes and the edge of the grid.
+# The outline is fixed since RTL freeze, when 52% starting utilization gave
+# it. The margin of 16 rows leaves room for the pins' escapes and the edge of
+# the grid.
+export FLOORPLAN_DIE          = 283.500 177.120
 export FLOORPLAN_UTILIZATION  = 52
 export FLOORPLAN_ASPECT_RATIO = 1.6
 export FLOORPLAN_MARGIN       = 4.32
@@ -108,6 +110,8 @@ export PLACE_DENSITY       = 0.62
 # Cells that placement and repair add join the supplies after each step. The
 # chains are stitched once the cells have their global places.
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export MODE_BUFFER            = BUFx12f_ASAP7_75t_R
+export MODE_BUFFER_STEP       = 60
 export POST_RESIZE_TCL        = $(FLOW_DIR)/supply_connect.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/supply_connect.tcl
 export GPL_TIMING_DRIVEN   = 1
@@ -147,21 +151,25 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
 export PRE_CTS_TCL        = $(FLOW_DIR)/cts_pre.tcl
 export CLOCK_INPUT_BUFFER = BUFx24_ASAP7_75t_SL
 export CLOCK_GATE_CELL    = ICGx4_ASAP7_75t_SL
+export CLOCK_GATE_SIZES   = 3 ICGx2_ASAP7_75t_SL 6 ICGx4_ASAP7_75t_SL 16 ICGx5p33DC_ASAP7_75t_SL
 export CLOCK_GATE_SINKS   = 16
 export CLOCK_GATE_SPAN    = 20
 export SRAM_CLOCK_BUFFER  = BUFx24_ASAP7_75t_SL
 export CLOCK_DELAY_BUFFER = BUFx12f_ASAP7_75t_SL
 export CLOCK_DELAY_STEP   = 22
 export TREE_SLEW_MARGIN   = 20
+export TRUNK_SLEW_TARGET  = 40
+export TRUNK_FANOUT       = 12
 export POST_CTS_TCL       = $(FLOW_DIR)/cts_post.tcl
 
 # Timing is repaired in the hook, once the SDC has been read with the tree.
-# The flow's derates already take SS's late and FF's early figure at both
-# corners, 4 points beyond sign-off on a fast capture clock, and global
-# routing repairs again on its own estimates, so hold needs only 5 ps more.
+# In T5 setup lost 25 ps from this stage's estimate to the extracted layout
+# (+8.4 to -16.3 ps) and hold lost 4.6 ps from global route (+5.7 to +1.1
+# ps), and the block is to keep 5 ps of hold for flat timing at the top. The
+# margins cover those losses.
 export SKIP_CTS_REPAIR_TIMING = 1
-export SETUP_SLACK_MARGIN     = 0
-export HOLD_SLACK_MARGIN      = 5
+export SETUP_SLACK_MARGIN     = 30
+export HOLD_SLACK_MARGIN      = 12
 
 # ----------------------------------------------------------------------------
 # Routing

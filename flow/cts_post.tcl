@@ -102,6 +102,130 @@ global_connect
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Trunk nets
+# ----------------------------------------------------------------------------
+
+# The builder's last tree level drives up to 18 buffers over as much as
+# 190 um, and in T5 such nets reached 157 ps of clock slew at SS and pulled
+# their registers 40 ps late. A trunk net whose slew at any load is over
+# TRUNK_SLEW_TARGET, or with more than TRUNK_FANOUT loads, is split in two
+# halves along its longer side, and the second half gets a copy of the
+# driver. Each driver then stands at the centre of its half. Only the last
+# trunk level is split: higher up, a copy far from its sibling lengthened the
+# net above more than it relieved the one below.
+proc trunk_nets {port} {
+  set found {}
+  set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set buffers 0
+    set above 0
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} {
+        continue
+      }
+      set inst [$load getInst]
+      if {[regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          incr buffers
+          lappend pending $output
+          foreach below [$output getITerms] {
+            if {![$below isOutputSignal] && [regexp {^(BUF|CLKBUF)} [[[$below getInst] getMaster] getName]]} {
+              set above 1
+            }
+          }
+        }
+      }
+    }
+    set driver [driver_of $net]
+    if {$buffers && !$above && $driver ne "NULL" && [regexp {^(BUF|CLKBUF)} [[[$driver getInst] getMaster] getName]]} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+proc load_slew {net} {
+  set worst 0.0
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} {
+      continue
+    }
+    set pin [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "cts_post: no timing pin for [[$load getInst] getName]"
+    }
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+proc split_trunk {net index} {
+  set block [ord::get_db_block]
+  set driver [[driver_of $net] getInst]
+  set loads {}
+  foreach load [$net getITerms] {
+    if {![$load isOutputSignal]} {
+      set box [[$load getInst] getBBox]
+      lappend loads [list $load [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split_$index"]
+  set copy_net [odb::dbNet_create $block "[$net getName]_split_$index"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach load [lrange $sorted $half end] {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  foreach inst [list $driver $copy] group [list [lrange $sorted 0 $half-1] [lrange $sorted $half end]] {
+    set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+}
+
+set splits 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  estimate_parasitics -placement
+  set before $splits
+  foreach port {clk ring_clk} {
+    foreach net [trunk_nets $port] {
+      # a pin's own buffer stays where it is, and two loads are no split
+      set loads [expr {[llength [$net getITerms]] - 1}]
+      if {$loads < 3 || [[[driver_of $net] getInst] getPlacementStatus] eq "LOCKED"} {
+        continue
+      }
+      set slew [load_slew $net]
+      if {$slew > $::env(TRUNK_SLEW_TARGET) || $loads > $::env(TRUNK_FANOUT)} {
+        utl::info FLW 916 [format "cts_post: %s split, %d loads, %.1f ps" [$net getName] $loads $slew]
+        split_trunk $net $splits
+        incr splits
+      }
+    }
+  }
+  if {$splits == $before} {
+    break
+  }
+}
+global_connect
+detailed_placement
+utl::info FLW 917 "cts_post: $splits trunk nets split"
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 

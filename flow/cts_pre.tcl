@@ -136,10 +136,25 @@ foreach inst $gates {
 }
 global_connect
 
-# every gate in the clock buffers' Vt and size
+# Each gate is sized for its registers. With one size for all, T5's gates
+# took 19 ps with one register and 33 ps with sixteen, 14 ps of the skew.
+# CLOCK_GATE_SIZES lists the most registers each master serves.
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && [$inst getMaster] ne $gate_master} {
-    $inst swapMaster $gate_master
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set registers [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
+  foreach {most name} $::env(CLOCK_GATE_SIZES) {
+    if {$registers <= $most} {
+      break
+    }
+  }
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "cts_pre: no master $name"
+  }
+  if {[$inst getMaster] ne $master} {
+    $inst swapMaster $master
   }
 }
 # The builder would move each clock pin's buffer to the root of its tree,
@@ -157,4 +172,4 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
-utl::info FLW 913 "cts_pre: [llength $gates] clock gates and $clones copies, [$gate_master getName], each at the centre of its registers"
+utl::info FLW 913 "cts_pre: [llength $gates] clock gates and $clones copies, each at the centre of its registers"

@@ -1,11 +1,12 @@
 # ============================================================================
 # floorplan.tcl
-# Die and core sized from the synthesized area
+# Fixed outline and the utilization it gives
 # ============================================================================
 
-# Sourced before initialize_floorplan. The core holds the synthesized cells,
-# with each plain flop counted at its scan twin's size, and the SRAMs, at the
-# starting utilization. The die keeps the outline's aspect ratio.
+# Sourced before initialize_floorplan. The outline was set at RTL freeze from
+# the synthesized area at the starting utilization, and is held since then,
+# so an RTL change moves the utilization and not the die. The utilization
+# counts each plain flop at its scan twin's size, and the SRAMs.
 
 # The flow removes dead logic next, so it is removed first here.
 eliminate_dead_logic
@@ -14,9 +15,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set db    [ord::get_db]
 
-set utilization [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
-set ratio       $::env(FLOORPLAN_ASPECT_RATIO)
-set margin      $::env(FLOORPLAN_MARGIN)
+set margin [expr {$::env(FLOORPLAN_MARGIN)}]
 
 # ----------------------------------------------------------------------------
 # Synthesized area
@@ -45,17 +44,12 @@ foreach inst [$block getInsts] {
   }
 }
 set placed_area [expr {$cell_area + $scan_area + $macro_area}]
-set core_area   [expr {$placed_area / $utilization}]
 
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
 
-# Solve (ratio * H - 2m) (H - 2m) = core area for the die height H.
-set b [expr {2.0 * $margin * ($ratio + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_area}]
-set die_height [expr {($b + sqrt($b * $b - 4.0 * $ratio * $c)) / (2.0 * $ratio)}]
-set die_width  [expr {$ratio * $die_height}]
+lassign $::env(FLOORPLAN_DIE) die_width die_height
 
 # The south edge must hold its pins between the two corner stacks.
 set channel $::env(MACRO_CHANNEL)
@@ -65,18 +59,19 @@ set south_pins [llength [lsearch -all -inline -not -regexp [split [read $order_f
 close $order_file
 set pin_width [expr {$south_pins * $::env(PIN_PITCH) + 2.0 * ($margin + $buffer_width + $channel)}]
 if {$pin_width > $die_width} {
-  utl::warn FLW 901 "floorplan: the south pins need [format %.1f $pin_width] um, more than the [format %.1f $die_width] um that the area gives"
-  set die_width  $pin_width
-  set die_height [expr {$die_width / $ratio}]
+  error "floorplan: the south pins need [format %.1f $pin_width] um, more than the [format %.1f $die_width] um die"
 }
 
-# Round the core to whole rows and sites, then put the margin around it.
+# The core is the die less the margin, in whole rows and sites.
 set row_height 0.270
 set site_width 0.054
-set core_width  [expr {round(($die_width - 2.0 * $margin) / $site_width) * $site_width}]
-set core_height [expr {round(($die_height - 2.0 * $margin) / $row_height) * $row_height}]
-set die_width   [expr {$core_width + 2.0 * $margin}]
-set die_height  [expr {$core_height + 2.0 * $margin}]
+set core_width  [expr {$die_width - 2.0 * $margin}]
+set core_height [expr {$die_height - 2.0 * $margin}]
+foreach {size pitch} [list $core_width $site_width $core_height $row_height] {
+  if {abs($size / $pitch - round($size / $pitch)) > 1e-6} {
+    error "floorplan: core size $size um is not a whole number of $pitch um"
+  }
+}
 
 set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]

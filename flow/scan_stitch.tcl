@@ -444,3 +444,9 @@ utl::info FLW 906 "scan_stitch: scan_enable reaches $enables scan flops and $gat
 if {$ring_chain >= 0} {
   utl::info FLW 907 "scan_stitch: chain $ring_chain carries [llength $ring_cells] $other_domains flops after its first flop"
 }
+
+# ----------------------------------------------------------------------------
+# Mode net
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] mode_buffers.tcl]

@@ -16,7 +16,7 @@ module aes_key_schedule #(
   input  wire [KEY_LANES*16-1:0]             return_select,
   input  wire [7:0]                          rcon,
 
-  input  wire [3:0]                          round_select,
+  input  wire [3:0]                          round_next,
   output wire [127:0]                        round_key0,
   output wire [127:0]                        round_key1,
   output wire [127:0]                        round_key2,
@@ -108,6 +108,32 @@ module aes_key_schedule #(
   // Shares
   // ==========================================================================
 
+  // one copy of the round select beside each share bank
+  wire [3:0] key_select0;
+  wire [3:0] key_select1;
+  wire [3:0] key_select2;
+
+  select_register u_key_select0 (
+    .clk    (clk),
+    .rst    (rst),
+    .next   (round_next),
+    .select (key_select0)
+  );
+
+  select_register u_key_select1 (
+    .clk    (clk),
+    .rst    (rst),
+    .next   (round_next),
+    .select (key_select1)
+  );
+
+  select_register u_key_select2 (
+    .clk    (clk),
+    .rst    (rst),
+    .next   (round_next),
+    .select (key_select2)
+  );
+
   aes_key_share #(.KEY_LANES (KEY_LANES)) u_share0 (
     .first_clk    (first_clk),
     .rest_clk     (rest_clk),
@@ -116,7 +142,7 @@ module aes_key_schedule #(
     .lane_out     (lane_out0),
     .write_select (write_select),
     .rcon         (rcon),
-    .round_select (round_select),
+    .round_select (key_select0),
     .round_key    (round_key0),
     .slot_write   (slot_write),
     .write_load   (write_load),
@@ -133,7 +159,7 @@ module aes_key_schedule #(
     .lane_out     (lane_out1),
     .write_select (write_select),
     .rcon         (8'h00),
-    .round_select (round_select),
+    .round_select (key_select1),
     .round_key    (round_key1),
     .slot_write   (slot_write),
     .write_load   (write_load),
@@ -150,7 +176,7 @@ module aes_key_schedule #(
     .lane_out     (lane_out2),
     .write_select (write_select),
     .rcon         (8'h00),
-    .round_select (round_select),
+    .round_select (key_select2),
     .round_key    (round_key2),
     .slot_write   (slot_write),
     .write_load   (write_load),

@@ -369,7 +369,7 @@ module aes_masked #(
     .issue_valid   (key_issue_valid),
     .return_select (key_return_select),
     .rcon          (rcon_return),
-    .round_select  (round_select),
+    .round_next    (round_hit),
     .round_key0    (round_key0),
     .round_key1    (round_key1),
     .round_key2    (round_key2),
@@ -448,6 +448,32 @@ module aes_masked #(
   wire [127:0] round_result1;
   wire [127:0] round_result2;
 
+  // one copy of the round select beside each share bank
+  wire [3:0] share_select0;
+  wire [3:0] share_select1;
+  wire [3:0] share_select2;
+
+  select_register u_share_select0 (
+    .clk    (clk),
+    .rst    (rst),
+    .next   (round_hit),
+    .select (share_select0)
+  );
+
+  select_register u_share_select1 (
+    .clk    (clk),
+    .rst    (rst),
+    .next   (round_hit),
+    .select (share_select1)
+  );
+
+  select_register u_share_select2 (
+    .clk    (clk),
+    .rst    (rst),
+    .next   (round_hit),
+    .select (share_select2)
+  );
+
   aes_state_share #(
     .LANES (LANES),
     .ALIGN (ALIGN)
@@ -457,7 +483,7 @@ module aes_masked #(
     .lane_in      (lane_in0),
     .lane_out     (lane_out0),
     .write_select (write_select),
-    .round_select (round_select),
+    .round_select (share_select0),
     .round_final  (round_final),
     .round_key    (round_key0),
     .round_result (round_result0),
@@ -476,7 +502,7 @@ module aes_masked #(
     .lane_in      (lane_in1),
     .lane_out     (lane_out1),
     .write_select (write_select),
-    .round_select (round_select),
+    .round_select (share_select1),
     .round_final  (round_final),
     .round_key    (round_key1),
     .round_result (round_result1),
@@ -495,7 +521,7 @@ module aes_masked #(
     .lane_in      (lane_in2),
     .lane_out     (lane_out2),
     .write_select (write_select),
-    .round_select (round_select),
+    .round_select (share_select2),
     .round_final  (round_final),
     .round_key    (round_key2),
     .round_result (round_result2),
