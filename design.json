@@ -32,6 +32,7 @@
     "rtl/mask_trivium.v",
     "rtl/reset_sync.v",
     "rtl/ring_slave.v",
+    "rtl/select_register.v",
     "rtl/sram_256x128.v",
     "rtl/sram_256x64.v",
     "rtl/sync_2ff.v"

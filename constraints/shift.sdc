@@ -118,3 +118,23 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]  ;# asynchronous pins 
 # latch on the launching clock, which holds the bit for half a period. With
 # scan_enable held at 1 every scan flop takes SI, and the Liberty's D checks
 # apply only with SE at 0, so the functional crossings end at no check.
+
+# The Liberty's D checks carry a condition on SE that the timer does not
+# apply, so the crossings' last stages still showed hold checks at their D
+# pins (144 endpoints, up to 97 ps short, on T5). Those pins are not
+# captured while scan_enable is 1, so their hold across the two clocks is
+# not checked. Lockup latches, SI pins and flops without scan stay timed.
+proc scan_data_pins {clock} {
+  set pins {}
+  foreach cell [all_registers -clock $clock -edge_triggered] {
+    if {[string match SDFH* [get_property $cell ref_name]]} {
+      lappend pins {*}[get_pins -of_objects $cell -filter "lib_pin_name == D"]
+    }
+  }
+  if {![llength $pins]} {
+    error "no scan flop on $clock"
+  }
+  return $pins
+}
+set_false_path -hold -from [get_clocks ring_clk] -to [scan_data_pins clk]  ;# D unused while shifting
+set_false_path -hold -from [get_clocks clk] -to [scan_data_pins ring_clk]  ;# D unused while shifting

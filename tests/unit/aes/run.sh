@@ -49,7 +49,7 @@ bench_rejects() {
 sbox_sources="rtl/aes_sbox_masked.v rtl/aes_sbox_norm_share.v rtl/aes_sbox_subnorm_share.v
   rtl/aes_sbox_subinverse_share.v rtl/aes_sbox_product_share.v rtl/aes_sbox_in_map.v
   rtl/aes_sbox_out_map.v rtl/aes_gf4_mul.v rtl/aes_gf16_mul.v rtl/clock_gate.v"
-aes_sources="$(ls rtl/aes_*.v | tr '\n' ' ') rtl/clock_gate.v"
+aes_sources="$(ls rtl/aes_*.v | tr '\n' ' ') rtl/clock_gate.v rtl/select_register.v"
 icg=tests/models/ICGx1_ASAP7_75t_R.v
 
 # ----------------------------------------------------------------------------
