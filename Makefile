@@ -89,6 +89,19 @@ do-synth:
 	cp $(RESULTS)/1_2_yosys.v $(BUILD)/synth.v
 	cp $(RESULTS)/1_synth.odb $(BUILD)/synth.odb
 
+# Cells, flops and area of each unit of a synthesized netlist, with the
+# block cipher's parts, as tables for the specification.
+AREA_NETLIST ?= $(BUILD)/synth.v
+AREA_EXPAND  ?= aes_masked
+
+.PHONY: area-table
+area-table:
+	@mkdir -p $(BUILD); rm -f $(BUILD)/area_by_unit.rst
+	@$(ORFS) run RUN_LOG_NAME_STEM=area_by_unit RUN_SCRIPT=$(CURDIR)/scripts/area_by_unit.tcl CORNERS=slow \
+		AREA_NETLIST=$(abspath $(AREA_NETLIST)) AREA_EXPAND=$(AREA_EXPAND) AREA_TABLE=$(BUILD)/area_by_unit.rst \
+		> $(BUILD)/area_by_unit.log 2>&1; status=$$?; \
+	grep "^area_by_unit" $(BUILD)/area_by_unit.log || tail -n 20 $(BUILD)/area_by_unit.log; exit $$status
+
 # ----------------------------------------------------------------------------
 # Floorplan: size, scan flops, macros, pins, taps, power grid
 # ----------------------------------------------------------------------------
