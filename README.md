@@ -50,7 +50,7 @@ clock checks (see Status) and have not been run to GDS yet.
 | Sustained 1 KB workload | <= 42 cycles a block | 40.47 | bench `+test=workload` |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (27 of 30 at `e061b3d`) | sign-off `mutants` at `e3d6203` |
 | Coverage | 90% of lines and of branches | 100% and 100% (three justified exclusions) | sign-off `coverage` |
-| Cells | about 50,000 | 91,820 at synthesis, 107,925 placed and routed | T5 |
+| Cells | about 50,000 | 91,820 at synthesis (by unit in section 2 of the specification), 107,925 placed and routed | T5 |
 
 The cell count is about twice the planned 50,000. `LANES` = 4 is the
 smallest count that meets the throughput goal, so the planned size was
