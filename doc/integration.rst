@@ -12,6 +12,13 @@ netlist, parasitics, constraints by mode and the south-edge pin order. The
 views are written by ``make views`` into ``build/views/`` from the final
 database of a run, and the run that made them is named in the README.
 
+The figures in these notes are those of run T5, built from commit
+``b68033d``. Its sign-off figures come from ``signoff run`` on the T5
+database at commit ``e061b3d``, which changed no flow input. T5 is not
+signed off, and section 9 lists what is still open. Every figure below
+names T5, and those that rest on the SRAMs' typical-only timing or on the
+specified SRAM power are estimates.
+
 2 Views
 =======
 
@@ -21,7 +28,8 @@ The views delivered by ``make views`` are listed below.
 File                            Contents
 ==============================  ==============================================================
 ``aydin_gcm.gds``               layout, cells and SRAMs merged
-``aydin_gcm.lef``               abstract: outline, pins, obstructions on M1 to M7
+``aydin_gcm.lef``               abstract: outline, pins, obstructions on M1 to M9 over the
+                                whole outline
 ``aydin_gcm.v``                 final netlist, scan chains included
 ``aydin_gcm_slow.lib``          timing view at SS, 0.63 V, 100 C, with the late aging derate
 ``aydin_gcm_fast.lib``          timing view at FF with the early aging derate
@@ -42,55 +50,365 @@ add the block's insertion delay again.
 The SRAMs have a typical-only Liberty view. Their timing carries a 10%
 derate at both corners, and every figure that rests on it is an estimate.
 
-3 Placement and Power
-=====================
+3 Placement
+===========
 
-The outline is 283.500 by 177.120 um, with the long edge to the south. The
-ingress, egress and key-load pins sit on the south edge in the order of
-``south_pin_order.txt``, and the ring, seed, scan, clock and reset pins on
-the north edge. All signal pins are on M5. The neighbour that drives the
-ingress port and reads the egress port abuts the south edge.
+3.1 Outline and Orientation
+---------------------------
+
+The outline is 283.500 by 177.120 um (T5), with the long edge to the south.
+The abstract obstructs M1 to M9 over the whole outline, so the top routes
+no signal across the block. It reaches the signal pins at the south and
+north edges and the supply pins on M8 and M9 (section 4.1).
+
+The neighbour that drives the ingress port and reads the egress port abuts
+the south edge, so every instance is placed with its south edge toward its
+neighbour. Two orientations keep the pins there: R0, as the block is
+built, and MY, mirrored about the vertical axis. R180, MX and the rotations
+put the south pins on another edge, away from the neighbour, and are not
+used. Two instances can both be placed in R0, or one in R0 and one in MY,
+for example so that the two are mirror images about the line between
+them. A mirrored instance has not been built or checked at a top
+level.
+
+3.2 South Edge and Abutment
+---------------------------
+
+The south pins are on M5, each 0.024 um wide and 0.240 um deep from the
+edge, at a pitch of 0.288 um (six M5 tracks). In R0 they run in the order
+of ``south_pin_order.txt``: ingress, key load and egress from west to east,
+each bus from bit 0 upward. The spans of T5 are given below, measured from
+the instance's west edge.
+
+==========  ====  ====================  ====================
+Interface   Pins  R0 (um)               MY (um)
+==========  ====  ====================  ====================
+ingress     159   57.360 to 102.888     180.612 to 226.140
+key load    266   103.152 to 179.496    104.004 to 180.348
+egress      162   179.760 to 226.152    57.348 to 103.740
+==========  ====  ====================  ====================
+
+The neighbour abuts the south edge with no gap, and its pins meet the
+block's pins face to face on M5, so its pin order and positions must be
+the block's. With the M5 tracks that ORFS makes for ASAP7 (offset 0.012 um
+and pitch 0.048 um from the die origin), the pins' centres lie on tracks
+when an R0 instance's west edge lies on a multiple of 0.048 um.
+
+3.3 Mirrored Instance
+---------------------
+
+MY keeps every pin on its edge and mirrors its position, x' = 283.500 - x.
+The south pins then run egress, key load and ingress from west to east, and
+every bus runs from its highest bit downward (``m_axis_tready`` first,
+``s_axis_tdata[0]`` last), which is ``south_pin_order.txt`` read backwards.
+A neighbour built for the R0 order cannot serve a mirrored instance by
+abutment, since its wires would have to cross where no routing channel is
+left. The neighbour of a mirrored instance is therefore mirrored as well,
+or built with the reversed order. The north pins are mirrored in the same
+way, which moves the ring pins to the west end and the seed and scan pins
+to the east end.
+
+The width of 283.500 um is not a whole number of M5 pitches, so a mirrored
+instance's pin centres lie 0.012 um away from where an unmirrored one's
+would. A mirrored instance is placed with its west edge at 0.012 um plus a
+multiple of 0.048 um, so that its pins meet the top's M5 tracks. Section
+4.1 gives what MY does to the supply pins.
+
+4 Power
+=======
+
+4.1 Supply Pins and Grid
+------------------------
 
 Signals use M1 to M7 inside the block. M8 and M9 carry only the block's
-power mesh (``VDD`` and ``VSS``), whose straps are the block's supply pins.
-The SoC grid joins them from above. The block's static IR drop limit is 2%
-per rail at the workload's power with the SRAM powers of the specification.
-A top level that has its own drop must share the supply's budget with the
-block, since the two drops add.
+power mesh (``VDD`` and ``VSS``), whose straps are the block's supply pins
+and run from edge to edge. The straps are 1.600 um wide at a pitch of
+21.600 um, with the ``VSS`` strap of each pair 3.200 um before its ``VDD``
+strap. The positions of T5 are given below, from the instance's west and
+south edges.
 
-4 Clocks, Resets and Scan
-=========================
+=====  ==========  =====  ==================================  ==================================
+Layer  Direction   Pairs  VSS strap starts (um)               VDD strap starts (um)
+=====  ==========  =====  ==================================  ==================================
+M9     vertical    13     x = 7.52 + 21.6 k, k = 0 to 12      x = 10.72 + 21.6 k, k = 0 to 12
+M8     horizontal  8      y = 7.52 + 21.6 k, k = 0 to 7       y = 10.72 + 21.6 k, k = 0 to 7
+=====  ==========  =====  ==================================  ==================================
 
-``clk`` runs at 909 ps and ``ring_clk`` at 5 ns, asynchronous to each other.
-Both run at 10 ns in shift mode. The clock pins sit at the north edge, and
-each drives one strong buffer beside the pin. The port budgets count from the
-mean clock arrival at the block's registers, so a neighbour that meets the
-budgets at the pin needs no knowledge of the tree.
+The top joins the block with M8 and M9 straps of its own drawn over these
+pins, on the same positions and nets. In an MY instance the M8 straps keep
+their positions, but the M9 straps move to x = 11.98 + 21.6 k for ``VDD``
+and x = 15.18 + 21.6 k for ``VSS``, so that ``VDD`` comes first in each
+pair. One uniform M9 pattern cannot meet an R0 and an MY instance at once,
+so the top draws its M9 over a mirrored instance in the mirrored pattern,
+or joins that instance on M8 alone and keeps its M9 off it.
 
-``rst_n`` and ``ring_rst_n`` are asynchronous, active low, and must be held
-for at least 16 clk cycles and 4 ring_clk cycles with both clocks running
-(section 8 of the interface). In shift mode (``scan_mode`` and
-``scan_enable`` high) the 16 chains run from ``scan_in[i]`` to
-``scan_out[i]``. Their lengths and the lockup latches are listed in
-``build/scan_chains.txt`` of the run.
+4.2 IR Drop and Its Share
+-------------------------
 
-5 Port Timing
+Sign-off reads the block's static IR drop with the supply ideal at the 39
+M9 pin shapes of each net, and with each instance at its power from the
+sign-off power run of section 4.3, which includes the SRAM powers of the
+specification (3.5 mW for each 256x128 and 2 mW for each 256x64 SRAM, an
+estimate). The locked limit is 2% per rail. T5 gives the figures below.
+
+=====  ============  =========================  =========================================
+Rail   Drop (T5)     Limit                      Worst point
+=====  ============  =========================  =========================================
+VDD    1.82%         2%                         clkbuf_leaf_91_clk_trunk (30.1, 135.3)
+VSS    1.54%         2%                         clkbuf_leaf_99_clk_trunk (117.1, 154.4)
+=====  ============  =========================  =========================================
+
+The report gives these as 12.8 mV and 10.8 mV, against a supply of 0.7 V.
+In a hierarchy the IR-drop limit is shared out between the
+levels, since the top's drop from the supply to the block's pins adds to
+the block's own. The block's locked limit gives the block the whole 2%, so
+no share for the top is set yet. If the 2% holds from the supply to the
+cells, T5 leaves the top 0.18% on ``VDD`` (1.2 mV at 0.7 V) and 0.46% on
+``VSS`` (3.2 mV) from the supply to the M8 and M9 pins. The split is an
+open item (section 9). A smaller share for the block needs a new block grid
+and a new sign-off run.
+
+4.3 Power on the Workload
+-------------------------
+
+Sign-off's power on T5 is taken on the bench's sustained 1 KB workload
+(``test=workload``, 41,722.7 ns with ``clk`` at 909 ps and ``ring_clk`` at
+5 ns), in func at TT, with the activity of every pin annotated. The figures
+are given below.
+
+===========================================  ==========
+Part (T5, TT, workload)                      Power
+===========================================  ==========
+clock tree                                   18.5 mW
+sequential cells                             14.8 mW
+combinational cells                          24.4 mW
+SRAMs, from their Liberty                    27.8 mW
+SRAMs, as specified (added by sign-off)      25.5 mW
+total                                        111.0 mW
+leakage, included above                      1.4 mW
+===========================================  ==========
+
+The total counts the SRAMs twice, once from their Liberty (about 3.09 mW
+each) and once at the specified 25.5 mW for the nine, so it is the upper
+figure and 85.5 mW is the lower. The activity comes from a simulation
+without cell delays, so glitch power is left out, and the SRAM figures are
+estimates. The workload takes 4,631 nJ. Two instances at this activity take
+twice the figure.
+
+5 Clocks and Resets
+===================
+
+5.1 Clocks
+----------
+
+The block has the two clocks below. They are asynchronous to each other in
+func, and both run at 10 ns in shift mode.
+
+==============  ==========  ============  ==========================  ===================
+Clock           func        shift         Pin (R0, from west edge)    Registers
+==============  ==========  ============  ==========================  ===================
+``clk``         909 ps      10 ns         141.744 um, north           all but the ring
+``ring_clk``    5.0 ns      10 ns         259.488 um, north           ring node
+==============  ==========  ============  ==========================  ===================
+
+Each clock pin drives one strong buffer beside the pin. The port budgets
+count from the mean clock arrival at the block's registers, so a neighbour
+that meets the budgets at the pin needs no knowledge of the tree. The
+clock arrivals of T5 are given below. Sign-off's figure is the mean
+arrival at the registers, and the insertion delay and skew are the
+project's own clock check on the extracted layout.
+
+=============================  ==========  ==========  ==========
+Figure (T5, func)              SS          TT          FF
+=============================  ==========  ==========  ==========
+``clk`` mean arrival           262.1 ps    206.4 ps    177.5 ps
+``clk`` insertion delay        342.6 ps                247.6 ps
+``clk`` skew                   100.3 ps                85.4 ps
+``ring_clk`` mean arrival      166.0 ps    130.2 ps    111.4 ps
+``ring_clk`` insertion delay   200.7 ps                136.4 ps
+``ring_clk`` skew              61.8 ps                 42.0 ps
+=============================  ==========  ==========  ==========
+
+The ``clk`` skew misses its 80 ps target at both corners (section 9).
+
+5.2 Resets and Release
+----------------------
+
+``rst_n`` and ``ring_rst_n`` are asynchronous and active low, with their
+pins at 141.456 um and 259.200 um on the north edge (R0). Each is asserted
+at once into the port handshake flops and released through two-flop
+synchronizers in its own domain, so the top needs no timing for the
+release. Each reset must be held low for at least 16 ``clk`` cycles and at
+least 4 ``ring_clk`` cycles with both clocks running, which is 20 ns at the
+nominal clocks. The two resets may be asserted and released in any order,
+alone or together, and both must be asserted at power-up. The effect of
+each is given in section 8 of the Aydin-GCM Interface Specification.
+
+After ``rst_n`` rises, the ingress, key-load and seed ports are ready
+within 8 ``clk`` cycles, and the seed port asks for eight words. The masks
+are ready at most 64 ``clk`` cycles after the eighth word is accepted, and
+no packet is processed before then, so the chip's entropy source must
+answer after every core reset. After ``ring_rst_n`` rises,
+``ring_in_ready`` rises within 8 ``ring_clk`` cycles. A ring reset drops
+the frames that the node holds, so the ring's other nodes and its master
+must be reset with it.
+
+Inside the block the constraints hold each reset pin within 450 ps of its
+synchronizer, counted from the edge at the pin, so that an assertion clears
+the port flops within a core cycle. In shift mode the resets have no
+effect, and both must be applied after shift before func.
+
+6 Scan
+======
+
+6.1 Chains and Shift
+--------------------
+
+Shift mode is ``scan_mode`` and ``scan_enable`` high, with both clocks at
+100 MHz. Chain i runs from ``scan_in[i]`` to ``scan_out[i]`` and shifts one
+flop at every rising clock edge. Every clock gate passes the clock, and
+both resets are held inactive. The chains of T5 (``scan_chains.txt`` of the
+run) are given below.
+
+==========  ======  =====================  ==========================================
+Chains      Flops   ``scan_out``           Lockup latches
+==========  ======  =====================  ==========================================
+0 to 10     1,052   as shifted in          none
+11          1,052   as shifted in          2, around the ring node's flops
+12 to 15    1,051   inverted               none
+==========  ======  =====================  ==========================================
+
+The 16 chains hold 16,828 flops. Chain 11 passes from ``clk`` into the 281
+``ring_clk`` flops of the ring node at its positions 1 to 281, through a
+lockup latch on ``clk`` (``scan_lockup_11_1``), and back through one on
+``ring_clk`` (``scan_lockup_11_282``). The 14 flops outside the chains are
+the eight flops of the two reset synchronizers and the six port handshake
+flops with asynchronous clear, for which the kit has no scan flop.
+
+In shift the constraints give every data and scan port 2.0 ns of input and
+output delay against its clock. Sign-off on T5 gives +353 ps of setup slack
+at SS and +1.1 ps of hold slack at FF in shift, and 7.33 ns of slack from
+the last flop to ``scan_out`` at SS. The project's scan flush simulation
+on T5's final netlist passed every chain in length, order and inversion,
+with ``ring_clk`` at 0, 2 and -2 ns from ``clk``. Capture is not a
+specified mode. The data ports carry no transfers in shift, and the SRAM
+contents are undefined afterwards.
+
+6.2 clk and ring_clk Phase in Shift Mode
+----------------------------------------
+
+This section gives only what the shift constraints state, as they stood
+for T5 and still stand at the commit of these notes. Both clocks are
+created on their ports with ``-period 10000`` and no ``-waveform``, and no
+clock groups are declared between them. The paths between the two clocks
+keep the functional bound as ``set_max_delay 909 -ignore_clock_latency`` in
+each direction, and hold is not checked between them, with the reason that
+the lockup latches hold the chains.
+
+7 Port Timing
 =============
 
-The budgets of the interface are given in the table below, in clk for the
-core ports and in ring_clk for the ring ports. Every output is driven
-straight from a register, and every input is registered before any logic.
+The budgets of the interface are given in the table below, in ``clk`` for
+the core ports and in ``ring_clk`` for the ring ports. Every output is
+driven straight from a register, and every input is registered before any
+logic.
 
-==================  ========  ========  ==========
-Interface           Input     Output    Clock
-==================  ========  ========  ==========
-ingress             360 ps    360 ps    clk
-egress              360 ps    360 ps    clk
-key load            455 ps    455 ps    clk
-seed                410 ps    410 ps    clk
-ring                2.0 ns    2.0 ns    ring_clk
-==================  ========  ========  ==========
+==================  ========  ========  ==========  ==========
+Interface           Input     Output    Clock       Edge
+==================  ========  ========  ==========  ==========
+ingress             360 ps    360 ps    clk         south
+egress              360 ps    360 ps    clk         south
+key load            455 ps    455 ps    clk         south
+seed                410 ps    410 ps    clk         north
+ring                2.0 ns    2.0 ns    ring_clk    north
+scan, in func       100 ps    100 ps    clk         north
+every port, shift   2.0 ns    2.0 ns    its clock   both
+==================  ========  ========  ==========  ==========
+
+The interface gives the scan pins no budget in func, since the top drives
+and reads them only in shift. The constraints keep 100 ps each way there so
+that their paths stay timed. The budgets are met with a
+``BUFx2_ASAP7_75t_R`` driving each input and 4 fF on each output, so a top
+that drives a pin through a weaker cell or loads it more takes the
+difference from its own share.
 
 The SDCs read ``/opt/signoff/sdc.tcl`` of the sign-off tool for the mean
 clock arrival (``at_mean_arrival``). A top-level flow without that tool
-replaces it with a ``-clock`` and ``-reference_pin`` pair of its own.
+replaces it with a ``-clock`` and ``-reference_pin`` pair of its own. Port
+registers are to be clocked within 30 ps of the mean. Sign-off's port check
+of T5 allows 45.5 ps and finds the seed port's registers up to 52.6 ps late
+at SS (section 9).
+
+8 Timing Margins
+================
+
+The block is timed with 30 ps of setup and 10 ps of hold uncertainty, 5%
+OCV, the grade's aging derates (+4% late at SS, -4% early at FF) and the
+10% derate on the SRAMs' typical view. The worst slacks of T5 under these
+are given below, from sign-off on extracted parasitics.
+
+=======================  ==========  ==========  ==========
+Check (T5)               SS          TT          FF
+=======================  ==========  ==========  ==========
+setup, func              -16.3 ps    +198.8 ps   +274.3 ps
+hold, func               +25.4 ps    +13.3 ps    +1.1 ps
+output hold, func        +77.2 ps    +48.9 ps    +30.4 ps
+removal, func            +37.4 ps    +19.4 ps    +9.3 ps
+setup, shift             +353.0 ps   +387.8 ps   +406.0 ps
+hold, shift              +25.4 ps    +13.3 ps    +1.1 ps
+=======================  ==========  ==========  ==========
+
+Setup at SS misses by 16.3 ps on 73 of 36,983 endpoints, all on the block
+cipher's round select into its share banks, so the block keeps no setup
+margin at SS. The worst hold path at FF is a scan hop inside the hash
+multiplier (``u_ghash/share[1].operand_q[124]`` to the scan input of
+``u_ghash/share[0].operand_q[0]``), in both modes.
+
+Flat timing at a top level is expected to read hold inside a block 4 to
+6 ps worse than the block timed alone, so the block aims at +5 ps of hold
+slack at FF. T5 has +1.1 ps, which does not meet that aim, so a flat
+run at the top can show hold misses of a few picoseconds inside the block
+until its margin is raised.
+
+9 Open Items
+============
+
+The items below are open at T5. The first five are the rows of the block's
+pending list, with the figures that they carry, and the rest are open for
+integration.
+
+====  ==========================================  ============================================================
+Item  Open at T5                                  Figure and effect at the top
+====  ==========================================  ============================================================
+1     setup at SS                                 -16.3 ps on 73 of 36,983 endpoints (TNS -361 ps), round
+                                                  select into the share banks at 14 levels. The ECO stage on
+                                                  the routed database is not built yet.
+2     data transitions over 120 ps                141 pins at SS, worst 201 ps at the reset synchronizers'
+                                                  output inverters, 43 pins at TT and 36 at FF, worst 169 ps
+                                                  on the trunk net into ``clkbuf_leaf_94_clk_trunk``.
+3     port register clocking and clock pin slew   the seed port's registers up to 52.6 ps after the mean at
+                                                  SS against 45.5 ps (65 of 1,076 port registers at SS, 64 at
+                                                  TT and FF), so the seed port is up to 7.1 ps off the timing
+                                                  that its budget assumes. Two register clock pins see 78 ps
+                                                  of slew at TT against 60 ps.
+4     clock tree                                  skew 100.3 ps at SS and 85.4 ps at FF against 80 ps, and
+                                                  clock slew 156.7 ps at SS and 169.0 ps at FF on one trunk
+                                                  net against 60 ps.
+5     clock layers                                51 nets above the last buffer level leave M6 and M7 for
+                                                  1,848 um, and 20 leaf nets run on M6 or M7 for 125 um. The
+                                                  corrected flow has not been run yet.
+6     hold margin for flat timing                 +1.1 ps at FF against the +5 ps that the block aims at
+                                                  (section 8).
+7     IR-drop share between the levels            the block takes 1.82% of 2% on ``VDD`` and 1.54% on ``VSS``,
+                                                  and no share for the top is set (section 4.2).
+8     mirrored instance                           not built or checked at a top level (sections 3.3 and 4.1).
+9     ``clk`` and ``ring_clk`` phase in shift     not specified (section 6.2).
+10    reseed details                              the interface leaves four open: whether the first interval
+                                                  after the masks are ready asks for words, whether
+                                                  ``seed_ready`` may drop inside a request (the RTL toggles it
+                                                  after the seventh word), the cycle on which the overdue bit
+                                                  sets and clears, and a smaller RESEED written while a
+                                                  reseed is pending. The entropy source must follow
+                                                  ``seed_ready`` whichever way they are settled.
+11    sign-off                                    T5 is not signed off, and the views are T5's.
+====  ==========================================  ============================================================
