@@ -73,7 +73,7 @@ instead, and the design is neither padded nor cut.
 The table below gives the units of the synthesized netlist of run T5
 (commit ``b68033d``), the netlist that sign-off read, before scan
 replacement, clock tree and repair. Its 91,820 cells and 16,842 flops are
-the totals that sign-off recorded for that netlist. The table is generated
+the totals that sign-off reported for that netlist. The table is generated
 by ``make area-table`` with the ASAP7 Liberty, and the area is the Liberty
 area of the standard cells, which the script also reads as their LEF
 footprint (13,036.6 um2 both). The SRAMs are counted apart from the cells.

@@ -126,7 +126,9 @@ both modes, hold-buffer and SLVT shares, the floorplan and scan chains on
 the final database, share separation on the final netlist, the scan flush
 simulation and the four-state reset simulation on the final netlist. It
 fails where any of them fails. `make views` writes the hand-off views into
-`build/views/`. Every stage keeps its database in `build/` and runs again
+`build/views/`, and `make area-table` the cells, flops and area of each
+unit of `build/synth.v` (or of `AREA_NETLIST`) for the specification's
+section 2. Every stage keeps its database in `build/` and runs again
 only when the content of its inputs changes.
 
 The project needs the machine's `signoff` command (sign-off is its verdict,
