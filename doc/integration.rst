@@ -298,7 +298,7 @@ contents are undefined afterwards.
 ----------------------------------------
 
 This section gives only what the shift constraints state, as they stood
-for T5 and still stand at the commit of these notes. Both clocks are
+for T5 (commit ``b68033d``, unchanged since ``95dc63e``). Both clocks are
 created on their ports with ``-period 10000`` and no ``-waveform``, and no
 clock groups are declared between them. The paths between the two clocks
 keep the functional bound as ``set_max_delay 909 -ignore_clock_latency`` in
