@@ -50,7 +50,7 @@ clock checks (see Status) and have not been run to GDS yet.
 | Sustained 1 KB workload | <= 42 cycles a block | 40.47 | bench `+test=workload` |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (27 of 30 at `e061b3d`) | sign-off `mutants` at `e3d6203` |
 | Coverage | 90% of lines and of branches | 100% and 100% (three justified exclusions) | sign-off `coverage` |
-| Cells | about 50,000 | 91,820 at synthesis, 107,925 placed and routed | T5 |
+| Cells | about 50,000 | 91,820 at synthesis (by unit in section 2 of the specification), 107,925 placed and routed | T5 |
 
 The cell count is about twice the planned 50,000. `LANES` = 4 is the
 smallest count that meets the throughput goal, so the planned size was
@@ -126,7 +126,9 @@ both modes, hold-buffer and SLVT shares, the floorplan and scan chains on
 the final database, share separation on the final netlist, the scan flush
 simulation and the four-state reset simulation on the final netlist. It
 fails where any of them fails. `make views` writes the hand-off views into
-`build/views/`. Every stage keeps its database in `build/` and runs again
+`build/views/`, and `make area-table` the cells, flops and area of each
+unit of `build/synth.v` (or of `AREA_NETLIST`) for the specification's
+section 2. Every stage keeps its database in `build/` and runs again
 only when the content of its inputs changes.
 
 The project needs the machine's `signoff` command (sign-off is its verdict,
