@@ -8,6 +8,10 @@
 # net gets a buffer at the pin, one beside each synchronizer's gates, and
 # repeaters at most MODE_BUFFER_STEP apart on the way.
 
+# The chains' new cells came from odb after the last estimate, which leaves
+# the resizer's parasitics stale (EST-0104) until they are estimated again.
+estimate_parasitics -placement
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set step  [expr {$::env(MODE_BUFFER_STEP) * $dbu}]
