@@ -273,3 +273,46 @@ Compared with X3, routing is clean, hold is met (+1.1 ps at FF against
 setup miss is unchanged on the same round-select paths. Not run on T5: an
 ECO on the routed database, which is the next step for the setup miss.
 
+
+8 T6: closure run from T5's reports
+===================================
+
+T6 runs commit ``1bf34fb`` on eight threads. Each change
+answers a cause read from T5's routed and extracted layout.
+
+Decomposing T5's worst setup path (-16.3 ps at SS) gave its parts:
+
+::
+
+    launch clock, ungated round_select register    302.9 ps
+    capture clock, one-register gate copy           218.4 ps  (skew against the path 84.5 ps, 7.4 ps back by CRPR)
+    round_select clock to output                     79.8 ps
+    select buffer tree (an inverter, five buffers)  224.6 ps  to the first logic gate
+    logic and wire into the share bank              412.8 ps
+
+The clock tree of T5 broke down as follows at SS. Of 85 trunk nets, 4 were
+over 60 ps, all on the builder's last trunk level (clknet_5_10, 12 loads
+over 126 um, 157 ps) or on the ungated registers' tree (two nets of 15 and
+18 loads over 140 to 190 um, 100 to 134 ps). The 341 last-level buffer nets
+stayed under 39 ps and the 2,323 gate nets under 55 ps. The gates' clock
+inputs arrived within 246 to 267 ps for 90% of them, and the late 1% sat
+under the 157 ps net. A gate copy took 19.4 ps with one register and
+32.8 ps with sixteen.
+
+===========================================  ====================================================
+Change                                       Expected effect
+===========================================  ====================================================
+a round-select copy beside each of the six   select tree from six levels to about two; setup
+share banks (``select_register``)            at SS positive before repair
+scan_mode buffered to each synchronizer,     the 201 and 184 ps pins at the synchronizers'
+repeaters every 60 um                        inverters under 120 ps
+last trunk level split to 40 ps or 12 loads  no trunk net over 60 ps; the late tail of gate
+in the placement estimate                    arrivals pulled in, so less skew
+gates sized by register count (ICGx2, x4,    gate delay spread from 14 ps to about 5 ps
+x5p33DC)
+trunk nets on M6 and M7 with the trunk rule  the layer check passes; lower trunk slew
+(definition corrected after T5)
+setup margin 30 ps, hold margin 12 ps        the routed database arrives with slack
+ECO stage on the routed database             the last transition, setup and hold misses
+shift clocks in phase, crossings timed       lockup links held to setup and hold in shift
+===========================================  ====================================================
