@@ -205,16 +205,64 @@ buffer holds 128 bits and is refilled 64 bits a cycle. A block start needs 128
 bits once in 40 cycles and a packet start 128 bits once a packet, so neither
 buffer limits the schedule.
 
-The generator is a bank of ceil(564/64) = 9 Trivium-class keystream
-generators, each with a 288-bit state and its own constant, giving 64 bits a
-cycle each and 576 bits in all. Each added lane adds 36 bits. The bus is about
-twice the 300 bits a cycle that the requirements expect.
+The generator is a bank of ceil(564/64) = 9 Trivium keystream generators
+(De Cannière and Preneel, "Trivium Specifications"), each with a 288-bit state
+and its own starting state, giving 64 bits a cycle each and 576 bits in all.
+The last generator drives only the 52 bits left over. Each added lane adds 36
+bits. The bus is about twice the 300 bits a cycle that the requirements
+expect.
+
+The mask bus is a fixed function of the seed words and of the edges at which
+they are accepted, so that verification can predict every mask bit from known
+words. Each generator holds state bits s1 to s288, and one step computes the
+following, where w is the seed bit taken in at that step, or zero.
+
+.. code-block:: text
+
+   t1 = s66 ^ s93      t2 = s162 ^ s177      t3 = s243 ^ s288
+   z  = t1 ^ t2 ^ t3
+   t1 = t1 ^ (s91 & s92) ^ s171
+   t2 = t2 ^ (s175 & s176) ^ s264
+   t3 = t3 ^ (s286 & s287) ^ s69 ^ w
+
+The three registers s1 to s93, s94 to s177 and s178 to s288 then move up by
+one bit, losing s93, s177 and s288, and take s1 = t3, s94 = t1 and s178 = t2.
+A generator that runs in a cycle makes 64 steps, numbered j = 0 to 63. Step j
+gives stream bit j and takes in bit 63 - j of the word absorbed in that cycle.
+Mask bit 64g + j is stream bit j of generator g from the last cycle in which it
+ran, held in a register.
+
+The core reset clears every state bit except those in the table below, in
+which g is the generator's index. The index stands where Trivium loads its IV,
+so every generator gives its own stream from the same seed words. The
+generators also run while the core reset is asserted, so after a reset the bus
+holds the stream of one cycle from this state.
+
+==============  ==============================
+State bits      Content after a core reset
+==============  ==============================
+s94 to s101     g, bit 0 in s94
+s158 to s165    g, bit 0 in s158
+s222 to s224    ones
+s286 to s288    ones
+==============  ==============================
+
+A seed word accepted at clk edge t is absorbed in the cycle that ends at edge
+t + 1, and all generators run in that cycle. They also run in the 19 cycles
+after the one that absorbs the eighth word of the first request after a core
+reset, absorbing zeros, and in every cycle once the masks are ready. The masks
+become ready at the edge that ends the 19th of these cycles, so the first mask
+word in use follows 8 absorbing and 18 warm-up cycles, or 1,152 steps, as in
+Trivium's own initialisation. Reseed words are absorbed in the same way while
+the generators go on running.
 
 After a core reset the generators ask for eight 64-bit seed words, absorb them
 and warm up, and no packet or key-load derivation starts before then. They ask
 for eight more words every 2^RESEED cycles and mix them in without stopping. A
 reseed that is not complete within one interval raises the overdue status, and
-the engine goes on. The seed-port inputs are registered before any logic.
+the engine goes on. The seed-port inputs are registered before any logic. The
+edges at which the port asks for words and the overdue status changes are
+given in section 5 of the Aydin-GCM Interface Specification.
 
 The reseed exponent is a ``clk`` register on the core side of the ring
 crossing, reset to 20 by the core reset, and the ring reaches it through the

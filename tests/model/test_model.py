@@ -463,6 +463,19 @@ def test_random_traffic():
     check("random traffic against GCM", mismatches == 0)
 
 
+def test_mask_vectors():
+    sys.path.insert(0, str(ROOT / "tests" / "cases"))
+    import gen_mask_vectors
+    try:
+        run = gen_mask_vectors.build()
+    except AssertionError as error:
+        check(f"mask generator model against the seed-port rules {error}", False)
+        return
+    port_text, bus_text = gen_mask_vectors.render(run)
+    check("mask_port.hex matches the model", gen_mask_vectors.PORT_OUTPUT.read_text() == port_text)
+    check("mask_bus.hex matches the model", gen_mask_vectors.BUS_OUTPUT.read_text() == bus_text)
+
+
 def main():
     fixture = pathlib.Path(sys.argv[1]) if len(sys.argv) > 1 else FIXTURE
     cases = read_cases(fixture)
@@ -476,6 +489,7 @@ def main():
     test_key_load_order()
     test_core_reset()
     test_random_traffic()
+    test_mask_vectors()
     print(f"{passed} passed, {failed} failed")
     return 1 if failed or not passed else 0
 

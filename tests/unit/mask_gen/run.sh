@@ -1,35 +1,38 @@
 #!/bin/sh
-# Unit test of mask_gen against a bit-serial Trivium model, Icarus simulation.
-# Runs 640 mask bits (ten full generators) and 624 (the top's bus, the last
-# generator partial) side by side.
+# ============================================================================
+# run.sh
+# Mask generator unit testbench runs
+# ============================================================================
+
+# Icarus, work folder under UNIT_BUILD, design from RTL_DIR
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build=${BUILD:-/var/cache/aydin_gcm/work/ghash}/unit_mask_gen
-mkdir -p "$build"
+rtl=${RTL_DIR:-$root/rtl}
+work=${UNIT_BUILD:-$root/build/unit}/mask_gen
+mkdir -p "$work"
 
-for bits in 640 624; do
-  verilator --lint-only -Wall "$here/lint.vlt" --top-module mask_gen -GMASK_BITS=$bits \
-    "$root/rtl/mask_gen.v" \
-    "$root/rtl/mask_trivium.v" \
-    "$root/rtl/clock_gate.v" \
-    "$root/tests/models/ICGx1_ASAP7_75t_R.v"
-  iverilog -g2012 -P mask_gen_tb.MASK_BITS=$bits -o "$build/sim_$bits" \
-    "$here/mask_gen_tb.sv" \
-    "$root/rtl/mask_gen.v" \
-    "$root/rtl/mask_trivium.v" \
-    "$root/rtl/reset_sync.v" \
-    "$root/rtl/clock_gate.v" \
-    "$root/tests/models/ICGx1_ASAP7_75t_R.v"
-  vvp -n "$build/sim_$bits" "$@" > "$build/sim_$bits.log" 2>&1 &
+design="$rtl/mask_gen.v $rtl/mask_trivium.v $rtl/clock_gate.v $root/tests/models/ICGx1_ASAP7_75t_R.v"
+
+# random seeds against the bit-serial model, at 640 bits and at the top's 564
+for bits in 640 564; do
+  verilator --lint-only -Wall "$here/lint.vlt" --top-module mask_gen -GMASK_BITS=$bits $design
+  iverilog -g2012 -P mask_gen_tb.MASK_BITS=$bits -o "$work/sim_$bits" \
+    "$here/mask_gen_tb.sv" "$rtl/reset_sync.v" $design
+  vvp -n "$work/sim_$bits" "$@" > "$work/sim_$bits.log" 2>&1 &
 done
+
+# known seed words against the model's vectors
+iverilog -g2012 -o "$work/sim_vectors" "$here/mask_vectors_tb.sv" $design
+vvp -n "$work/sim_vectors" +port="$root/tests/cases/mask_port.hex" +bus="$root/tests/cases/mask_bus.hex" \
+  > "$work/sim_vectors.log" 2>&1 &
 wait
 
 status=0
-for bits in 640 624; do
-  echo "MASK_BITS $bits"
-  cat "$build/sim_$bits.log"
-  if ! grep -q "^BENCH PASS$" "$build/sim_$bits.log" || grep -q "BENCH FAIL" "$build/sim_$bits.log"; then
+for run in 640 564 vectors; do
+  echo "mask_gen $run"
+  cat "$work/sim_$run.log"
+  if ! grep -q "^BENCH PASS$" "$work/sim_$run.log" || grep -q "BENCH FAIL" "$work/sim_$run.log"; then
     status=1
   fi
 done
