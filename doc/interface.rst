@@ -271,21 +271,43 @@ load.
 
 The seed port takes 64-bit words from the chip's entropy source.
 ``seed_ready`` is high only while words are wanted. After a core reset ends,
-it asks for eight words. The masks are ready (STATUS[0]) at most 64 clk cycles
-after the eighth word is accepted. Until then no packet is processed and no
-key load derives its subkey, but the ingress and key-load ports still accept
-transfers.
+it asks for eight words. The masks are ready (STATUS[0]) from the 20th clk
+edge after the edge that accepts the eighth word. Until then no packet is
+processed and no key load derives its subkey, but the ingress and key-load
+ports still accept transfers.
 
-From the cycle the masks become ready, time is divided into back-to-back
-intervals of 2^RESEED clk cycles. At the start of each interval the port asks
-for eight more words, which are mixed in without stopping the engine. A reseed
-is complete when its eighth word is accepted. If it is not complete by the end
-of its interval, the reseed-overdue bit (STATUS[1]) is set and stays set until
-the reseed completes. No second request is stacked, and the pending reseed
-still takes eight words. A new RESEED value applies at once, so the interval
-in progress ends when its length reaches 2^RESEED cycles of the new value, or
-at the next cycle if it is already that long. The engine's outputs do not
-depend on the seed.
+From the edge at which the masks become ready, time is divided into
+back-to-back intervals of 2^RESEED clk cycles. A reseed request starts at the
+end of each interval, and asks for eight more words, which are mixed in
+without stopping the engine. The first interval asks for no words, because
+the initial eight have just been absorbed, so the first reseed request starts
+2^RESEED + 20 edges after the edge that accepts the eighth word of the initial
+seeding.
+
+``seed_ready`` rises at the edge that starts a request and stays high until
+the edge after the one that accepts the seventh word, at which it falls. From
+then on it is high in every second cycle until the eighth word is accepted,
+so the eighth word can be accepted at the first, third or any later odd edge
+after the seventh. A source that holds ``seed_valid`` therefore has its eighth
+word taken within two cycles. ``seed_ready`` falls at the edge that accepts
+the eighth word and stays low until the next request.
+
+A reseed is complete at the edge after the one that accepts its eighth word.
+If its interval ends at an earlier edge, the reseed-overdue bit (STATUS[1]) is
+set at the edge that ends the interval and cleared at the edge at which the
+reseed completes. A reseed whose eighth word is accepted at the last edge
+before its interval ends is therefore on time, and one whose eighth word is
+accepted at the edge that ends the interval is overdue for one cycle. No
+second request is stacked, and the pending reseed still takes eight words.
+The next request starts at the first interval end at which no reseed is
+pending, and a reseed that completes at that edge counts as done.
+
+A new RESEED value applies at once, before the response to its write leaves
+the node. The interval in progress ends when its length reaches 2^RESEED
+cycles of the new value, or at once if it is already that long. A smaller
+value written while a reseed is pending can thus end the interval at once and
+set the overdue bit. Later intervals have the new length. The engine's
+outputs do not depend on the seed.
 
 6 Register Ring
 ===============
@@ -480,8 +502,7 @@ hash rate                               1 block in 32       blocks waiting
 key load completion                     at most 1,000       after the later of its acceptance and the last
                                         clk cycles          egress beat of the flow's packets before it, with
                                                             the masks ready and ``m_axis_tready`` high
-masks ready after the eighth word       at most 64 clk
-                                        cycles
+masks ready after the eighth word       20 clk cycles
 core operation response                 at most 64 clk      after its data word is accepted, with
                                         plus 16 ring_clk    ``ring_out_ready`` high
                                         cycles

@@ -259,6 +259,8 @@ module aydin_gcm_tb;
   longint       seed_rise_cycle [$];
   int           seed_window_count [$];
   bit           seed_in_request;
+  longint       seed_seventh_cycle;
+  longint       seed_eighth_cycle;
   longint       key_accept_cycle;
   longint       key_reference_cycle;
   int           key_accept_first_id;
@@ -813,8 +815,20 @@ module aydin_gcm_tb;
       key_waiting = 1;
     end
 
+    // Within a request seed_ready stays high until the edge after the
+    // seventh word, is then high in every second cycle, and falls at the
+    // edge that takes the eighth.
+    if (rst_n && seed_in_request && seed_window_words < SEED_WORDS - 1 && !seed_ready)
+      fail($sformatf("seed_ready fell after %0d words of a request", seed_window_words));
+    if (rst_n && seed_in_request && seed_window_words == SEED_WORDS - 1
+        && seed_ready != ((cycle - seed_seventh_cycle) % 2 == 1))
+      fail($sformatf("seed_ready %0d in cycle %0d after the seventh word, expected high in odd cycles only",
+                     seed_ready, cycle - seed_seventh_cycle));
+    if (rst_n && seed_ready && cycle == seed_eighth_cycle + 1)
+      fail("seed_ready still high in the cycle after the eighth word");
+
     // a request starts when seed_ready rises after the last one took its
-    // eight words, and ready may fall and rise again within a request
+    // eight words
     if (rst_n && seed_ready && !seed_in_request) begin
       seed_rise_cycle.push_back(cycle);
       seed_window_words = 0;
@@ -824,8 +838,10 @@ module aydin_gcm_tb;
       seed_taken = 1;
       seed_words++;
       seed_window_words++;
+      if (seed_window_words == SEED_WORDS - 1) seed_seventh_cycle = cycle;
       if (seed_window_words == SEED_WORDS) begin
         seed_window_count.push_back(seed_window_words);
+        seed_eighth_cycle = cycle;
         seed_in_request = 0;
       end
     end
@@ -870,6 +886,7 @@ module aydin_gcm_tb;
   bit           ring_lost [int];
   real          ring_sent_time [int];
   real          ring_header_sent_time [int];
+  longint       ring_sent_cycle [int];
   real          ring_result_time [int];
   longint       ring_result_cycle [int];
   bit           ring_latency_check;
@@ -893,8 +910,12 @@ module aydin_gcm_tb;
   always @(posedge ring_clk) begin
     if (ring_rst_n && ring_in_valid && ring_in_ready) begin
       ring_tx_taken = 1;
-      if (ring_tx_tag[0] >= 0) ring_sent_time[ring_tx_tag[0]] = $realtime;
-      else ring_header_sent_time[-2 - ring_tx_tag[0]] = $realtime;
+      if (ring_tx_tag[0] >= 0) begin
+        ring_sent_time[ring_tx_tag[0]] = $realtime;
+        ring_sent_cycle[ring_tx_tag[0]] = cycle;
+      end else begin
+        ring_header_sent_time[-2 - ring_tx_tag[0]] = $realtime;
+      end
     end
     if (ring_rst_n && ring_out_valid && ring_out_ready) begin
       if (!ring_have_header) begin
@@ -1026,6 +1047,7 @@ module aydin_gcm_tb;
   always @(negedge rst_n) begin
     model_core_reset();
     seed_in_request = 0;
+    seed_eighth_cycle = -1;
     if (reset_check_on) begin
       #0.001;
       check_core_ports_quiet("just after assertion");
@@ -1387,6 +1409,8 @@ module aydin_gcm_tb;
     seed_words = 0;
     seed_window_words = 0;
     seed_in_request = 0;
+    seed_seventh_cycle = -1;
+    seed_eighth_cycle = -1;
     key_accept_cycle = 0;
     key_reference_cycle = 0;
     key_accept_first_id = 0;

@@ -1272,15 +1272,85 @@
       end
     endtask
 
+    // The words of the open request are let through from the given edge on,
+    // one at every edge at which seed_ready is high, until it holds this many.
+    static task release_seed_at(input longint edge_cycle, input int words);
+      seed_hold = 1;
+      seed_answer_pct = 100;
+      while (cycle < edge_cycle - 2) begin
+        @(posedge clk);
+        #(period_ns / 4.0);
+      end
+      forever begin
+        @(posedge clk);
+        #(period_ns / 4.0);
+        if (seed_window_words + int'(seed_valid && !seed_taken) >= words) begin
+          seed_hold = 1;
+          return;
+        end
+        seed_hold = 0;
+      end
+    endtask
+
+    static task wait_request(input int number, input int limit_cycles);
+      longint limit;
+      limit = cycle + limit_cycles;
+      while (seed_rise_cycle.size() <= number) begin
+        @(negedge clk);
+        if (cycle > limit) fail($sformatf("seed request %0d did not start within %0d cycles", number, limit_cycles));
+      end
+    endtask
+
+    // STATUS[1] from a read whose whole sampling window, from its data word
+    // to its response, lies on one side of the specified edge
+    static task overdue_read(input bit expected, input string when, output longint sent, output longint answered);
+      int          id;
+      logic [31:0] status;
+      bit          lost;
+      id = ring_send(OP_READ, 0, REG_STATUS, rnd(), 1'b0, 1'b0, '0);
+      ring_wait(id, status, lost);
+      if (lost) fail("STATUS read lost");
+      sent = ring_sent_cycle[id];
+      answered = ring_result_cycle[id];
+      if (status[1] != expected)
+        fail($sformatf("STATUS %08h %s (read sampled between cycles %0d and %0d): reseed overdue should read %0d",
+                       status, when, sent, answered, expected));
+    endtask
+
     static task test_reseed();
       int           flow;
       logic [127:0] key;
       logic [31:0]  status;
       int           first;
       longint       interval;
+      int           windows;
+      int           request;
+      longint       rise;
+      longint       eighth;
+      longint       sent;
+      longint       answered;
+      longint       duration;
+      int           id;
+      logic [31:0]  data;
+      bit           lost;
 
+      // the first interval after the masks are ready asks for no words
+      seed_hold = 1;
       start_run(10, 10, 0, 0);
       watchdog_ns = 200000.0;
+      windows = seed_window_count.size();
+      ring_write(REG_RESEED, 32'd8);
+      seed_hold = 0;
+      while (seed_window_count.size() == windows) @(negedge clk);
+      eighth = seed_eighth_cycle;
+      request = seed_rise_cycle.size();
+      wait_request(request, 400);
+      $display("first reseed request %0d cycles after the eighth word of the initial seeding",
+               seed_rise_cycle[request] - 1 - eighth);
+      if (seed_rise_cycle[request] - 1 != eighth + 20 + 256)
+        fail($sformatf("first reseed request at edge %0d, expected 20 + 256 edges after the eighth word at %0d",
+                       seed_rise_cycle[request] - 1, eighth));
+
       flow = 140;
       key = rnd128();
       set_flow(flow, key, random_iv_word());
@@ -1334,6 +1404,82 @@
         if ((seed_rise_cycle[i] - seed_rise_cycle[first]) % 256 != 0)
           fail($sformatf("seed request at cycle %0d is off the 256-cycle intervals from cycle %0d",
                          seed_rise_cycle[i], seed_rise_cycle[first]));
+      // eighth word at the last edge before the interval ends: on time, and
+      // the next request starts at that end
+      request = seed_rise_cycle.size();
+      seed_hold = 1;
+      wait_request(request, 600);
+      rise = seed_rise_cycle[request] - 1;
+      release_seed_at(rise + 10, 6);
+      release_seed_at(rise + 254, 8);
+      if (seed_eighth_cycle != rise + 255)
+        fail($sformatf("eighth word at edge %0d, planned %0d", seed_eighth_cycle, rise + 255));
+      overdue_read(1'b0, "across the end of an interval whose reseed completed at its last edge", sent, answered);
+      wait_request(request + 1, 300);
+      if (seed_rise_cycle[request + 1] - 1 != rise + 256)
+        fail($sformatf("request after an eighth word at the interval's last edge started at %0d, expected %0d",
+                       seed_rise_cycle[request + 1] - 1, rise + 256));
+
+      // eighth word at the edge that ends the interval: late, so no request
+      // starts there
+      request = request + 1;
+      rise = seed_rise_cycle[request] - 1;
+      release_seed_at(rise + 10, 6);
+      release_seed_at(rise + 255, 8);
+      if (seed_eighth_cycle != rise + 256)
+        fail($sformatf("eighth word at edge %0d, planned %0d", seed_eighth_cycle, rise + 256));
+      wait_request(request + 1, 600);
+      if (seed_rise_cycle[request + 1] - 1 != rise + 512)
+        fail($sformatf("request after an eighth word at the interval's end started at %0d, expected %0d",
+                       seed_rise_cycle[request + 1] - 1, rise + 512));
+
+      // overdue sets at the interval's end and clears at the edge after the
+      // eighth word, each judged by reads just before and just after
+      request = request + 1;
+      rise = seed_rise_cycle[request] - 1;
+      duration = cycle;
+      overdue_read(1'b0, "early in a request", sent, answered);
+      duration = cycle - duration;
+      while (cycle < rise + 256 - duration - 16) @(negedge clk);
+      overdue_read(1'b0, "before the interval end", sent, answered);
+      if (answered >= rise + 256) fail("STATUS read before the interval end was answered after it");
+      while (cycle < rise + 256) @(negedge clk);
+      overdue_read(1'b1, "after the interval end with no word taken", sent, answered);
+      release_seed_at(cycle + 2, 7);
+      overdue_read(1'b1, "after seven of the eight words", sent, answered);
+      if (seed_window_words != 7) fail($sformatf("overdue request holds %0d seed words, expected 7", seed_window_words));
+      release_seed_at(cycle + 1, 8);
+      overdue_read(1'b0, "just after the eighth word", sent, answered);
+      if (sent <= seed_eighth_cycle + 1) fail("STATUS read after the eighth word was sampled too early to judge");
+      wait_request(request + 1, 600);
+      if (seed_rise_cycle[request + 1] - 1 != rise + 512)
+        fail($sformatf("request after an overdue reseed started at %0d, expected %0d",
+                       seed_rise_cycle[request + 1] - 1, rise + 512));
+
+      // A smaller RESEED written while a reseed is pending ends an interval
+      // that is already longer at once, and the pending reseed is overdue.
+      release_seed_at(cycle + 1, 8);
+      ring_write(REG_RESEED, 32'd10);
+      request = seed_rise_cycle.size();
+      wait_request(request, 1100);
+      rise = seed_rise_cycle[request] - 1;
+      while (cycle < rise + 400) @(negedge clk);
+      id = ring_send(OP_WRITE, 0, REG_RESEED, 32'd8, 1'b0, 1'b1, 32'd8);
+      ring_wait(id, data, lost);
+      if (lost) fail("RESEED write lost");
+      overdue_read(1'b1, "after a smaller RESEED while a reseed was pending", sent, answered);
+      release_seed_at(cycle + 1, 8);
+      wait_request(request + 1, 600);
+      $display("RESEED write sampled between cycles %0d and %0d, next request at %0d", ring_sent_cycle[id],
+               ring_result_cycle[id], seed_rise_cycle[request + 1] - 1);
+      if (seed_rise_cycle[request + 1] - 1 - 256 <= ring_sent_cycle[id] ||
+          seed_rise_cycle[request + 1] - 1 - 256 > ring_result_cycle[id])
+        fail($sformatf("request at %0d after a RESEED of 8 written between cycles %0d and %0d, expected 256 after it",
+                       seed_rise_cycle[request + 1] - 1, ring_sent_cycle[id], ring_result_cycle[id]));
+      seed_hold = 0;
+      seed_answer_pct = 40;
+      check_overdue(1'b0, "after the pending reseed completed");
+
       ring_write(REG_RESEED, 32'(RESEED_DEFAULT));
       send_good_decrypt(flow, key, random_bytes(5), random_bytes(100), 0);
       finish_run();
