@@ -472,8 +472,13 @@ once. The ring node clears FLOW_SELECT and IV_DATA to zero and drops the
 frames it holds. A frame being sent on ``ring_out`` can be cut after its
 header, so the ring's other nodes and its master must be reset with it. The
 core goes on with its own state, RESEED included. A core operation already
-passed to the core completes there. After ``ring_rst_n`` rises,
-``ring_in_ready`` rises within 8 ring_clk cycles.
+passed to the core completes there.
+
+After ``ring_rst_n`` rises, ``ring_in_ready`` rises at the third rising edge of
+``ring_clk``, so a word offered from the release is accepted at the fourth
+edge and none is accepted before it. ``ring_out_valid`` stays low until the
+node has received a frame to send. Where ``ring_rst_n`` rises within the setup
+or hold time of an edge, the count can start one edge later.
 
 8.3 Length and Release
 ----------------------
@@ -484,7 +489,9 @@ covers the two-flop synchronizer, the clock-gate latch and the clearing of
 every pipeline and handshake in the reset's own domain, and it lets the other
 domain see the reset through its synchronizer before the reset ends. The two
 resets may be asserted and released in any order, alone or together. Both must
-be asserted at power-up. In shift mode the resets have no effect.
+be asserted at power-up. In shift mode the resets have no effect. A ring
+reset that spans no rising ``ring_clk`` edge is not allowed, because it clears
+the port flops but never reaches the node's internal reset.
 
 9 Performance
 =============

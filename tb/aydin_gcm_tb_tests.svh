@@ -937,14 +937,27 @@
       ring_rst_n = 1'b1;
     endtask
 
-    static task check_ring_ready_after_reset();
-      bit seen;
-      seen = 0;
-      repeat (9) begin
+    // ring_in_ready rises at the third ring_clk edge after ring_rst_n rises,
+    // so a word offered from the release is taken at the fourth; each edge
+    // is judged just after it
+    static task check_ring_release(input int id);
+      if (ring_in_ready || ring_out_valid)
+        fail("ring handshake output high as ring_rst_n rises");
+      for (int count = 1; count <= 4; count++) begin
         @(posedge ring_clk);
-        seen |= ring_in_ready;
+        #(0.1);
+        if (count < 3 && (ring_in_ready || ring_out_valid))
+          fail($sformatf("ring_in_ready %0d, ring_out_valid %0d after ring_clk edge %0d of the release, expected low before edge 3",
+                         ring_in_ready, ring_out_valid, count));
+        if (count == 3 && (!ring_in_ready || ring_out_valid))
+          fail($sformatf("ring_in_ready %0d, ring_out_valid %0d after the third ring_clk edge of the release, expected 1 and 0",
+                         ring_in_ready, ring_out_valid));
+        if (count == 4 && id >= 0 && ring_in_valid) begin
+          if (!ring_header_sent_time.exists(id))
+            fail("ring word offered from the release not taken at the fourth ring_clk edge");
+          ring_release_taken++;
+        end
       end
-      if (!seen) fail("ring_in_ready not high within 8 ring_clk cycles of the reset");
     endtask
 
     static task test_ring_reset();
@@ -954,6 +967,7 @@
       logic [31:0]  data;
       logic [31:0]  reseed;
       bit           lost;
+      real          offset;
 
       start_run(20, 20, 10, 10);
       watchdog_ns = 300000.0;
@@ -972,14 +986,16 @@
         for (int i = 0; i < 6; i++) void'(ring_send(OP_READ, 0, REG_ID, rnd(), 1'b0, 1'b1, ID_VALUE));
         void'(ring_send(OP_WRITE, 3, 16'(rnd()), rnd(), 1'b0, 1'b0, '0));
         void'(ring_send(OP_READ, 0, REG_STATUS, rnd(), 1'b0, 1'b0, '0));
+        // the release is kept 50 ps or more from a rising ring_clk edge
         @(negedge ring_clk);
         repeat (rnd_range(0, 8)) @(negedge ring_clk);
-        #(rnd_range(1, 4900) * 0.001);
+        offset = rnd_range(1, 4800) * 0.001;
+        #(offset < 2.45 ? offset : offset + 0.1);
         ring_reset_pulse(reset_min_ns());
 
         // an access offered from the first ring cycle after the reset
         id = ring_send(OP_READ, 0, REG_ID, rnd(), 1'b0, 1'b1, ID_VALUE);
-        check_ring_ready_after_reset();
+        check_ring_release(id);
         ring_wait(id, data, lost);
         if (lost) fail("ring access after the reset was lost");
         ring_check(REG_FLOW_SELECT, 32'd0);
@@ -987,6 +1003,7 @@
         for (int i = 0; i < 4; i++) ring_check(REG_IV_DATA0 + 16'(i), 32'd0);
         wait_idle(100000);
       end
+      if (ring_release_taken == 0) fail("no ring word was offered at the fourth edge of a release");
       ring_write(REG_RESEED, 32'(RESEED_DEFAULT));
       finish_run();
     endtask
@@ -1092,6 +1109,7 @@
           #(rnd_range(1, 4900) * 0.001);
         end
         ring_reset_pulse(reset_min_ns());
+        check_ring_release(-1);
         wait_cycles(50);
         iv_read(flow, got);
         if (got == new_word && k >= 0) landed++;
