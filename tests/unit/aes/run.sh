@@ -7,7 +7,7 @@
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build=${BUILD:-/var/cache/aydin_gcm/work/aes}/unit_aes
+build=${UNIT_BUILD:-$root/build/unit}/aes
 mkdir -p "$build"
 cd "$root"
 

@@ -3,7 +3,7 @@
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build=${BUILD:-/var/cache/aydin_gcm/work/ghash}/unit_ghash
+build=${UNIT_BUILD:-$root/build/unit}/ghash
 mkdir -p "$build"
 
 verilator --lint-only -Wall "$here/lint.vlt" --top-module ghash_masked \
