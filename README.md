@@ -48,7 +48,7 @@ clock checks (see Status) and have not been run to GDS yet.
 | Share separation, single mask use | no fault | no fault on the final netlist (19,208 registers) | T5, own check |
 | Routing and DRC | no violation | router 0, deck 0 outside the 17 rule classes that stock blocks break too | T5, sign-off |
 | Sustained 1 KB workload | <= 42 cycles a block | 40.47 | bench `+test=workload` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (27 of 30 at `e061b3d`) | sign-off `mutants` at `e3d6203` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (27 of 30 at `e061b3d`) | sign-off `mutants` at `46dea72` |
 | Coverage | 90% of lines and of branches | 100% and 100% (three justified exclusions) | sign-off `coverage` |
 | Cells | about 50,000 | 91,820 at synthesis, 107,925 placed and routed | T5 |
 
@@ -68,6 +68,17 @@ unit benches (`tests/unit/`), constraints for `func` and `shift`
 tree, routing and GDS (`flow/`), the hand-off views (`make views`), and
 the project's own checks (`scripts/`).
 
+The four reseed details that the interface left open are settled in its
+section 5 as the RTL behaves, and the bench judges them from commit
+`5e95f7d`. The first interval after the masks are ready asks for no words,
+and the reseed run sees the first request 276 edges after the eighth word at
+RESEED = 8 (20 + 256). `seed_ready` falls at the edge after the seventh word
+and is high in every second cycle until the eighth. The overdue bit sets at
+the edge that ends the interval and clears at the edge after the eighth word.
+A smaller RESEED written while a reseed is pending ends a longer interval at
+once; in the reseed run a write of 8 at 400 cycles into a 1,024-cycle interval
+restarted it 23 cycles after the write's data word, with the reseed overdue.
+
 Open:
 - Setup at SS misses by 16.3 ps on 73 endpoints, all on the block cipher's
   round select into the share banks (14 levels). The ECO stage that is to
@@ -86,23 +97,23 @@ Open:
   for port registers.
 - Sign-off's mutant draw on T5 caught 27 of 30. One survivor, the
   reseed-overdue bit inverted, now fails the reseed run, which reads the bit
-  repeatedly, and the mutants check on commit `e3d6203` (CI) caught 28 of 30 and
-  20 of 20. Two survive with no port or specified behaviour that could show
-  them: a Trivium state bit that changes only mask values, and the ring
-  node's first port-reset stage never reset, which the ring node's internal
-  reset hides for every reset that spans a ring clock edge (section 8.3 of
-  the interface requires four).
+  repeatedly, and the mutants check on commit `46dea72` caught 28 of 30 and
+  20 of 20 in 3.3 minutes, as on `e3d6203`. Two survive, since neither can
+  reach a port. A Trivium state bit of generator 4 changes only mask values,
+  which cancel in every output. The specification now gives the mask bus as a
+  function of the seed words, and the unit bench in `tests/unit/mask_gen`
+  compares all nine generators with the model's vectors from known words and
+  fails on that mutant (generator 4 differs in 181 of 191 samples), but
+  sign-off's benches see only the ports. The ring node's first port-reset stage never reset is hidden by the
+  node's internal reset for every reset that spans a ring clock edge, which
+  section 8.3 of the interface requires. The ring ports' release is now
+  specified to the edge (section 8.2) and checked after every ring reset of
+  the bench, and this mutant releases them at the same edge.
 - The requirements plan about 50,000 cells, and the locked limit says
   100,000, against which sign-off's size check counts 84,834 cells without
   buffers and ties.
   The design has 107,925 cells as placed (row `lock_cells` of
   `signoff/pending`).
-- The interface leaves four reseed details open, which the bench does not
-  judge: whether the first interval after the masks are ready asks for
-  words, whether `seed_ready` may drop in the middle of a request (the RTL
-  toggles it after the seventh word), the cycle on which the overdue bit
-  sets and clears, and a smaller RESEED written while a reseed is pending,
-  which ends the interval at once.
 - The hand-off views in `build/views/` come from T5, which is not signed
   off.
 
