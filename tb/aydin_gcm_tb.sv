@@ -890,7 +890,7 @@ module aydin_gcm_tb;
   real          ring_result_time [int];
   longint       ring_result_cycle [int];
   bit           ring_latency_check;
-  int           ring_release_taken;
+  int           ring_release_offered;
 
   always @(negedge ring_clk) begin
     if (ring_tx_taken) begin
@@ -1420,7 +1420,7 @@ module aydin_gcm_tb;
     key_waiting = 0;
     key_bound_check = 0;
     ring_latency_check = 0;
-    ring_release_taken = 0;
+    ring_release_offered = 0;
     out_prev_stalled = 0;
     ring_tx_taken = 0;
     ring_gap_pct = 0;
