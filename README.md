@@ -48,7 +48,7 @@ clock checks (see Status) and have not been run to GDS yet.
 | Share separation, single mask use | no fault | no fault on the final netlist (19,208 registers) | T5, own check |
 | Routing and DRC | no violation | router 0, deck 0 outside the 17 rule classes that stock blocks break too | T5, sign-off |
 | Sustained 1 KB workload | <= 42 cycles a block | 40.47 | bench `+test=workload` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (27 of 30 at `e061b3d`) | sign-off `mutants` at `46dea72` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (27 of 30 at `e061b3d`) | sign-off `mutants` at `2e92eef` |
 | Coverage | 90% of lines and of branches | 100% and 100% (three justified exclusions) | sign-off `coverage` |
 | Cells | about 50,000 | 91,820 at synthesis, 107,925 placed and routed | T5 |
 
@@ -97,7 +97,7 @@ Open:
   for port registers.
 - Sign-off's mutant draw on T5 caught 27 of 30. One survivor, the
   reseed-overdue bit inverted, now fails the reseed run, which reads the bit
-  repeatedly, and the mutants check on commit `46dea72` caught 28 of 30 and
+  repeatedly, and the mutants check on commit `2e92eef` caught 28 of 30 and
   20 of 20 in 3.3 minutes, as on `e3d6203`. Two survive, since neither can
   reach a port. A Trivium state bit of generator 4 changes only mask values,
   which cancel in every output. The specification now gives the mask bus as a
