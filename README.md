@@ -76,8 +76,9 @@ RESEED = 8 (20 + 256). `seed_ready` falls at the edge after the seventh word
 and is high in every second cycle until the eighth. The overdue bit sets at
 the edge that ends the interval and clears at the edge after the eighth word.
 A smaller RESEED written while a reseed is pending ends a longer interval at
-once; in the reseed run a write of 8 at 400 cycles into a 1,024-cycle interval
-restarted it 23 cycles after the write's data word, with the reseed overdue.
+once. In the reseed run at `2e92eef`, a write of 8 at 400 cycles into a
+1,024-cycle interval restarted it 23 cycles after the write's data word, with
+the reseed overdue.
 
 Open:
 - Setup at SS misses by 16.3 ps on 73 endpoints, all on the block cipher's
