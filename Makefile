@@ -206,23 +206,40 @@ do-final:
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# GDS, netlist, abstract, a timing view and parasitics for each corner with
-# the grade's derates, the constraints by mode and the south-edge pin order.
-VIEWS = $(BUILD)/views
+# GDS, final netlist with scan, abstract, a timing view at SS with the
+# grade's late derates and one at FF with its early ones, parasitics, the
+# constraints of each mode with the grade's rules, the south-edge pin order,
+# and a manifest naming the commit, the run and each file's checksum. Each
+# corner and mode has a session of its own. VIEW_RUN names the run that built
+# the database.
+VIEWS         = $(BUILD)/views
+HANDOFF       = handoff
+VIEW_RUN     ?=
+VIEW_SESSIONS = slow:func fast:func slow:shift
+HANDOFF_FILES = aydin_gcm.lef aydin_gcm_ss.lib aydin_gcm_ff.lib aydin_gcm_func.sdc \
+	aydin_gcm_shift.sdc south_pin_order.txt manifest.txt
 
-.PHONY: views
+.PHONY: views handoff
 views: final
+	@test -n "$(VIEW_RUN)" || { echo "views: name the run, as in make views VIEW_RUN=T5"; exit 1; }
 	rm -rf $(VIEWS); mkdir -p $(VIEWS)
-	for corner in slow fast; do \
-	  $(ORFS) run RUN_LOG_NAME_STEM=views_$$corner RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
-	    CORNERS=$$corner GRADE_ROLE=$$corner VIEW_DB=$(BUILD)/final.odb VIEW_DIR=$(VIEWS) \
-	    > $(BUILD)/views_$$corner.log 2>&1 || { tail -n 20 $(BUILD)/views_$$corner.log; exit 1; }; \
+	for session in $(VIEW_SESSIONS); do \
+	  corner=$${session%:*}; mode=$${session#*:}; log=$(BUILD)/views_$${corner}_$$mode.log; \
+	  $(ORFS) run RUN_LOG_NAME_STEM=views_$${corner}_$$mode RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
+	    CORNERS=$$corner GRADE_ROLE=$$corner VIEW_MODE=$$mode VIEW_DB=$(BUILD)/final.odb \
+	    VIEW_DIR=$(VIEWS) > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
 	done
 	cp $(BUILD)/final.gds $(VIEWS)/aydin_gcm.gds
 	cp $(BUILD)/final.v $(VIEWS)/aydin_gcm.v
-	cp constraints/func.sdc constraints/shift.sdc $(BUILD)/grade.sdc $(VIEWS)/
 	cp flow/south_pin_order.txt $(VIEWS)/
+	sh scripts/views_manifest.sh $(VIEWS) "$(VIEW_RUN)" > $(VIEWS)/manifest.txt
 	ls -l $(VIEWS)
+
+# The small views are committed in handoff/, and sign-off's rebuilt check
+# holds them equal to the built ones. The GDS, netlist and parasitics are
+# named by checksum in the manifest only.
+handoff:
+	for file in $(HANDOFF_FILES); do cp $(VIEWS)/$$file $(HANDOFF)/$$file || exit 1; done
 
 IMAGE_DB ?= $(BUILD)/place.odb
 
