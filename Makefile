@@ -241,6 +241,41 @@ views: final
 handoff:
 	for file in $(HANDOFF_FILES); do cp $(VIEWS)/$$file $(HANDOFF)/$$file || exit 1; done
 
+# ----------------------------------------------------------------------------
+# Hand-off checks
+# ----------------------------------------------------------------------------
+
+# The committed timing views against the block's own timing on the final
+# database, SS and FF each in a session of its own. With MODEL_SPEF_DIR set
+# (sign-off's parasitics folder), its SS.spef and FF.spef are read in place
+# of an extraction made here.
+MODEL_DIR      ?= $(HANDOFF)
+MODEL_SPEF_DIR ?=
+MODEL_CORNERS   = slow:ss:SS fast:ff:FF
+
+.PHONY: check-models check-pins
+check-models:
+	@mkdir -p $(CHECKS); rm -f $(CHECKS)/check_models.txt
+	@status=0; for entry in $(MODEL_CORNERS); do \
+	  corner=$${entry%%:*}; view=$${entry#*:}; view=$${view%%:*}; kit=$${entry##*:}; \
+	  spef=; [ -z "$(MODEL_SPEF_DIR)" ] || spef=$(abspath $(MODEL_SPEF_DIR))/$$kit.spef; \
+	  log=$(CHECKS)/check_models_$$corner.log; \
+	  $(ORFS) run RUN_LOG_NAME_STEM=check_models_$$corner RUN_SCRIPT=$(CURDIR)/scripts/check_models.tcl \
+	    CORNERS=$$corner GRADE_ROLE=$$corner CHECK_DB=$(abspath $(FINAL_DB)) CHECK_SPEF=$$spef \
+	    CHECK_MODEL=$(abspath $(MODEL_DIR))/aydin_gcm_$$view.lib \
+	    CHECK_REPORT=$(CHECKS)/check_models.txt > $$log 2>&1 || status=1; \
+	  grep "^check_models" $$log || { echo "check_models: FAIL at $$corner, see $$log"; status=1; }; \
+	done; exit $$status
+
+# The committed abstract and timing views, the GDS and the netlist name the
+# same pins, and the abstract's south edge follows the committed pin order.
+PINS_GDS     ?= $(BUILD)/final.gds
+PINS_NETLIST ?= $(BUILD)/final.v
+
+check-pins:
+	$(PYTHON) scripts/check_pins.py $(MODEL_DIR)/aydin_gcm.lef $(PINS_GDS) $(PINS_NETLIST) \
+		flow/south_pin_order.txt $(MODEL_DIR)/aydin_gcm_ss.lib $(MODEL_DIR)/aydin_gcm_ff.lib
+
 IMAGE_DB ?= $(BUILD)/place.odb
 
 .PHONY: image
@@ -409,7 +444,8 @@ check-floorplan-final:
 # Rebuilds to GDS, then runs the sign-off command, which records its figures
 # in runs/signoff.csv, and every own check, and fails if any of them failed.
 OWN_CHECKS = check-clock-layers check-clock-tree check-cells check-scan-final \
-	check-floorplan-final check-shares-final scan-flush reset-sim-netlist
+	check-floorplan-final check-shares-final scan-flush reset-sim-netlist \
+	check-models check-pins
 
 .PHONY: signoff
 signoff: final
