@@ -10,7 +10,8 @@ once per switch half. It is delivered as a routed layout with its abstract,
 timing views for the slow and fast corners with the grade's derates, its
 netlist, parasitics, constraints by mode and the south-edge pin order. The
 views are written by ``make views`` into ``build/views/`` from the final
-database of a run, and the run that made them is named in the README.
+database of a run. The small views are committed in ``handoff/``, and the
+GDS, netlist and parasitics are named there by their checksums.
 
 2 Views
 =======
@@ -21,15 +22,16 @@ The views delivered by ``make views`` are listed below.
 File                            Contents
 ==============================  ==============================================================
 ``aydin_gcm.gds``               layout, cells and SRAMs merged
-``aydin_gcm.lef``               abstract: outline, pins, obstructions on M1 to M7
+``aydin_gcm.lef``               abstract: outline, signal pins on M5, M1 to M7 obstructed,
+                                supply pins on M8 and M9
 ``aydin_gcm.v``                 final netlist, scan chains included
-``aydin_gcm_slow.lib``          timing view at SS, 0.63 V, 100 C, with the late aging derate
-``aydin_gcm_fast.lib``          timing view at FF with the early aging derate
-``aydin_gcm_slow.spef``         parasitics extracted from the final layout, for flat timing
-``aydin_gcm_fast.spef``         the same at the fast corner
-``func.sdc``, ``shift.sdc``     the block's constraints by mode
-``grade.sdc``                   derates and transition limits of the grade, read by both SDCs
+``aydin_gcm_ss.lib``            timing view at SS, 0.63 V, 100 C, with the slow corner's derates
+``aydin_gcm_ff.lib``            timing view at FF with the fast corner's derates
+``aydin_gcm.spef``              parasitics extracted from the final layout, for flat timing
+``aydin_gcm_func.sdc``          functional constraints, the grade's rules written in
+``aydin_gcm_shift.sdc``         shift constraints, the grade's rules written in
 ``south_pin_order.txt``         the south-edge pins from west to east
+``manifest.txt``                commit, run and sha256 of every other file
 ==============================  ==============================================================
 
 Each timing view is written in a session of its own, with only its corner
@@ -38,6 +40,21 @@ corner's clock to output and hides hold misses at the top. The views are
 timed without the SDC's driving cells, since the top level adds its own
 drivers. They include the clock tree's latency, so the top level must not
 add the block's insertion delay again.
+
+OpenSTA's model writer sets the SDC's derates aside, so ``flow/views.tcl``
+times every setup, hold and clock-to-output figure again with the corner's
+derates and no clock uncertainty, and writes it over the writer's figure.
+The SS view's outputs carry the latest arrival with the late derate (+4%
+aging on the 5% OCV), which serves setup at the top. The FF view's outputs
+carry the earliest arrival with the early derate (-4% aging), which serves
+hold. Clock to output is timed at the budgets' load of 4 fF, and the
+table keeps the writer's rise with load around that figure, scaled by the
+corner's cell derate. The clock-tree latency arcs and the output
+transitions stay as the writer gives them, without derates.
+
+The two SDCs count each port budget from one named register, the one
+nearest the mean clock arrival at SS in the final layout, so they read in
+OpenSTA without the sign-off helper that chose it.
 
 The SRAMs have a typical-only Liberty view. Their timing carries a 10%
 derate at both corners, and every figure that rests on it is an estimate.

@@ -58,14 +58,21 @@ if {[string match *.tmp $spef]} {
 
 # The top level adds its own drivers, so the view is timed from the mode's
 # SDC without its driving cells, which would otherwise add their delay to
-# every arc, the clock's included.
+# every arc, the clock's included. The port budgets are left out too: the
+# model writer sets its own port delays, and the derate step below sets
+# delays from the clock's edge at the port, which OpenSTA cannot put in
+# place of a budget counted from a register.
 set sdc_source [file join [file dirname $::env(FUNC_SDC)] $mode.sdc]
 set sdc_text   [read_text $sdc_source]
 set kept {}
 foreach line [split $sdc_text "\n"] {
-  if {![string match "set_driving_cell *" $line]} {
-    lappend kept $line
+  if {[string match "set_driving_cell *" $line]} {
+    continue
   }
+  if {[regexp {^set_(input|output)_delay .*\$(core|ring)_clock} $line]} {
+    continue
+  }
+  lappend kept $line
 }
 set bare [file join $views ${mode}_bare_$corner.sdc]
 write_text $bare [join $kept "\n"]
@@ -78,8 +85,127 @@ file delete $bare
 # ----------------------------------------------------------------------------
 
 if {$mode eq "func"} {
+  set liberty [file join $views ${design}_[dict get {slow ss fast ff} $corner].lib]
   set_clock_latency -source 0 [all_clocks]  ;# the model holds the tree's latency
-  write_timing_model -scene $corner [file join $views ${design}_[dict get {slow ss fast ff} $corner].lib]
+  write_timing_model -scene $corner $liberty
+}
+
+# ----------------------------------------------------------------------------
+# Grade derates in the timing view
+# ----------------------------------------------------------------------------
+
+# write_timing_model sets the SDC's derates aside while it times the block,
+# so its figures carry none. Each setup, hold and clock-to-output figure is
+# timed again here with the corner's derates and no uncertainty, and written
+# over the model writer's. The SS view's outputs take the latest arrival,
+# with the late derates, and the FF view's the earliest, with the early ones.
+if {$mode eq "func"} {
+  set lines [split [read_text $liberty] "\n"]
+  set figures {}
+  set clocks  {}
+  set type ""
+  set table ""
+  set number 0
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> port]} {
+      set type ""
+    } elseif {[regexp {related_pin\s*:\s*"([^"]+)"} $line -> related]} {
+    } elseif {[regexp {timing_type\s*:\s*(\w+)} $line -> type]} {
+    } elseif {[regexp {^\s*(?:cell_|)(rise|fall)(?:_constraint|)\(} $line -> edge]} {
+      set table $edge
+    } elseif {[regexp {^\s*(rise|fall)_transition\(} $line]} {
+      set table ""
+    } elseif {[regexp {^\s*index_1\("([^"]*)"\)} $line -> text]} {
+      set loads [regexp -all -inline {[-+0-9.eE]+} $text]
+    } elseif {$table ne "" && [string match "*values(*" $line] \
+                && $type in {setup_rising hold_rising rising_edge}} {
+      lappend figures [list $number $port $type $table [expr {$type eq "rising_edge" ? $loads : {}}]]
+      dict set clocks $port $related
+      set table ""
+    }
+    incr number
+  }
+
+  set reference_load 4.0
+  regexp {set grade_derates \{(.*?)\n\}} [read_text $::env(GRADE_SDC)] -> grade_derates
+  set cell_derate [lindex [dict get $grade_derates $corner cell] [expr {$corner eq "slow" ? 1 : 0}]]
+
+  proc at_load {index values load} {
+    set last [expr {[llength $index] - 1}]
+    for {set i 0} {$i < $last - 1 && $load > [lindex $index [expr {$i + 1}]]} {incr i} {}
+    set x0 [lindex $index $i]
+    set x1 [lindex $index [expr {$i + 1}]]
+    set y0 [lindex $values $i]
+    set y1 [lindex $values [expr {$i + 1}]]
+    return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+  }
+
+  set_clock_uncertainty 0 [all_clocks]
+  set_load $reference_load [all_outputs]
+  dict for {port clock} $clocks {
+    if {[get_property [get_ports $port] direction] eq "input"} {
+      set_input_delay 0 -clock $clock [get_ports $port]
+    } else {
+      set_output_delay 0 -clock $clock [get_ports $port]
+    }
+  }
+
+  proc port_slack {port side edge} {
+    set slack [get_property [get_ports $port] slack_${side}_$edge]
+    if {![string is double -strict $slack] || abs($slack) > 1e6} {
+      error "views: no $side slack for a $edge edge at $port"
+    }
+    return $slack
+  }
+
+  set output_side [dict get {slow max fast min} $corner]
+  foreach figure $figures {
+    lassign $figure number port type edge loads
+    set period [get_property [get_clocks [dict get $clocks $port]] period]
+    switch $type {
+      setup_rising {
+        set value [format "%.5f" [expr {$period - [port_slack $port max $edge]}]]
+      }
+      hold_rising {
+        set value [format "%.5f" [expr {-[port_slack $port min $edge]}]]
+      }
+      rising_edge {
+        continue
+      }
+    }
+    lset lines $number [regsub {values\("[^"]*"\)} [lindex $lines $number] "values(\"$value\")"]
+  }
+
+  # Outputs. The arrival is timed at the SDC's load of 4 fF, and the
+  # writer's table keeps its shape around it, its rise with the load scaled
+  # by the side's cell derate. Arrivals read after set_load changed a port's
+  # load here did not follow the load, so the table is not timed load by
+  # load.
+  set arrivals {}
+  foreach figure $figures {
+    lassign $figure number port type edge loads
+    if {$type ne "rising_edge"} {
+      continue
+    }
+    set path_ends [find_timing_paths -${edge}_to [get_ports $port] -path_delay $output_side \
+                     -group_path_count 1]
+    if {![llength $path_ends]} {
+      error "views: no $output_side path to a $edge edge at $port"
+    }
+    set arrival [sta::time_sta_ui [[lindex $path_ends 0] data_arrival_time]]
+    regexp {values\("([^"]*)"\)} [lindex $lines $number] -> text
+    set written [regexp -all -inline {[-+0-9.eE]+} $text]
+    set base [at_load $loads $written $reference_load]
+    set values {}
+    foreach value $written {
+      lappend values [format "%.5f" [expr {$arrival + $cell_derate * ($value - $base)}]]
+    }
+    dict set arrivals $number $values
+  }
+  dict for {number values} $arrivals {
+    lset lines $number [regsub {values\("[^"]*"\)} [lindex $lines $number] "values(\"[join $values ,]\")"]
+  }
+  write_text $liberty [join $lines "\n"]
 }
 
 # ----------------------------------------------------------------------------
