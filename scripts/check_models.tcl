@@ -22,12 +22,13 @@ read_db $::env(CHECK_DB)
 set corner $::env(CORNERS)
 set model_file $::env(CHECK_MODEL)
 
-# The view's setup and hold are scalars and its output tables are read by
-# linear interpolation, as the top's timer reads them, so the two sides
-# differ only by the table's interpolation and the printed digits, under
-# 0.5 ps here. A tolerance of 2 ps leaves room for that and is a fifth of
-# the hold uncertainty, so a view off by a derate step (4% of a 250 ps
-# latency is 10 ps) or another corner's figures fails.
+# The view's setup and hold are scalars, and its output tables are read by
+# linear interpolation at the budgets' load of 4 fF, where the views were
+# timed, so the two sides agree to the printed digits when the view is
+# right (within 0.05 ps on run T5). A tolerance of 2 ps is a fifth of the
+# hold uncertainty: a view off by the aging step of a derate (4% of a
+# 250 ps latency is 10 ps), another corner's view or one timed on ideal
+# wires fails it.
 set tolerance_ps 2.0
 set load_ff      4.0
 

@@ -138,3 +138,69 @@ reason = "the hash unit asks for the next subkey only after the previous packet'
 module = "ring_slave"
 text   = ["end else if (~ack_sync) begin"]
 reason = "RING_WAIT is entered at least eight ring_clk cycles after req_q last fell (a response sent and a new frame received, or a ring reset, lie between), while ack_q falls within four clk cycles of req_q and ack_sync two ring_clk edges later, so ack_sync is always low there at the specified clocks"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The committed small views equal the ones that make views just built. The
+# manifest is left out, since it names the commit that built the views.
+[[rebuilt]]
+committed = "handoff/aydin_gcm.lef"
+built     = "build/views/aydin_gcm.lef"
+
+[[rebuilt]]
+committed = "handoff/aydin_gcm_*.lib"
+built     = "build/views/aydin_gcm_*.lib"
+
+[[rebuilt]]
+committed = "handoff/aydin_gcm_*.sdc"
+built     = "build/views/aydin_gcm_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/south_pin_order.txt"
+built     = "build/views/south_pin_order.txt"
+
+# ----------------------------------------------------------------------------
+# Faults of the project's own checks
+# ----------------------------------------------------------------------------
+
+[[fault]]
+name    = "key_shares_joined"
+build   = "python3.11 tests/faults/mix_key_shares.py build/final.v"
+command = "make check-shares-final"
+says    = "holds every share of key_stored"
+
+[[fault]]
+name    = "scan_list_swapped"
+build   = "python3.11 tests/faults/swap_chain_cells.py build/scan_chains_placed.txt"
+command = "make -o global_place check-scan"
+says    = "chain 0 differs from the chain list"
+
+[[fault]]
+name    = "clock_root_on_m3"
+build   = "openroad -no_splash -exit tests/faults/clock_root_on_m3.tcl"
+command = "make check-clock-layers"
+says    = "trunk nets leave M6 and M7"
+release = true
+
+[[fault]]
+name    = "weak_clock_buffer"
+build   = "openroad -no_splash -exit tests/faults/weak_clock_buffer.tcl"
+command = "make check-clock-tree"
+says    = "check_clock_tree: FAIL"
+release = true
+
+[[fault]]
+name    = "ff_view_from_ss"
+build   = "cp handoff/aydin_gcm_ss.lib handoff/aydin_gcm_ff.lib"
+command = "make check-models"
+says    = "check_models: FAIL at fast"
+release = true
+
+[[fault]]
+name    = "south_pins_swapped"
+build   = "python3.11 tests/faults/swap_south_pins.py handoff/aydin_gcm.lef"
+command = "make check-pins"
+says    = "south edge differs"
+release = true
