@@ -66,7 +66,9 @@ Closed: the specification, interface, integration notes and review table
 unit benches (`tests/unit/`), constraints for `func` and `shift`
 (`constraints/`), the flow from synthesis through scan stitching, clock
 tree, routing and GDS (`flow/`), the hand-off views (`make views`), and
-the project's own checks (`scripts/`).
+the project's own checks (`scripts/`). The clock layer, clock tree, share,
+scan, pin and model checks each have a planted fault in
+`signoff/aydin_gcm.toml` (`tests/faults/`).
 
 Open:
 - Setup at SS misses by 16.3 ps on 73 endpoints, all on the block cipher's
@@ -103,8 +105,11 @@ Open:
   toggles it after the seventh word), the cycle on which the overdue bit
   sets and clears, and a smaller RESEED written while a reseed is pending,
   which ends the interval at once.
-- The hand-off views in `build/views/` come from T5, which is not signed
-  off.
+- The hand-off views committed in `handoff/` come from T5, which is not
+  signed off, and only prove the mechanism. The release run writes them
+  again. Their clock-tree latency arcs and output transitions carry no
+  derate, and each output table is timed at 4 fF only, its rise with load
+  taken from OpenSTA's model writer and scaled by the cell derate.
 
 ## Use
 
@@ -124,10 +129,14 @@ and records its figures in `runs/signoff.csv`, then runs the project's own
 checks: clock layers, skew, insertion delay and clock slew at SS and FF in
 both modes, hold-buffer and SLVT shares, the floorplan and scan chains on
 the final database, share separation on the final netlist, the scan flush
-simulation and the four-state reset simulation on the final netlist. It
-fails where any of them fails. `make views` writes the hand-off views into
-`build/views/`. Every stage keeps its database in `build/` and runs again
-only when the content of its inputs changes.
+simulation and the four-state reset simulation on the final netlist, the
+committed timing views against the block's own timing at SS and FF
+(`check-models`), and the pins of the abstract, GDS, netlist and timing
+views (`check-pins`). It fails where any of them fails.
+`make views VIEW_RUN=NAME` writes the hand-off views of run NAME into
+`build/views/`, and `make handoff` copies the small ones into `handoff/`.
+Every stage keeps its database in `build/` and runs again only when the
+content of its inputs changes.
 
 The project needs the machine's `signoff` command (sign-off is its verdict,
 and only SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME`
@@ -146,5 +155,6 @@ and Python 3.11 with its standard library.
 | `flow/` | ORFS configuration and Tcl hooks |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `tests/` | unit benches, scan and reset benches, test cases and fixtures |
+| `tests/` | unit benches, scan and reset benches, test cases, fixtures and planted faults |
+| `handoff/` | the small hand-off views of the latest `make views` |
 | `runs/` | run table, records and the layout picture |
