@@ -239,23 +239,75 @@ do-final:
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# GDS, netlist, abstract, a timing view and parasitics for each corner with
-# the grade's derates, the constraints by mode and the south-edge pin order.
-VIEWS = $(BUILD)/views
+# GDS, final netlist with scan, abstract, a timing view at SS with the
+# grade's late derates and one at FF with its early ones, parasitics, the
+# constraints of each mode with the grade's rules, the south-edge pin order,
+# and a manifest naming the commit, the run and each file's checksum. Each
+# corner and mode has a session of its own. VIEW_RUN names the run that built
+# the database.
+VIEWS         = $(BUILD)/views
+HANDOFF       = handoff
+VIEW_RUN     ?=
+VIEW_SESSIONS = slow:func fast:func slow:shift
+HANDOFF_FILES = aydin_gcm.lef aydin_gcm_ss.lib aydin_gcm_ff.lib aydin_gcm_func.sdc \
+	aydin_gcm_shift.sdc south_pin_order.txt manifest.txt
 
-.PHONY: views
+.PHONY: views handoff
 views: final
+	@test -n "$(VIEW_RUN)" || { echo "views: name the run, as in make views VIEW_RUN=T5"; exit 1; }
 	rm -rf $(VIEWS); mkdir -p $(VIEWS)
-	for corner in slow fast; do \
-	  $(ORFS) run RUN_LOG_NAME_STEM=views_$$corner RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
-	    CORNERS=$$corner GRADE_ROLE=$$corner VIEW_DB=$(BUILD)/final.odb VIEW_DIR=$(VIEWS) \
-	    > $(BUILD)/views_$$corner.log 2>&1 || { tail -n 20 $(BUILD)/views_$$corner.log; exit 1; }; \
+	for session in $(VIEW_SESSIONS); do \
+	  corner=$${session%:*}; mode=$${session#*:}; log=$(BUILD)/views_$${corner}_$$mode.log; \
+	  $(ORFS) run RUN_LOG_NAME_STEM=views_$${corner}_$$mode RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
+	    CORNERS=$$corner GRADE_ROLE=$$corner VIEW_MODE=$$mode VIEW_DB=$(BUILD)/final.odb \
+	    VIEW_DIR=$(VIEWS) > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
 	done
 	cp $(BUILD)/final.gds $(VIEWS)/aydin_gcm.gds
 	cp $(BUILD)/final.v $(VIEWS)/aydin_gcm.v
-	cp constraints/func.sdc constraints/shift.sdc $(BUILD)/grade.sdc $(VIEWS)/
 	cp flow/south_pin_order.txt $(VIEWS)/
+	sh scripts/views_manifest.sh $(VIEWS) "$(VIEW_RUN)" > $(VIEWS)/manifest.txt
 	ls -l $(VIEWS)
+
+# The small views are committed in handoff/, and sign-off's rebuilt check
+# holds them equal to the built ones. The GDS, netlist and parasitics are
+# named by checksum in the manifest only.
+handoff:
+	for file in $(HANDOFF_FILES); do cp $(VIEWS)/$$file $(HANDOFF)/$$file || exit 1; done
+
+# ----------------------------------------------------------------------------
+# Hand-off checks
+# ----------------------------------------------------------------------------
+
+# The committed timing views against the block's own timing on the final
+# database, SS and FF each in a session of its own. With MODEL_SPEF_DIR set
+# (sign-off's parasitics folder), its SS.spef and FF.spef are read in place
+# of an extraction made here.
+MODEL_DIR      ?= $(HANDOFF)
+MODEL_SPEF_DIR ?=
+MODEL_CORNERS   = slow:ss:SS fast:ff:FF
+
+.PHONY: check-models check-pins
+check-models:
+	@mkdir -p $(CHECKS); rm -f $(CHECKS)/check_models.txt
+	@status=0; for entry in $(MODEL_CORNERS); do \
+	  corner=$${entry%%:*}; view=$${entry#*:}; view=$${view%%:*}; kit=$${entry##*:}; \
+	  spef=; [ -z "$(MODEL_SPEF_DIR)" ] || spef=$(abspath $(MODEL_SPEF_DIR))/$$kit.spef; \
+	  log=$(CHECKS)/check_models_$$corner.log; \
+	  $(ORFS) run RUN_LOG_NAME_STEM=check_models_$$corner RUN_SCRIPT=$(CURDIR)/scripts/check_models.tcl \
+	    CORNERS=$$corner GRADE_ROLE=$$corner CHECK_DB=$(abspath $(FINAL_DB)) CHECK_SPEF=$$spef \
+	    CHECK_MODEL=$(abspath $(MODEL_DIR))/aydin_gcm_$$view.lib \
+	    CHECK_REPORT=$(CHECKS)/check_models.txt > $$log 2>&1 || status=1; \
+	  grep "^check_models" $$log || { echo "check_models: FAIL at $$corner, see $$log"; status=1; }; \
+	done; exit $$status
+
+# The committed abstract and timing views, the GDS and the netlist name the
+# same pins, and the abstract's south edge follows the committed pin order.
+PINS_GDS     ?= $(BUILD)/final.gds
+PINS_NETLIST ?= $(BUILD)/final.v
+
+check-pins:
+	$(PYTHON) scripts/check_pins.py $(MODEL_DIR)/aydin_gcm.lef $(PINS_GDS) $(PINS_NETLIST) \
+		flow/south_pin_order.txt $(MODEL_DIR)/aydin_gcm_ss.lib $(MODEL_DIR)/aydin_gcm_ff.lib
 
 IMAGE_DB ?= $(BUILD)/place.odb
 
@@ -425,7 +477,8 @@ check-floorplan-final:
 # Rebuilds to GDS, then runs the sign-off command, which records its figures
 # in runs/signoff.csv, and every own check, and fails if any of them failed.
 OWN_CHECKS = check-clock-layers check-clock-tree check-cells check-scan-final \
-	check-floorplan-final check-shares-final scan-flush reset-sim-netlist
+	check-floorplan-final check-shares-final scan-flush reset-sim-netlist \
+	check-models check-pins
 
 .PHONY: signoff
 signoff: final
