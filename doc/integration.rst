@@ -73,9 +73,10 @@ derate at both corners, and every figure that rests on it is an estimate.
 ---------------------------
 
 The outline is 283.500 by 177.120 um (T5), with the long edge to the south.
-The abstract obstructs M1 to M9 over the whole outline, so the top routes
+The abstract obstructs M1 to M7 over the whole outline, so the top routes
 no signal across the block. It reaches the signal pins at the south and
-north edges and the supply pins on M8 and M9 (section 4.1).
+north edges, and the supply pins on M8 and M9 (section 4.1), whose straps
+it must keep clear of.
 
 The neighbour that drives the ingress port and reads the egress port abuts
 the south edge, so every instance is placed with its south edge toward its
