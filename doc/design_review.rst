@@ -10,7 +10,8 @@ working concrete cases through it and recomputing its budgets. Rows R1 to R12
 come from the review of the first plan. Rows S1 to S5 come from the review of
 the corrected plan and its unit contracts. Rows C1 to C6 come from the review
 of the clock tree as changed after the first routed trial (section 9.4 of the
-specification), with figures from run T4's clock-tree stage at SS. Every fix below is in the plan, and
+specification), with figures from run T4's clock-tree stage at SS. Rows D1
+to D10 come from the review of run T5's routed and extracted records. Every fix below is in the plan, and
 the table names the test or run that covers each row. Bench runs are named by
 their ``+test`` option.
 
@@ -214,3 +215,62 @@ their ``+test`` option.
        the check's shift figures are stated to cover the ungated registers
        only.
      - sign-off ``slack`` in shift mode
+   * - D1
+     - Setup at SS missed by 16.3 ps on 73 endpoints, all from
+       ``u_aes/round_select`` into the share banks. The select fed over a
+       thousand loads from one register, and its buffer tree took 225 ps of
+       the path before the first logic gate, with 85 ps of clock skew
+       against the path.
+     - serious
+     - A copy of the round select is registered beside each of the three
+       state share banks and each of the three key share banks
+       (``select_register``, kept apart by hierarchy). The RTL change follows
+       freeze with this row as its reason.
+     - run T6: placement slack +89.1 ps against +36.6 ps, tree-stage setup
+       +31.1 ps; bench, mutants and share separation on the new RTL
+   * - D2
+     - The repair margins were zero, while setup lost 25 ps and hold 4.6 ps
+       between the tree stage and the extracted layout in T5.
+     - moderate
+     - Setup margin 30 ps and hold margin 12 ps in the flow's repairs, from
+       those losses, and an ECO stage on the extracted layout.
+     - run T6, tree stage and global route
+   * - D5
+     - The flow classed a net that drives buffers together with gates or
+       registers as a leaf net, so 51 nets above the last buffers left M6
+       and M7 for 1,848 um.
+     - serious
+     - A net that drives a buffer is above the last buffer level, in the
+       flow's trunk rule, its layer moves and the layer check alike.
+     - clock layer check, run T6
+   * - D6
+     - ``scan_mode`` is held by case analysis in ``func``, so the flow
+       neither buffered its port nor repaired its net: 201 and 184 ps at the
+       synchronizers' inverters.
+     - moderate
+     - The net is buffered at the pin and beside each synchronizer, with
+       repeaters every 60 um, after global placement.
+     - sign-off ``electrical``, run T6
+   * - D8
+     - The last misses had no scripted repair on the routed database.
+     - serious
+     - An ECO stage repairs transitions, setup and hold on the extracted
+       layout at SS and FF together, and routes only the nets it touched.
+     - run T6, ``make signoff``
+   * - D9
+     - ``shift.sdc`` cut hold between ``clk`` and ``ring_clk``, which took
+       the one check that the lockup latches exist for.
+     - serious
+     - Both clocks come from the tester in phase, so shift times them as
+       synchronous. Only the D pins of scan flops, which take SI while
+       ``scan_enable`` is 1, are left out of hold across the clocks.
+     - sign-off ``slack`` in shift on T5: 144 D-pin endpoints without the
+       exception, none with it; scan flush simulation
+   * - D10
+     - Hold at FF was +1.1 ps, while flat timing at the top has read hold
+       inside a block 4 to 6 ps worse than the block alone.
+     - moderate
+     - The flow's hold margin is 12 ps and the ECO's 6 ps, so that sign-off
+       hold is at least 5 ps in both modes.
+     - sign-off ``slack``, run T6
+

@@ -137,10 +137,11 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
 # The builder makes one tree from each clock pin's buffer to the clock
 # gates' and ungated registers' clock pins, and nothing below the gates: each
 # gate drives at most CLOCK_GATE_SINKS registers within CLOCK_GATE_SPAN um
-# straight (cts_pre.tcl). SLVT buffers every 50 um at most, gates in groups
-# of up to eight within 30 um and ungated registers in clusters like the
-# gates' hold the insertion delay near the limit at SS. The builder's own
-# rule on the root nets is left off: the trunk rule comes after repair.
+# straight (cts_pre.tcl). SLVT buffers every 50 um at most and gates in
+# groups of up to eight within 30 um hold the insertion delay under the limit
+# at SS. The ungated registers' clusters are like the gates' groups. The
+# builder's own rule on the root nets is left off: the trunk rule comes after
+# repair.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -buf_list {BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} -root_buf BUFx24_ASAP7_75t_SL \
   -sink_clustering_size 16 -sink_clustering_max_diameter 20 \
@@ -148,19 +149,18 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -distance_between_buffers 50 \
   -clk_nets {clk_trunk ring_clk_trunk}
 
-export PRE_CTS_TCL        = $(FLOW_DIR)/cts_pre.tcl
-export CLOCK_INPUT_BUFFER = BUFx24_ASAP7_75t_SL
-export CLOCK_GATE_CELL    = ICGx4_ASAP7_75t_SL
-export CLOCK_GATE_SIZES   = 3 ICGx2_ASAP7_75t_SL 6 ICGx4_ASAP7_75t_SL 16 ICGx5p33DC_ASAP7_75t_SL
-export CLOCK_GATE_SINKS   = 16
-export CLOCK_GATE_SPAN    = 20
-export SRAM_CLOCK_BUFFER  = BUFx24_ASAP7_75t_SL
-export CLOCK_DELAY_BUFFER = BUFx12f_ASAP7_75t_SL
-export CLOCK_DELAY_STEP   = 22
-export TREE_SLEW_MARGIN   = 20
-export TRUNK_SLEW_TARGET  = 40
-export TRUNK_FANOUT       = 12
-export POST_CTS_TCL       = $(FLOW_DIR)/cts_post.tcl
+export PRE_CTS_TCL           = $(FLOW_DIR)/cts_pre.tcl
+export CLOCK_INPUT_BUFFER    = BUFx24_ASAP7_75t_SL
+export CLOCK_GATE_CELL       = ICGx4_ASAP7_75t_SL
+export CLOCK_GATE_SIZES      = 3 ICGx2_ASAP7_75t_SL 6 ICGx4_ASAP7_75t_SL 16 ICGx5p33DC_ASAP7_75t_SL
+export CLOCK_GATE_SINKS      = 16
+export CLOCK_GATE_SPAN       = 20
+export SRAM_CLOCK_BUFFER     = BUFx24_ASAP7_75t_SL
+export CLOCK_REGISTER_BUFFER = BUFx16f_ASAP7_75t_SL
+export TREE_SLEW_MARGIN      = 20
+export TRUNK_SLEW_TARGET     = 40
+export TRUNK_FANOUT          = 12
+export POST_CTS_TCL          = $(FLOW_DIR)/cts_post.tcl
 
 # Timing is repaired in the hook, once the SDC has been read with the tree.
 # In T5 setup lost 25 ps from this stage's estimate to the extracted layout

@@ -21,22 +21,22 @@ proc is_register_clock {iterm} {
 }
 
 # ----------------------------------------------------------------------------
-# SRAM clocks
+# Ungated registers
 # ----------------------------------------------------------------------------
 
-# Each SRAM clock pin gets a buffer of its own, fed from the input of the
-# ungated leaf buffer nearest to the pin (one that clocks registers or clock
-# gates) and placed halfway between the two, so the SRAM is clocked about
-# when the registers are. The read-data registers and their gates sit
-# wherever their loads pulled them, often far from the SRAM, so their gate's
-# clock is no tap.
-proc ungated_leaf_buffers {port} {
+# The builder gives the ungated registers a tree of their own beside the
+# gates' tree. Its clusters are fine, but above them it is a few long nets
+# across the die (up to 12 buffers over 128 by 108 um and 130 ps in T6), and
+# its delay buffers at the root could only centre it on the gated registers.
+# Each of its last buffers is moved onto the output of the nearest buffer
+# that drives clock gates, where it stands in for a gate's delay, and the
+# rest of that tree goes.
+proc gate_leaf_buffers {port} {
   set found {}
   set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
   while {[llength $pending]} {
     set pending [lassign $pending net]
-    set driver [driver_of $net]
-    set sinks 0
+    set gates 0
     foreach load [$net getITerms] {
       if {[$load isOutputSignal]} {
         continue
@@ -48,18 +48,176 @@ proc ungated_leaf_buffers {port} {
         if {$output ne "NULL"} {
           lappend pending $output
         }
-      } elseif {[string match ICG* $master] || [is_register_clock $load]} {
-        incr sinks
+      } elseif {[string match ICG* $master]} {
+        incr gates
       }
     }
-    if {$sinks && $driver ne "NULL" && [regexp {^(BUF|CLKBUF)} [[[$driver getInst] getMaster] getName]]
-        && ![string match sram_clock_buffer_* [[$driver getInst] getName]]} {
+    set driver [driver_of $net]
+    if {$gates && $driver ne "NULL" && [regexp {^(BUF|CLKBUF)} [[[$driver getInst] getMaster] getName]]} {
       lappend found [$driver getInst]
     }
   }
   return $found
 }
 
+# Buffers of the ungated registers' tree that drive registers straight,
+# with their other loads
+proc register_drivers {port} {
+  set found {}
+  set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set registers {}
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} {
+        continue
+      }
+      set inst [$load getInst]
+      if {[regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } elseif {![string match ICG* [[$inst getMaster] getName]] && [is_register_clock $load]} {
+        lappend registers $load
+      }
+    }
+    set driver [driver_of $net]
+    if {[llength $registers] && $driver ne "NULL" && [regexp {^(BUF|CLKBUF)} [[[$driver getInst] getMaster] getName]]} {
+      lappend found [list [$driver getInst] [expr {[llength $registers] < [llength [$net getITerms]] - 1}] $registers]
+    }
+  }
+  return $found
+}
+
+proc reaches_sink {net} {
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]] || [is_register_clock $load]} {
+      return 1
+    }
+    if {[regexp {^(BUF|CLKBUF|INV|CKINV)} [$master getName]]} {
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL" && [reaches_sink [$output getNet]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc destroy_branch {inst} {
+  set output [$inst findITerm Y]
+  if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+    set net [$output getNet]
+    foreach load [$net getITerms] {
+      if {![$load isOutputSignal]} {
+        destroy_branch [$load getInst]
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  } else {
+    odb::dbInst_destroy $inst
+  }
+}
+
+proc remove_dead_branches {port} {
+  set removed 0
+  set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} {
+        continue
+      }
+      set inst [$load getInst]
+      if {![regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} {
+        continue
+      }
+      if {[reaches_sink $output]} {
+        lappend pending $output
+      } else {
+        destroy_branch $inst
+        incr removed
+      }
+    }
+  }
+  return $removed
+}
+
+set register_master [[ord::get_db] findMaster $::env(CLOCK_REGISTER_BUFFER)]
+foreach port {clk ring_clk} {
+  set leaves [gate_leaf_buffers $port]
+  set moved 0
+  foreach item [register_drivers $port] {
+    lassign $item buffer mixed registers
+    lassign [$buffer getLocation] x y
+    if {$mixed} {
+      set xs [lmap iterm $registers {lindex [[$iterm getInst] getLocation] 0}]
+      set ys [lmap iterm $registers {lindex [[$iterm getInst] getLocation] 1}]
+      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+      set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    }
+    set nearest ""
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $leaf]
+      }
+    }
+    if {$nearest eq ""} {
+      error "cts_post: no buffer drives a clock gate on $port"
+    }
+
+    # a buffer that also drives buffers keeps them, and its registers get a
+    # buffer of their own at their centre
+    if {$mixed} {
+      set buffer [odb::dbInst_create $block $register_master ${port}_register_buffer_$moved]
+      set net [odb::dbNet_create $block ${port}_register_clock_$moved]
+      $net setSigType CLOCK
+      [$buffer findITerm Y] connect $net
+      foreach iterm $registers {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    } else {
+      set input [$buffer findITerm A]
+      $input disconnect
+      $buffer rename ${port}_register_buffer_$moved
+    }
+    [$buffer findITerm A] connect [[[lindex $nearest 1] findITerm Y] getNet]
+    incr moved
+  }
+
+  # What no longer reaches a register, gate or SRAM goes: the tree above
+  # the moved buffers and its dummy loads. Dummy loads on live nets stay.
+  set removed [remove_dead_branches $port]
+  utl::info FLW 919 "cts_post: $port, $moved register buffers moved to the gates' level, $removed buffers removed"
+}
+global_connect
+
+# ----------------------------------------------------------------------------
+# SRAM clocks
+# ----------------------------------------------------------------------------
+
+# Each SRAM clock pin gets a buffer of its own, fed from the input of the
+# last-level buffer nearest to the pin (one that clocks gates) and placed
+# halfway between the two, so the SRAM is clocked about
+# when the registers are. The read-data registers and their gates sit
+# wherever their loads pulled them, often far from the SRAM, so their gate's
+# clock is no tap.
 global sram_clock_pins
 set buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
 set index 0
@@ -71,7 +229,7 @@ foreach item $sram_clock_pins {
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set nearest ""
-  foreach leaf [ungated_leaf_buffers $port] {
+  foreach leaf [gate_leaf_buffers $port] {
     if {[driver_of [[$leaf findITerm A] getNet]] eq "NULL"} {
       continue
     }
@@ -102,6 +260,49 @@ global_connect
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Clock pin trunks
+# ----------------------------------------------------------------------------
+
+# Each clock pin's buffer drives a long net to its tree's root (86 um for
+# clk and 83 um for ring_clk in T6, 84 ps at ring_clk's root). Where that
+# net is over TRUNK_SLEW_TARGET, a buffer stands halfway along it.
+estimate_parasitics -placement
+foreach port {clk ring_clk} {
+  set net [$block findNet ${port}_trunk]
+  set loads {}
+  set slew 0.0
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} {
+      continue
+    }
+    lappend loads "[[$load getInst] getName]/[[$load getMTerm] getName]"
+    set pin_slew [get_property [sta::find_pin [lindex $loads end]] slew_max]
+    if {$pin_slew > $slew} {
+      set slew $pin_slew
+    }
+  }
+  if {$slew <= $::env(TRUNK_SLEW_TARGET)} {
+    continue
+  }
+  set input [$block findInst ${port}_input_buffer]
+  lassign [$input getLocation] x0 y0
+  set xs {}
+  set ys {}
+  foreach pin $loads {
+    lassign [[$block findInst [file dirname $pin]] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {($x0 + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set y [expr {($y0 + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  insert_buffer -buffer_cell $::env(CLOCK_INPUT_BUFFER) -load_pins [get_pins $loads] -location [list $x $y] \
+    -buffer_name ${port}_trunk_repeater -net_name ${port}_trunk_repeated
+  utl::info FLW 921 [format "cts_post: %s trunk at %.1f ps, repeater at %.1f %.1f" $port $slew $x $y]
+}
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Trunk nets
 # ----------------------------------------------------------------------------
 
@@ -125,13 +326,14 @@ proc trunk_nets {port} {
         continue
       }
       set inst [$load getInst]
-      if {[regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]] && ![string match *_register_buffer_* [$inst getName]]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
           incr buffers
           lappend pending $output
           foreach below [$output getITerms] {
-            if {![$below isOutputSignal] && [regexp {^(BUF|CLKBUF)} [[[$below getInst] getMaster] getName]]} {
+            if {![$below isOutputSignal] && [regexp {^(BUF|CLKBUF)} [[[$below getInst] getMaster] getName]]
+                && ![string match *_register_buffer_* [[$below getInst] getName]]} {
               set above 1
             }
           }
@@ -241,14 +443,10 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Ungated registers
+# Arrivals
 # ----------------------------------------------------------------------------
 
-# Every clock gate drives its registers straight, and the builder balances
-# the gates' clock pins against the ungated registers, so those registers are
-# clocked a gate delay and more ahead of the rest. Their branch gets delay
-# buffers at its root until the middle of their arrivals is within half a
-# buffer of the gated registers' middle, which sets the skew.
+# For the record, the spans of the gated and the ungated registers' arrivals
 proc arrival_spans {clock} {
   set gated {}
   set ungated {}
@@ -268,57 +466,16 @@ proc arrival_spans {clock} {
     }
   }
   if {![llength $gated] || ![llength $ungated]} {
-    return {0 0 0 0}
+    error "cts_post: no gated or no ungated registers on $clock"
   }
   return [list [tcl::mathfunc::min {*}$gated] [tcl::mathfunc::max {*}$gated] \
     [tcl::mathfunc::min {*}$ungated] [tcl::mathfunc::max {*}$ungated]]
 }
 
-proc ungated_root {port} {
-  set block [ord::get_db_block]
-  set input [$block findInst ${port}_input_buffer]
-  foreach pin [all_registers -clock_pins -clock $port] {
-    set iterm [sta::sta_to_db_pin $pin]
-    set driver [driver_of [$iterm getNet]]
-    if {$driver eq "NULL" || [string match ICG* [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    while {$driver ne "NULL"} {
-      set inst [$driver getInst]
-      set above [driver_of [[$inst findITerm A] getNet]]
-      if {$above eq "NULL" || [$above getInst] eq $input} {
-        return $inst
-      }
-      set driver $above
-    }
-  }
-  return NULL
-}
-
 foreach port {clk ring_clk} {
-  set root [ungated_root $port]
-  if {$root eq "NULL"} {
-    continue
-  }
-  for {set added 0} {$added < 8} {incr added} {
-    lassign [arrival_spans $port] gated_low gated_high ungated_low ungated_high
-    set offset [expr {($gated_low + $gated_high - $ungated_low - $ungated_high) / 2.0}]
-    if {$offset <= $::env(CLOCK_DELAY_STEP) / 2.0} {
-      break
-    }
-    set root_pin [get_pins [$root getName]/A]
-    set dbu [$block getDbUnitsPerMicron]
-    lassign [$root getLocation] root_x root_y
-    insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -load_pins $root_pin \
-      -location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]] \
-      -buffer_name ${port}_ungated_delay_$added -net_name ${port}_ungated_delay_$added
-    estimate_parasitics -placement
-  }
-  utl::info FLW 915 [format "cts_post: %s ungated registers behind %d delay buffers, gated %.1f to %.1f ps, ungated %.1f to %.1f ps" \
-    $port $added {*}[arrival_spans $port]]
+  utl::info FLW 915 [format "cts_post: %s gated registers %.1f to %.1f ps, ungated %.1f to %.1f ps" \
+    $port {*}[arrival_spans $port]]
 }
-global_connect
-estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Repair

@@ -316,3 +316,27 @@ setup margin 30 ps, hold margin 12 ps        the routed database arrives with sl
 ECO stage on the routed database             the last transition, setup and hold misses
 shift clocks in phase, crossings timed       lockup links held to setup and hold in shift
 ===========================================  ====================================================
+
+At the tree stage (placement parasitics, clock wires at M5's resistance)
+T6 reads, against T5 at the same stage:
+
+===============================  ===========  ===========
+Figure                           T5           T6
+===============================  ===========  ===========
+skew at SS / FF (ps)             118.4 / n/a  57.8 / 45.4
+insertion delay at SS (ps)       383.8        335.5
+clock slew, worst (ps)           167.8        130.5
+setup WNS at SS (ps)             +8.4         +31.1
+hold WNS at FF (ps)              +1.0         +11.9
+hold buffers, share of area      n/a          3.12%
+SLVT share of cells              n/a          2.72%
+===============================  ===========  ===========
+
+Placement alone (ideal clocks) gave +89.1 ps of setup slack against T5's
++36.6 ps, and no round-select path is among the worst hundred. The split
+touched 26 nets. Skew and insertion delay met their targets, but two kinds
+of net still broke the clock slew limit. The ungated registers' own tree
+(clknet_1_0_0_clk_trunk_regs, eight buffers over 128 by 108 um, 130.5 ps)
+got worse, because the split copies below it moved to the centres of their
+halves and lengthened it. The net from ``ring_clk``'s pin buffer to its
+root runs 83 um and read 84 ps.
