@@ -340,3 +340,56 @@ of net still broke the clock slew limit. The ungated registers' own tree
 got worse, because the split copies below it moved to the centres of their
 halves and lengthened it. The net from ``ring_clk``'s pin buffer to its
 root runs 83 um and read 84 ps.
+
+Global routing ended with no overflow after two rounds of extra iterations,
+in which the router took the trunk rule off three clock nets
+(``GRT-0273``). Its own figures, on global-route parasitics:
+
+::
+
+    slow   func  clk skew (ps)                            81.4     80.0  MISS
+    slow   func  clk insertion delay (ps)                353.0    350.0  MISS
+    slow   func  clk clock slew (ps)                     148.0     60.0  MISS
+    slow   func  setup WNS (ps)                           37.7
+    fast   func  hold WNS (ps)                            12.0
+
+With setup met by 37.7 ps and no overflow, T6 went on to detailed routing,
+while the tree was changed again for T7.
+
+9 T7: the ungated registers at the gates' level
+===============================================
+
+T7 runs commit ``ea790b0`` from T6's placement, with the tree and global
+route stages on four threads. Two changes answer T6's tree stage.
+
+The builder still gave the ungated registers a tree of its own. After it
+is built, each of that tree's last buffers is now moved onto the output of
+the nearest last-level buffer of the gates' tree, where it stands in for a
+gate's delay, and the rest of that tree is removed with its dummy loads. A
+buffer that drove registers and buffers together keeps its buffers, and its
+registers get a buffer of their own at their centre (the first trial left
+one such buffer 71 um from its register, at 72 ps). The delay buffers at
+the old tree's root are gone. Each clock pin's net to its root gets a
+repeater halfway when it is over 40 ps.
+
+Three trials on T6's placement came first, each at the tree stage. Grouping
+the ungated registers before the builder ran made it build a shallower
+tree for the gates (16 last-level nets instead of 32): skew 87.4 ps and
+insertion delay 360.7 ps. Clusters of 8 registers within 12 um for the
+ungated tree gave it no extra level and nets of up to 21 buffers: skew
+88.7 ps and 169.6 ps of slew. Both were dropped.
+
+===============================  ===========  ===========
+Figure at the tree stage         T6           T7
+===============================  ===========  ===========
+skew at SS / FF (ps)             57.8 / 45.4  44.6 / 35.6
+insertion delay at SS (ps)       335.5        345.9
+clock slew at SS / FF (ps)       130.5 / 128  56.1 / 50.7
+ring_clk skew at SS (ps)         57.8         69.4
+ring_clk clock slew at SS (ps)   83.9         44.8
+setup WNS at SS (ps)             +31.1        +34.8
+hold WNS at FF (ps)              +11.9        +11.8
+hold buffers, share of area      3.12%        3.00%
+===============================  ===========  ===========
+
+Every clock target is met at the tree stage in T7.
