@@ -191,7 +191,7 @@ do-global_route:
 		CHECKS=$(BUILD)/checks_global_route CHECK_PARASITICS=global_routing
 
 route: global_route
-	$(call run_stage,route,cat flow/route_guides.tcl; $(LATE_SETTINGS),global_route,$(BUILD)/route.odb)
+	$(call run_stage,route,cat flow/route_guides.tcl flow/route_post.tcl; $(LATE_SETTINGS),global_route,$(BUILD)/route.odb)
 
 do-route:
 	$(TREE_SDC) $(RESULTS)/5_1_grt.sdc
@@ -199,32 +199,12 @@ do-route:
 	cp $(RESULTS)/5_route.odb $(BUILD)/route.odb
 
 # ----------------------------------------------------------------------------
-# ECO
-# ----------------------------------------------------------------------------
-
-# Transition, setup and hold misses left after routing are repaired on the
-# routed database with extracted parasitics, and only the touched nets are
-# routed again. The stage's time and peak memory go to eco.time.
-.PHONY: eco do-eco
-eco: route
-	$(call run_stage,eco,cat flow/eco.tcl flow/fastroute.tcl; $(LATE_SETTINGS),route,$(BUILD)/eco.odb)
-
-do-eco:
-	/usr/bin/time -f "eco: peak memory %M kB" -o $(BUILD)/eco.memory \
-	  $(ORFS) run RUN_LOG_NAME_STEM=5_4_eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
-	  ECO_IN=$(BUILD)/route.odb ECO_OUT=$(BUILD)/eco.odb > $(BUILD)/eco.log 2>&1 \
-	  || { tail -n 30 $(BUILD)/eco.log; exit 1; }
-	grep -E "^eco:|^worst slack|^tns|FLW-0920" $(BUILD)/eco.log
-	cat $(BUILD)/eco.memory
-	cp $(BUILD)/eco.odb $(RESULTS)/5_route.odb
-
-# ----------------------------------------------------------------------------
 # Final database and GDS
 # ----------------------------------------------------------------------------
 
 .PHONY: final do-final
-final: eco
-	$(call run_stage,final,$(LATE_SETTINGS),eco,$(BUILD)/final.gds)
+final: route
+	$(call run_stage,final,$(LATE_SETTINGS),route,$(BUILD)/final.gds)
 
 do-final:
 	$(TREE_SDC) $(RESULTS)/5_route.sdc

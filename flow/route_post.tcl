@@ -1,16 +1,15 @@
 # ============================================================================
-# eco.tcl
-# Timing and transition repair on the routed database
+# route_post.tcl
+# Repair on the extracted layout inside the routing session
 # ============================================================================
 
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_IN)
-set block [ord::get_db_block]
+# Sourced after detailed routing. The router keeps its state in this session,
+# so its second pass routes only the nets that the repair touched. Run from a
+# new session on the saved database, the same pass routed the whole design
+# again (3.3 million markers at its first iteration in T6's trial).
 
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-source $::env(LAYER_PARASITICS_FILE)
+set block [ord::get_db_block]
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_drt.odb
 
 # ----------------------------------------------------------------------------
 # Extracted timing
@@ -20,7 +19,7 @@ source $::env(LAYER_PARASITICS_FILE)
 # result, since a single read annotates only one of them.
 proc annotate {} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef [file join $::env(RESULTS_DIR) 5_4_eco.spef]
+  set spef [file join $::env(RESULTS_DIR) 5_2_route_eco.spef]
   write_spef $spef
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
@@ -28,11 +27,11 @@ proc annotate {} {
 }
 
 proc report_state {label} {
-  puts "eco: $label"
+  puts "route_post: $label"
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   report_tns -digits 1
-  report_check_types -max_slew -violators
+  report_check_types -max_slew -max_capacitance -violators
 }
 
 define_process_corner -ext_model_index 0 X
@@ -50,9 +49,6 @@ foreach inst [$block getInsts] {
     lappend placed $inst
   }
 }
-remove_fillers
-source [file join [file dirname [info script]] fastroute.tcl]
-set_global_routing_layer_adjustment M6-$::env(MAX_ROUTING_LAYER) 0.10
 global_route -start_incremental
 
 # Transitions first, then setup, then hold. Buffer removal crashed the
@@ -74,43 +70,24 @@ foreach inst $placed {
   $inst setPlacementStatus PLACED
 }
 
-# Every net on a new, resized or moved cell loses its wires and is routed
-# again.
 set changed 0
-set touched 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists before($name)] && $before($name) eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr touched
-    }
+  if {![info exists before($name)] || $before($name) ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    incr changed
   }
 }
-utl::info FLW 920 "eco: $changed cells new or changed, wires of $touched nets removed"
+utl::info FLW 920 "route_post: $changed cells new or changed"
 
-# The routed wires fill the grid more tightly than the first global route's
-# estimate did, so the incremental route can end with a little overflow that
-# detailed routing resolves.
 global_route -end_incremental -allow_congestion -verbose
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
-if {$touched} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+if {$changed} {
+  detailed_route {*}[lreplace $::all_args 1 1 $::env(REPORTS_DIR)/5_route_eco_drc.rpt]
+  global_connect
+  annotate
+  report_state "repaired"
 }
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-write_db $::env(ECO_OUT)
-
-annotate
-report_state "repaired"
