@@ -57,6 +57,8 @@ FLOW_SETTINGS  = sed -n '1$(comma)/^\# Clock tree/p' flow/config.mk; \
 	cat constraints/func.sdc constraints/flow.sdc flow/supply_connect.tcl
 TREE_SETTINGS  = sed -n '1$(comma)/^\# Routing/p' flow/config.mk; \
 	cat constraints/func.sdc constraints/flow.sdc flow/parasitics.tcl
+ROUTE_SETTINGS = sed -n '1$(comma)/^\# Repair after routing/p' flow/config.mk; \
+	cat constraints/func.sdc constraints/flow.sdc flow/parasitics.tcl
 LATE_SETTINGS  = cat flow/config.mk constraints/func.sdc constraints/flow.sdc flow/parasitics.tcl
 
 # Stages after the tree read the SDC with the tree built, so that port
@@ -180,7 +182,7 @@ ROUTE_INPUTS = flow/fastroute.tcl flow/route_pre.tcl
 
 .PHONY: global_route do-global_route route do-route
 global_route: cts
-	$(call run_stage,global_route,cat $(ROUTE_INPUTS); $(LATE_SETTINGS),cts,$(BUILD)/global_route.odb)
+	$(call run_stage,global_route,cat $(ROUTE_INPUTS); $(ROUTE_SETTINGS),cts,$(BUILD)/global_route.odb)
 
 do-global_route:
 	$(TREE_SDC) $(RESULTS)/4_cts.sdc

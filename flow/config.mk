@@ -175,17 +175,17 @@ export HOLD_SLACK_MARGIN      = 12
 # Routing
 # ----------------------------------------------------------------------------
 
-export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_pre.tcl
-export PRE_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/route_guides.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_guides.tcl
+
+# ----------------------------------------------------------------------------
+# Repair after routing
+# ----------------------------------------------------------------------------
+
+# Repair on the routed layout aims past the limits by the difference seen
+# between the flow's extraction and sign-off's, and keeps 5 ps of hold for
+# flat timing at the top.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_post.tcl
-
-# ----------------------------------------------------------------------------
-# ECO
-# ----------------------------------------------------------------------------
-
-# Repair on the routed layout (route_post.tcl) aims past the limits by the
-# difference seen between the flow's extraction and sign-off's, and keeps
-# 5 ps of hold for flat timing at the top.
-export ECO_SLEW_MARGIN  = 10
-export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN  = 6
+export ECO_SLEW_MARGIN       = 10
+export ECO_SETUP_MARGIN      = 5
+export ECO_HOLD_MARGIN       = 6
