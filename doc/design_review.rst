@@ -235,6 +235,29 @@ their ``+test`` option.
      - Setup margin 30 ps and hold margin 12 ps in the flow's repairs, from
        those losses, and an ECO stage on the extracted layout.
      - run T6, tree stage and global route
+   * - D3
+     - The 157 ps (SS) and 169 ps (FF) net was one of the builder's last
+       trunk nets, about 110 um driving eleven last-level buffers, an SRAM
+       clock buffer and a gate copy. The ungated registers' own tree had
+       nets of 15 and 18 buffers over 140 to 190 um (100 to 134 ps).
+     - serious
+     - The last trunk level is split to 40 ps or 12 loads at placement
+       parasitics. The ungated registers' tree is removed after the builder
+       and its last buffers are fed from the gates' last-level buffers. Each
+       clock pin's net to its root gets a repeater when it is over 40 ps.
+       A trunk built by the project from fixed taps was not built.
+     - clock tree check (slew at every tree pin), runs T6 and T7
+   * - D4
+     - Skew was 100.3 ps at SS. The gates' clock inputs arrived within
+       21 ps for 90% of them, with late tails under the over-slewed nets, a
+       gate copy took 19 to 33 ps by its load, and the ungated registers
+       sat behind delay buffers on a tree of their own.
+     - serious
+     - Each gate is sized for its load (ICGx2, x4 or x5p33DC), the slew
+       fixes of D3 pull in the tails, and the ungated registers stand at
+       the gates' level with a buffer in place of the gate.
+     - clock tree check at SS and FF, runs T6 and T7 (runs/README.rst gives
+       the spans of gated and ungated arrivals)
    * - D5
      - The flow classed a net that drives buffers together with gates or
        registers as a leaf net, so 51 nets above the last buffers left M6
@@ -251,6 +274,16 @@ their ``+test`` option.
      - The net is buffered at the pin and beside each synchronizer, with
        repeaters every 60 um, after global placement.
      - sign-off ``electrical``, run T6
+   * - D7
+     - The seed port's 64 registers sit behind one gate, 52.6 ps after the
+       mean arrival against sign-off's 45.5 ps, and two register clock pins
+       saw 78 ps of slew at TT. One of them, an SRAM wrapper's register,
+       hung on a buffer of the ungated tree 71 um away.
+     - moderate
+     - No move of the port registers' gates. The tree's whole spread is
+       narrowed instead (D4), so every register lies nearer the mean, and
+       a register buffer stands at its registers' centre.
+     - sign-off ``clocks`` check at SS, TT and FF, run T7
    * - D8
      - The last misses had no scripted repair on the routed database.
      - serious
