@@ -356,6 +356,26 @@ in which the router took the trunk rule off three clock nets
 With setup met by 37.7 ps and no overflow, T6 went on to detailed routing,
 while the tree was changed again for T7.
 
+Detailed routing of T6 took 52 minutes on eight threads and ended with no
+violation. The flow's own extraction of the routed layout, with both
+corners loaded, read:
+
+::
+
+    worst slack max 23.5
+    worst slack min 0.2
+    [INFO RSZ-0034] Found 23 slew violations.
+
+The ECO stage then ran as a session of its own on the routed database. It
+repaired the 23 transitions with 22 buffers and one resize, and two hold
+endpoints with two buffers, but its detailed route began the whole design
+again (``Completing 80% with 3303486 violations``, 26 GB) and was stopped
+after seven minutes so as not to hold back T7. T6 therefore has no final
+database and no sign-off run. The repair now runs inside the routing
+session (``flow/route_post.tcl``), where the router keeps its state and its
+second pass routes only the touched nets, as the flow's antenna repair
+after routing does.
+
 9 T7: the ungated registers at the gates' level
 ===============================================
 
@@ -393,3 +413,23 @@ hold buffers, share of area      3.12%        3.00%
 ===============================  ===========  ===========
 
 Every clock target is met at the tree stage in T7.
+
+Global routing took 2,981 s on four threads and ended with no overflow. At
+global-route parasitics T7 read:
+
+::
+
+    slow   func  clk skew (ps)                            78.3     80.0  ok
+    slow   func  clk insertion delay (ps)                373.7    350.0  MISS
+    slow   func  clk clock slew (ps)                     159.1     60.0  MISS
+    slow   func    worst at u_aes/u_share2/bank[2].entry[11].state[7]$_DFF_P_/CLK
+    slow   func  setup WNS (ps)                           37.9
+    fast   func  hold WNS (ps)                            12.0
+
+In T5 the same figures fell by 13 ps (skew) and 26 ps (insertion delay) from
+global route to the extracted layout. The clock slew at global route is on
+a gate's leaf net, which read 56 ps at the tree stage. T7 went on to
+detailed routing from commit ``a0b7672``, whose global-route inputs equal
+``ea790b0``'s, so the global route was kept and its stage key written
+again for the new key rule.
+
