@@ -78,4 +78,5 @@ foreach owner [lsort [array names groups]] {
 
 insert_buffer -buffer_cell $::env(MODE_BUFFER) -net [get_nets scan_mode] \
   -location [location_um $port_x $port_y] -buffer_name scan_mode_input -net_name scan_mode_input
+global_connect
 utl::info FLW 908 "mode_buffers: scan_mode buffered to [array size groups] synchronizers"
