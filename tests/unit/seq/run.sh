@@ -27,7 +27,7 @@ status=0
 for units in behaviour behaviour6 real; do
   lanes=4
   if [ $units = real ]; then
-    sources="$(ls "$root"/rtl/aes_*.v "$root"/rtl/ghash_*.v)"
+    sources="$(ls "$root"/rtl/aes_*.v "$root"/rtl/ghash_*.v) $root/rtl/select_register.v"
     define=-DREAL_UNITS
   else
     sources="$here/aes_behaviour.sv $here/ghash_behaviour.sv"
