@@ -11,6 +11,11 @@
 set block [ord::get_db_block]
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_drt.odb
 
+# The routing step sets no cells aside, unlike the flow's repair steps. In
+# T7 the repair without this line chose a weak delay cell (HB1xp67) as a
+# repeater on a share bank's input, 262 ps of slew and -48.9 ps of setup.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # ----------------------------------------------------------------------------
 # Extracted timing
 # ----------------------------------------------------------------------------
