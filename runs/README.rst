@@ -433,3 +433,36 @@ detailed routing from commit ``a0b7672``, whose global-route inputs equal
 ``ea790b0``'s, so the global route was kept and its stage key written
 again for the new key rule.
 
+
+Detailed routing took 48 minutes of the routing stage and ended with no
+violation. The repair inside the routing session then read the extracted
+layout, with both corners loaded:
+
+::
+
+    route_post: routed
+    worst slack max 21.5
+    worst slack min -0.5
+    [INFO RSZ-0034] Found 24 slew violations.
+    [INFO RSZ-0038] Inserted 26 buffers in 24 nets.
+    [INFO RSZ-0046] Found 3 endpoints with hold violations.
+    [INFO FLW-0920] route_post: 29 cells new or changed
+
+The router's second pass ran in the same session. It checked the whole
+design again (about 35 minutes) but began from 1,767 markers instead of
+34,159 and ended with none, so it kept the first pass's routes. After it:
+
+::
+
+    route_post: repaired
+    worst slack max -48.9
+    worst slack min 6.2
+    u_ingress/u_buffer_high/rdata_q[11]$_DFF_P_/D  120.00  305.76 -185.76 (VIOLATED)
+
+The routing step of the flow sets no cells aside, so the repair chose the
+weak delay cell ``HB1xp67_ASAP7_75t_L`` as a repeater (``wire41980``,
+262 ps of slew on a share bank's input). The repair now sets the flow's
+cells aside first (commit after ``a0b7672``), which T7 did not run. T7's
+final database was made instead from the layout saved before the repair
+(``5_2_route_drt.odb``), by hand with the flow's fill and final steps, so
+T7 carries no repair after routing.
