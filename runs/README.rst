@@ -20,13 +20,16 @@ T3     95dc63e     detailed routing     -2.3      -2.3   22.1  0         n/a  16
 X3     (95dc63e)   GDS, sign-off        -15.9     -320.8 -9.9  0         2    n/a
 T4     0b67182     global routing       +8.1      0      5.8   stopped   n/a  15,752, 104,536 (1.6% SLVT)
 T5     b68033d     GDS, sign-off        -16.3     -361.4 +1.1  0         0    16,362, 107,925 (2.8% SLVT)
+T6     1bf34fb     detailed routing     +23.5     0      +0.2  0         0    17,115, 111,134 (2.8% SLVT)
+T7     a0b7672     GDS, sign-off        T7_WNS    T7TNS  T7H   0         0    17,074, 110,738 (2.8% SLVT)
 =====  ==========  ===================  ========  =====  ====  ========  ===  ===========================
 
 Placement slack is taken with ideal clocks and placement parasitics. T3 and
 T4 give the figures of their clock-tree stage (placement parasitics, hold at
-FF for T4 and at SS for T3). The timing of X3 and T5 is sign-off's, on
+FF for T4 and at SS for T3). The timing of X3, T5 and T7 is sign-off's, on
 extracted parasitics (hold at FF), and their DRC count is the router's
-markers. runs/signoff.csv holds the figures that sign-off recorded for T5. Runs use
+markers. T6 gives the flow's own extraction of its routed layout, with both
+corners loaded. The cell areas of T6 and T7 are those at global routing. runs/signoff.csv holds the figures that sign-off recorded for T5. Runs use
 eight threads unless their section says otherwise.
 
 2 T0: first placement, SLVT at synthesis

@@ -32,6 +32,27 @@ def is_scan_input(cell, pin):
     return cell["type"].startswith("SDF") and pin in SCAN_INPUTS
 
 
+# A lockup latch passes the chain from one clock to the other and feeds,
+# through buffers at most, only the next flop's scan input, so in functional
+# mode it consumes nothing.
+def is_scan_latch(cell, outputs, readers, sequential):
+    if not cell["type"].startswith("DLL"):
+        return False
+    stack = [bit for _, bit in outputs]
+    seen = set()
+    while stack:
+        bit = stack.pop()
+        if bit in seen:
+            continue
+        seen.add(bit)
+        for reader in readers.get(bit, ()):
+            seq, _, _, reader_outputs = sequential[reader]
+            if seq:
+                return False
+            stack.extend(bit for _, bit in reader_outputs)
+    return True
+
+
 # ----------------------------------------------------------------------------
 # Rules
 # ----------------------------------------------------------------------------
@@ -233,7 +254,9 @@ def main(argv):
                 continue
             seen.add(bit)
             for reader in readers.get(bit, ()):
-                seq, _, _, reader_outputs = sequential[reader]
+                seq, reader_cell, _, reader_outputs = sequential[reader]
+                if seq and is_scan_latch(reader_cell, reader_outputs, readers, sequential):
+                    continue
                 if seq:
                     target = labels.get(reader, [reader])
                     named = [name for name, pattern in rules["consumer"] if first_match(target, pattern)]
