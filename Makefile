@@ -427,6 +427,18 @@ check-clock-tree:
 	  grep "^check_clock_tree" $$log || status=1; \
 	done; done; cat $(CHECKS)/check_clock_tree.txt; exit $$status
 
+# Register clock arrivals at SS on the final database, for the run record
+HISTOGRAM_SPEF   ?= $(BUILD)/signoff/aydin_gcm/parasitics/SS.spef
+HISTOGRAM_REPORT ?= $(BUILD)/clock_arrivals.txt
+
+.PHONY: clock-histogram
+clock-histogram:
+	$(ORFS) run RUN_LOG_NAME_STEM=clock_histogram RUN_SCRIPT=$(CURDIR)/scripts/clock_histogram.tcl \
+	  CORNERS=slow GRADE_ROLE=slow HISTOGRAM_DB=$(FINAL_DB) HISTOGRAM_SPEF=$(HISTOGRAM_SPEF) \
+	  HISTOGRAM_REPORT=$(HISTOGRAM_REPORT) > $(BUILD)/clock_histogram.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/clock_histogram.log; exit 1; }
+	cat $(HISTOGRAM_REPORT)
+
 check-scan-final:
 	@$(MAKE) --no-print-directory check-scan SCAN_DB=$(FINAL_DB) SCAN_LIST=$(BUILD)/scan_chains.txt
 

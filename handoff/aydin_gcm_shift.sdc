@@ -78,8 +78,8 @@ set_case_analysis 1 [get_ports scan_enable]  ;# flops take SI, clock gates open
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-set core_clock [list -clock clk -reference_pin [get_pins {u_sequencer/u_hash/state\[11\]$_DFF_P_/CLK}]]
-set ring_clock [list -clock ring_clk -reference_pin [get_pins {u_ring/out_second$_SDFFE_PP0P_/CLK}]]
+set core_clock [list -clock clk -reference_pin [get_pins {u_context/iv_state\[3\]$_DFF_P_/CLK}]]
+set ring_clock [list -clock ring_clk -reference_pin [get_pins {u_ring/ring_state\[2\]$_DFF_P_/CLK}]]
 
 proc inputs_of {patterns} {
   set ports [get_ports $patterns -filter "direction == input"]
@@ -135,10 +135,29 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]  ;# asynchronous pins 
 # Crossings between clk and ring_clk
 # ----------------------------------------------------------------------------
 
-# While shifting, the functional crossings carry nothing that is captured, and
-# a chain passes between the domains only through a lockup latch. The
-# functional bound of one core cycle is kept.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]  ;# same bound back
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]  ;# lockup latches hold the chains
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]  ;# lockup latches hold the chains
+# The tester drives clk and ring_clk from one source, in phase, so in shift
+# the two clocks are synchronous and every path between them is timed for
+# setup and hold. A chain crosses between the domains only through a lockup
+# latch on the launching clock, which holds the bit for half a period. With
+# scan_enable held at 1 every scan flop takes SI, and the Liberty's D checks
+# apply only with SE at 0, so the functional crossings end at no check.
+
+# The Liberty's D checks carry a condition on SE that the timer does not
+# apply, so the crossings' last stages still showed hold checks at their D
+# pins (144 endpoints, up to 97 ps short, on T5). Those pins are not
+# captured while scan_enable is 1, so their hold across the two clocks is
+# not checked. Lockup latches, SI pins and flops without scan stay timed.
+proc scan_data_pins {clock} {
+  set pins {}
+  foreach cell [all_registers -clock $clock -edge_triggered] {
+    if {[string match SDFH* [get_property $cell ref_name]]} {
+      lappend pins {*}[get_pins -of_objects $cell -filter "lib_pin_name == D"]
+    }
+  }
+  if {![llength $pins]} {
+    error "no scan flop on $clock"
+  }
+  return $pins
+}
+set_false_path -hold -from [get_clocks ring_clk] -to [scan_data_pins clk]  ;# D unused while shifting
+set_false_path -hold -from [get_clocks clk] -to [scan_data_pins ring_clk]  ;# D unused while shifting
