@@ -21,7 +21,7 @@ X3     (95dc63e)   GDS, sign-off        -15.9     -320.8 -9.9  0         2    n/
 T4     0b67182     global routing       +8.1      0      5.8   stopped   n/a  15,752, 104,536 (1.6% SLVT)
 T5     b68033d     GDS, sign-off        -16.3     -361.4 +1.1  0         0    16,362, 107,925 (2.8% SLVT)
 T6     1bf34fb     detailed routing     +23.5     0      +0.2  0         0    17,115, 111,134 (2.8% SLVT)
-T7     a0b7672     GDS, sign-off        T7_WNS    T7TNS  T7H   0         0    17,074, 110,738 (2.8% SLVT)
+T7     a0b7672     GDS, sign-off        +27.4     0      +3.0  0         0    17,074, 110,738 (2.8% SLVT)
 =====  ==========  ===================  ========  =====  ====  ========  ===  ===========================
 
 Placement slack is taken with ideal clocks and placement parasitics. T3 and
@@ -469,3 +469,49 @@ cells aside first (commit after ``a0b7672``), which T7 did not run. T7's
 final database was made instead from the layout saved before the repair
 (``5_2_route_drt.odb``), by hand with the flow's fill and final steps, so
 T7 carries no repair after routing.
+
+Sign-off on T7 (``signoff run signoff/aydin_gcm.toml --record`` at
+``a0b7672``, after ``make views VIEW_RUN=T7`` and ``make handoff``) ended
+SIGNOFF FAIL with 25 checks passed:
+
+::
+
+    FAIL  drc          3 of 4 items passed, 1049 s
+            fail rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1 instances ...' at (221.72, 22.85) in aydin_gcm; stock blocks have none
+    OPEN  electrical   7 of 13 items passed, 409 s
+            fail slew/func/SS: 19 pins over; worst u_aes/u_share2/bank[2].entry[11].state[7]$_DFF_P_/CLK 0.1338 ns (at most 0.12)
+    FAIL  slack        45 of 46 items passed, 418 s
+            fail pending/*: nothing fails under the pending row aydin_gcm:slack: remove the row
+    OPEN  clocks       14 of 16 items passed, 1364 s
+            fail slew/func/TT: 104.14 ps (at most 60), u_aes/u_share2/bank[2].entry[11].state[7]$_DFF_P_/CLK; 2 of 16868 pins over
+    ERROR faults       0 of 2 items passed, 3 s
+    figures: ... setup_slack_ns=0.027435 hold_slack_ns=0.003005 ... power_mw=116.92
+
+Every setup and hold check passed, so the ``slack`` row of the pending list
+was stale and is removed. The port registers now lie within 14.6 ps of the
+mean arrival (T5: 52.6 ps over the limit for the seed port), and the
+transitions over 120 ps fell from 141 pins to 19 at SS. The own checks on
+T7's final database:
+
+===============================  ===========  ===========
+Figure (extracted, SS / FF)      T5           T7
+===============================  ===========  ===========
+skew (ps)                        100.3 / 85.4 66.5 / 43.5
+insertion delay (ps)             342.6 / 248  350.2 / 231
+clock slew, worst pin (ps)       156.7 / 169  133.8 / 89.8
+trunk wire off M6 and M7 (um)    1,848        170.4
+leaf wire on M6 and M7 (um)      125          122.6
+setup WNS at SS (ps)             -16.3        +27.4
+hold WNS at FF (ps)              +1.1         +3.0
+===============================  ===========  ===========
+
+``runs/t7_clock_arrivals.txt`` (``make clock-histogram``) shows the registers'
+arrivals at SS. Of 16,580 registers on ``clk``, 16,566 lie between 283.7
+and 330 ps, and one arrives at 350.2 ps: the register whose clock pin sees
+133.8 ps, which alone sets the insertion delay, the clock slew miss and the
+worst transition. Its gate net is the next thing to read. Also passed:
+scan flush (54 runs), four-state reset simulation (9), floorplan (52.11%),
+scan chains, share separation (after the lockup latch correction), cells
+(hold buffers 3.12%, SLVT 2.77%), pins, and the timing views against the
+block's own timing (0.0 ps at SS and FF). Not run on T7: the release
+faults, which need every check to pass first.

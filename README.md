@@ -29,7 +29,32 @@ measured figure and the run that made it. Runs are described in
 equal), and its sign-off ran at `a0b7672` with the bench, coverage and
 mutant figures of that commit.
 
-TARGET_TABLE
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Setup, every mode and corner, derates and 30 ps uncertainty | WNS >= 0 | +27.4 ps at SS in `func` (T5: -16.3 ps) | T7, sign-off |
+| Hold, every mode and corner, derates and 10 ps uncertainty | >= 0 | +3.0 ps at FF in `func` and `shift`, into an SRAM's typical-only hold (estimate) | T7, sign-off |
+| Bench on the synthesized and final netlists | every run passes | 24 of 24 | T7, sign-off `gatesim` |
+| Skew, all registers | <= 80 ps | 66.5 ps SS, 43.5 ps FF | T7, own check |
+| Insertion delay | <= 350 ps | 350.2 ps SS (one register), 231.2 ps FF | T7, own check |
+| Clock slew, every tree pin | <= 60 ps | 133.8 ps SS, 104.1 ps TT, 89.8 ps FF at one register clock pin; the rest under 60 ps | T7, own check and sign-off `clocks` |
+| Port registers about the mean arrival | within 45.5 ps | at most 14.6 ps from the mean at SS, TT and FF (T5: 52.6 ps) | T7, sign-off `clocks` |
+| Data transition | <= 120 ps | 19 pins over at SS (worst 133.8 ps, the clock pin above), 6 at TT, 7 at FF (T5: 141, 43, 36) | T7, sign-off |
+| Clock nets above the leaves on M6 and M7 | every net | 74 nets leave them for 170.4 um in all (T5: 51 nets, 1,848 um); 20 leaf nets on M6 or M7 for 122.6 um | T7, own check |
+| Hold buffers | < 8% of cell area | 3.12% | T7, own check |
+| SLVT share | <= 28% of cells | 2.77% | T7, own check |
+| Static IR drop | <= 2% per rail | 1.75% VDD, 1.84% VSS (estimate, SRAM power as specified) | T7, sign-off |
+| Starting utilization | 52% | 52.11% on the fixed outline | T7, own check |
+| Outline | 1.6:1, long edge south, at most 50,214 um2 | 283.500 x 177.120 um (1.601), 50,214 um2 | T7, own check and sign-off `goals` |
+| South and north pins | 587 and 172, in interface order | 587 and 172, order checked in the floorplan, LEF, GDS, netlist and timing views | T7, own checks |
+| Scan | 16 balanced chains | 16 chains of 1,053 or 1,054 flops, 2 lockup latches, flushed | T7, own checks |
+| Share separation, single mask use | no fault | no fault on the final netlist (19,180 registers) | T7, own check |
+| Routing and DRC | no violation | router 0, deck 1 (V1.S.2, corner spacing of two V1 cuts) | T7, sign-off |
+| Timing views against the block's own timing | within 2 ps | 0.0 ps at SS and FF on 66 ports | T7, own check |
+| Sustained 1 KB workload | <= 42 cycles a block | 40.47 | T7, sign-off `bench` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | T7, sign-off `mutants` |
+| Coverage | 90% of lines and of branches | 100% and 100% (three exclusions with written reasons) | T7, sign-off `coverage` |
+| Power on the workload | none | 116.9 mW at TT (estimate) | T7, sign-off |
+| Cells | about 50,000 | 91,890 at synthesis (by unit in section 2 of the specification), 110,738 placed and routed | T7 |
 
 The cell count is about twice the planned 50,000. `LANES` = 4 is the
 smallest count that meets the throughput goal, so the planned size was
@@ -60,7 +85,47 @@ the edge that ends the interval and clears at the edge after the eighth word.
 A smaller RESEED written while a reseed is pending ends a longer interval at
 once.
 
-OPEN_LIST
+`signoff run signoff/aydin_gcm.toml --record` on T7 ended SIGNOFF FAIL:
+25 checks passed, `drc`, `slack` and `faults` failed, and `clocks` and
+`electrical` are open. `slack` failed only because its pending row, written
+for T5, no longer matched a miss: every setup and hold check passed in both
+modes at SS, TT and FF, and the row is gone.
+
+Open:
+- Clock slew, insertion delay and one data transition come from one
+  register clock pin (`u_aes/u_share2/bank[2].entry[11].state[7]`), 133.8 ps
+  at SS, the only register clocked after 330 ps (`runs/t7_clock_arrivals.txt`).
+  Without it the tree meets its targets. The repair after routing, which
+  would have reached it and the 18 other pins over 120 ps (clock-gate test
+  enables up to 126.9 ps), was not applied in T7: its first version took
+  the flow's barred delay cells and lost 70 ps of setup, and is corrected
+  but not yet run.
+- The deck finds one V1.S.2 marker at (221.72, 22.85) um, where the router
+  reported none.
+- Clock layers: 74 nets above the last buffer level leave M6 and M7 for
+  170.4 um in all, at most 11.4 um on one net, and 20 leaf nets run on M6 or
+  M7 for 122.6 um. Exit criterion 2 is not met.
+- Hold at FF is +3.0 ps, against the 5 ps that the block aims to keep for
+  flat timing at the top.
+- Sign-off's `faults` check fails on both entries that need no layout,
+  since its copy of the project lacks `build/final.v` and the inputs of the
+  placed chain check. Both checks were seen to fail on their planted inputs
+  when run by hand on T5's databases.
+- Two mutants survive sign-off's draw, since neither can reach a port. A
+  Trivium state bit of generator 4 changes only mask values, which cancel in
+  every output; the unit bench in `tests/unit/mask_gen` compares all nine
+  generators with the model's vectors and fails on that mutant. The ring
+  node's first port-reset stage never reset is hidden by the node's internal
+  reset for every reset that spans a ring clock edge, which section 8.3 of
+  the interface requires.
+- The hand-off views in `handoff/` come from T7, which is not signed off.
+  Their clock-tree latency arcs and output transitions carry no derate, and
+  each output table is timed at 4 fF only, its rise with load taken from
+  OpenSTA's model writer and scaled by the cell derate.
+- T7 was built in steps: its tree and global route on four threads, its
+  routing on eight, and its final database by hand from the layout saved
+  before the repair. `make signoff` from an empty build folder has not been
+  run on the commits since.
 
 ## Use
 
@@ -86,7 +151,9 @@ committed timing views against the block's own timing at SS and FF
 views (`check-pins`). It fails where any of them fails.
 `make views VIEW_RUN=NAME` writes the hand-off views of run NAME into
 `build/views/`, and `make handoff` copies the small ones into `handoff/`.
-`make area-table` gives the cells, flops and area of each unit of
+`make clock-histogram` writes the registers' clock arrivals at SS on the
+final database, as in `runs/t7_clock_arrivals.txt`. `make area-table` gives
+the cells, flops and area of each unit of
 `build/synth.v` (or of `AREA_NETLIST`) for the specification's section 2.
 Every stage keeps its database in `build/` and runs again only when the
 content of its inputs changes.
