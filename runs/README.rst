@@ -506,7 +506,7 @@ hold WNS at FF (ps)              +1.1         +3.0
 ===============================  ===========  ===========
 
 ``runs/t7_clock_arrivals.txt`` (``make clock-histogram``) shows the registers'
-arrivals at SS. Of 16,580 registers on ``clk``, 16,566 lie between 283.7
+arrivals at SS. Of 16,580 registers on ``clk``, 16,579 lie between 283.7
 and 330 ps, and one arrives at 350.2 ps: the register whose clock pin sees
 133.8 ps, which alone sets the insertion delay, the clock slew miss and the
 worst transition. Its gate net is the next thing to read. Also passed:
