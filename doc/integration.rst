@@ -398,7 +398,7 @@ until its margin is raised.
 9 Open Items
 ============
 
-The items below are open at T7. The first five are the rows of the block's
+The items below are open at T7. The first four are the rows of the block's
 pending list, with the figures that they carry, and the rest are open for
 integration. Setup and hold are met in both modes at SS, TT and FF, and the
 port registers lie within 14.6 ps of the mean clock arrival.
@@ -416,12 +416,10 @@ Item  Open at T7                                  Figure and effect at the top
 4     clock layers                                74 nets above the last buffer level leave M6 and M7 for
                                                   170.4 um in all, and 20 leaf nets run on M6 or M7 for
                                                   122.6 um.
-5     sign-off's fault check                      the two entries that need no layout fail in sign-off's copy
-                                                  of the project, which lacks the build's large files.
-6     hold margin for flat timing                 +3.0 ps at FF, into an SRAM's typical-only hold (estimate),
+5     hold margin for flat timing                 +3.0 ps at FF, into an SRAM's typical-only hold (estimate),
                                                   against the +5 ps that the block aims at (section 8).
-7     IR-drop share between the levels            the block takes 1.75% of 2% on ``VDD`` and 1.84% on ``VSS``
+6     IR-drop share between the levels            the block takes 1.75% of 2% on ``VDD`` and 1.84% on ``VSS``
                                                   at T7, and no share for the top is set (section 4.2).
-8     mirrored instance                           not built or checked at a top level (sections 3.3 and 4.1).
-9     sign-off                                    T7 is not signed off, and the views are T7's.
+7     mirrored instance                           not built or checked at a top level (sections 3.3 and 4.1).
+8     sign-off                                    T7 is not signed off, and the views are T7's.
 ====  ==========================================  ============================================================

@@ -485,10 +485,14 @@ SIGNOFF FAIL with 25 checks passed:
     OPEN  clocks       14 of 16 items passed, 1364 s
             fail slew/func/TT: 104.14 ps (at most 60), u_aes/u_share2/bank[2].entry[11].state[7]$_DFF_P_/CLK; 2 of 16868 pins over
     ERROR faults       0 of 2 items passed, 3 s
+            error key_shares_joined: the command fails without the fault: ERROR: File `.../build/final.v' not found
     figures: ... setup_slack_ns=0.027435 hold_slack_ns=0.003005 ... power_mw=116.92
 
 Every setup and hold check passed, so the ``slack`` row of the pending list
-was stale and is removed. The port registers now lie within 14.6 ps of the
+was stale and is removed. The fault check failed because sign-off copies a
+project of over 3 GB without its large built files unless a fault names
+them. With ``needs`` added to the two entries, ``signoff run --only faults``
+on T7's build passed 2 of 2 in 60 s. The port registers now lie within 14.6 ps of the
 mean arrival (T5: 52.6 ps over the limit for the seed port), and the
 transitions over 120 ps fell from 141 pins to 19 at SS. The own checks on
 T7's final database:

@@ -170,12 +170,14 @@ name    = "key_shares_joined"
 build   = "python3.11 tests/faults/mix_key_shares.py build/final.v"
 command = "make check-shares-final"
 says    = "holds every share of key_stored"
+needs   = ["build/final.v"]
 
 [[fault]]
 name    = "scan_list_swapped"
 build   = "python3.11 tests/faults/swap_chain_cells.py build/scan_chains_placed.txt"
 command = "make -o global_place check-scan"
 says    = "chain 0 differs from the chain list"
+needs   = ["build/global_place.odb", "build/synth.v"]
 
 [[fault]]
 name    = "clock_root_on_m3"

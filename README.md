@@ -89,7 +89,10 @@ once.
 25 checks passed, `drc`, `slack` and `faults` failed, and `clocks` and
 `electrical` are open. `slack` failed only because its pending row, written
 for T5, no longer matched a miss: every setup and hold check passed in both
-modes at SS, TT and FF, and the row is gone.
+modes at SS, TT and FF, and the row is gone. `faults` failed because sign-off's
+copy of a project over 3 GB leaves out large built files unless a fault
+names them; with `needs` added to its two entries, `signoff run --only
+faults` on T7's build passed 2 of 2.
 
 Open:
 - Clock slew, insertion delay and one data transition come from one
@@ -107,10 +110,6 @@ Open:
   M7 for 122.6 um. Exit criterion 2 is not met.
 - Hold at FF is +3.0 ps, against the 5 ps that the block aims to keep for
   flat timing at the top.
-- Sign-off's `faults` check fails on both entries that need no layout,
-  since its copy of the project lacks `build/final.v` and the inputs of the
-  placed chain check. Both checks were seen to fail on their planted inputs
-  when run by hand on T5's databases.
 - Two mutants survive sign-off's draw, since neither can reach a port. A
   Trivium state bit of generator 4 changes only mask values, which cancel in
   every output; the unit bench in `tests/unit/mask_gen` compares all nine
