@@ -10,25 +10,25 @@ too. Timing is at SS (0.63 V, 100 C) with the grade's derates (cells 0.95 early
 and 1.09 late, nets 0.95 and 1.05, SRAMs 0.90 and 1.14) and 30 ps of setup
 uncertainty, unless a row says otherwise.
 
-=====  ==========  ===================  ========  =====  ====  ========  ===  ===========================
-Run    Commit      Stage reached        WNS (ps)  TNS    Hold  Overflow  DRC  Cell area (um2), cells
-=====  ==========  ===================  ========  =====  ====  ========  ===  ===========================
-T0     (none)      detailed placement   +109.5    0      n/a   n/a       n/a  15,002, 98,400 (33.1% SLVT)
-T1     baef2b9     detailed placement   +82.1     0      n/a   n/a       n/a  14,763, 96,997 (0.1% SLVT)
-T2     734d7e2     detailed placement   +57.1     0      n/a   n/a       n/a  14,764, 97,019 (0.1% SLVT)
-T3     95dc63e     detailed routing     -2.3      -2.3   22.1  0         n/a  16,507, 111,765 (0.3% SLVT)
-X3     (95dc63e)   GDS, sign-off        -15.9     -320.8 -9.9  0         2    n/a
-T4     0b67182     global routing       +8.1      0      5.8   stopped   n/a  15,752, 104,536 (1.6% SLVT)
-T5     b68033d     GDS, sign-off        -16.3     -361.4 +1.1  0         0    16,362, 107,925 (2.8% SLVT)
-T6     1bf34fb     detailed routing     +23.5     0      +0.2  0         0    17,115, 111,134 (2.8% SLVT)
-T7     a0b7672     GDS, sign-off        +27.4     0      +3.0  0         0    17,074, 110,738 (2.8% SLVT)
-=====  ==========  ===================  ========  =====  ====  ========  ===  ===========================
+===  =========  ==================  ========  ======  ====  ========  ===  ===========================
+Run  Commit     Stage reached       WNS (ps)  TNS     Hold  Overflow  DRC  Cell area (um2), cells
+===  =========  ==================  ========  ======  ====  ========  ===  ===========================
+T0   (none)     detailed placement  +109.5    0       n/a   n/a       n/a  15,002, 98,400 (33.1% SLVT)
+T1   baef2b9    detailed placement  +82.1     0       n/a   n/a       n/a  14,763, 96,997 (0.1% SLVT)
+T2   734d7e2    detailed placement  +57.1     0       n/a   n/a       n/a  14,764, 97,019 (0.1% SLVT)
+T3   95dc63e    detailed routing    -2.3      -2.3    22.1  0         n/a  16,507, 111,765 (0.3% SLVT)
+X3   (95dc63e)  GDS, sign-off       -15.9     -320.8  -9.9  0         2    n/a
+T4   0b67182    global routing      +8.1      0       5.8   stopped   n/a  15,752, 104,536 (1.6% SLVT)
+T5   b68033d    GDS, sign-off       -16.3     -361.4  +1.1  0         0    16,362, 107,925 (2.8% SLVT)
+T6   1bf34fb    detailed routing    +23.5     0       +0.2  0         0    17,115, 111,134 (2.8% SLVT)
+T7   a0b7672    GDS, sign-off       +27.4     0       +3.0  0         1    17,074, 110,738 (2.8% SLVT)
+===  =========  ==================  ========  ======  ====  ========  ===  ===========================
 
 Placement slack is taken with ideal clocks and placement parasitics. T3 and
 T4 give the figures of their clock-tree stage (placement parasitics, hold at
 FF for T4 and at SS for T3). The timing of X3, T5 and T7 is sign-off's, on
 extracted parasitics (hold at FF), and their DRC count is the router's
-markers. T6 gives the flow's own extraction of its routed layout, with both
+markers, except T7's, which is the deck's (the router left none). T6 gives the flow's own extraction of its routed layout, with both
 corners loaded. The cell areas of T6 and T7 are those at global routing. runs/signoff.csv holds the figures that sign-off recorded for T5. Runs use
 eight threads unless their section says otherwise.
 
@@ -497,17 +497,17 @@ mean arrival (T5: 52.6 ps over the limit for the seed port), and the
 transitions over 120 ps fell from 141 pins to 19 at SS. The own checks on
 T7's final database:
 
-===============================  ===========  ===========
-Figure (extracted, SS / FF)      T5           T7
-===============================  ===========  ===========
-skew (ps)                        100.3 / 85.4 66.5 / 43.5
-insertion delay (ps)             342.6 / 248  350.2 / 231
-clock slew, worst pin (ps)       156.7 / 169  133.8 / 89.8
-trunk wire off M6 and M7 (um)    1,848        170.4
-leaf wire on M6 and M7 (um)      125          122.6
-setup WNS at SS (ps)             -16.3        +27.4
-hold WNS at FF (ps)              +1.1         +3.0
-===============================  ===========  ===========
+=============================  =============  =============
+Figure (extracted, SS / FF)    T5             T7
+=============================  =============  =============
+skew (ps)                      100.3 / 85.4   66.5 / 43.5
+insertion delay (ps)           342.6 / 247.6  350.2 / 231.2
+clock slew, worst pin (ps)     156.7 / 169.0  133.8 / 89.8
+trunk wire off M6 and M7 (um)  1,848          170.4
+leaf wire on M6 and M7 (um)    125            122.6
+setup WNS at SS (ps)           -16.3          +27.4
+hold WNS at FF (ps)            +1.1           +3.0
+=============================  =============  =============
 
 ``runs/t7_clock_arrivals.txt`` (``make clock-histogram``) shows the registers'
 arrivals at SS. Of 16,580 registers on ``clk``, 16,579 lie between 283.7
