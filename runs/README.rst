@@ -513,7 +513,12 @@ hold WNS at FF (ps)            +1.1           +3.0
 arrivals at SS. Of 16,580 registers on ``clk``, 16,579 lie between 283.7
 and 330 ps, and one arrives at 350.2 ps: the register whose clock pin sees
 133.8 ps, which alone sets the insertion delay, the clock slew miss and the
-worst transition. Its gate net is the next thing to read. Also passed:
+worst transition. Its gate copy (``u_aes/byte_gate[43].u_gate/u_icg_clone_6``)
+drives two registers, so the sizing by register count gave it an
+``ICGx2``, but the two stand 19.7 by 19.4 um apart, the most that the group
+rule allows, and the weak gate cannot drive that wire. Sizing each gate
+for its registers' span as well as their count is the fix for the next
+run. Also passed:
 scan flush (54 runs), four-state reset simulation (9), floorplan (52.11%),
 scan chains, share separation (after the lockup latch correction), cells
 (hold buffers 3.12%, SLVT 2.77%), pins, and the timing views against the
