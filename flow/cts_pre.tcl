@@ -138,16 +138,27 @@ global_connect
 
 # Each gate is sized for its registers. With one size for all, T5's gates
 # took 19 ps with one register and 33 ps with sixteen, 14 ps of the skew.
-# CLOCK_GATE_SIZES lists the most registers each master serves.
+# CLOCK_GATE_SIZES lists the most registers each master serves, and the
+# smallest serves only registers within CLOCK_GATE_SHORT_SPAN um.
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
-  set registers [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
+  set gated [[$inst findITerm GCLK] getNet]
+  set registers [expr {[llength [$gated getITerms]] - 1}]
   foreach {most name} $::env(CLOCK_GATE_SIZES) {
     if {$registers <= $most} {
       break
     }
+  }
+
+  # a few registers far apart are a long wire, which the smallest gate
+  # cannot drive (T7: an ICGx2 over two registers 19.7 by 19.4 um apart,
+  # 133.8 ps of slew), so such a gate takes the next size
+  set box [$gated getTermBBox]
+  if {$name eq [lindex $::env(CLOCK_GATE_SIZES) 1]
+      && max([$box dx], [$box dy]) > $::env(CLOCK_GATE_SHORT_SPAN) * [$block getDbUnitsPerMicron]} {
+    set name [lindex $::env(CLOCK_GATE_SIZES) 3]
   }
   set master [[ord::get_db] findMaster $name]
   if {$master eq "NULL"} {
