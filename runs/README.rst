@@ -516,9 +516,9 @@ and 330 ps, and one arrives at 350.2 ps: the register whose clock pin sees
 worst transition. Its gate copy (``u_aes/byte_gate[43].u_gate/u_icg_clone_6``)
 drives two registers, so the sizing by register count gave it an
 ``ICGx2``, but the two stand 19.7 by 19.4 um apart, the most that the group
-rule allows, and the weak gate cannot drive that wire. Sizing each gate
-for its registers' span as well as their count is the fix for the next
-run. Also passed:
+rule allows, and the weak gate cannot drive that wire. The flow now gives
+a gate of up to three registers more than 10 um apart the next size (on
+T7's placement, 663 small gates keep ``ICGx2``); not yet run. Also passed:
 scan flush (54 runs), four-state reset simulation (9), floorplan (52.11%),
 scan chains, share separation (after the lockup latch correction), cells
 (hold buffers 3.12%, SLVT 2.77%), pins, and the timing views against the

@@ -99,7 +99,8 @@ Open:
   register clock pin (`u_aes/u_share2/bank[2].entry[11].state[7]`), 133.8 ps
   at SS, the only register clocked after 330 ps (`runs/t7_clock_arrivals.txt`).
   Its gate copy was sized `ICGx2` for its two registers, which stand 19.7 by
-  19.4 um apart; gates are to be sized for their registers' span as well.
+  19.4 um apart. The flow now sizes small gates for their registers' span
+  as well, which has not been run yet.
   Without it the tree meets its targets. The repair after routing, which
   would have reached it and the 18 other pins over 120 ps (clock-gate test
   enables up to 126.9 ps), was not applied in T7: its first version took
