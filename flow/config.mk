@@ -107,6 +107,11 @@ export FASTROUTE_TCL         = $(FLOW_DIR)/fastroute.tcl
 
 export PLACE_DENSITY       = 0.62
 
+# Every repair before routing aims 10% under the transition limit. In T7 the
+# extracted slew on the clock gates' test-enable nets came out 6% over the
+# placement estimate (126.9 ps at SS against 120 ps).
+export SLEW_MARGIN = 10
+
 # Cells that placement and repair add join the supplies after each step. The
 # chains are stitched once the cells have their global places.
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl

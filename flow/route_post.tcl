@@ -63,7 +63,7 @@ global_route -start_incremental
 # hold keeps the 5 ps that flat timing at the top takes.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Only new and resized cells may move: the rest are locked while the new
 # cells are legalized, and placed again afterwards.
