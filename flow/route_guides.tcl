@@ -45,35 +45,42 @@ proc is_buffer {inst} {
 # Clock nets
 # ----------------------------------------------------------------------------
 
-set nets {}
-foreach port {clk ring_clk} {
-  set pending [list [[$block findBTerm $port] getNet]]
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    if {[dict exists $nets [$net getName]]} {
-      continue
-    }
-    set leaf 1
-    foreach load [$net getITerms] {
-      if {[$load isOutputSignal]} {
+# Each net of the two trees, by name, with its net and whether it is a leaf
+proc clock_tree_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach port {clk ring_clk} {
+    set pending [list [[$block findBTerm $port] getNet]]
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      if {[dict exists $nets [$net getName]]} {
         continue
       }
-      set inst [$load getInst]
-      if {[is_buffer $inst]} {
-        set leaf 0
-      }
-      if {![is_tree_cell $inst]} {
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
+      set leaf 1
+      foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} {
+          continue
+        }
+        set inst [$load getInst]
+        if {[is_buffer $inst]} {
+          set leaf 0
+        }
+        if {![is_tree_cell $inst]} {
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
         }
       }
+      dict set nets [$net getName] [list $net $leaf]
     }
-    dict set nets [$net getName] [list $net $leaf]
   }
+  return $nets
 }
+
+set nets [clock_tree_nets]
 
 # ----------------------------------------------------------------------------
 # Guides

@@ -87,12 +87,121 @@ utl::info FLW 920 "route_post: $changed cells new or changed"
 global_route -end_incremental -allow_congestion -verbose
 
 # ----------------------------------------------------------------------------
+# Clock nets off their layers
+# ----------------------------------------------------------------------------
+
+# The procedures for clock nets and guides come from route_guides.tcl, which
+# ran in this session before the first pass. A clock wire off its layers
+# counts as pin access within 1 um of one of the net's own pins, as in the
+# clock layer check.
+proc stray_clock_nets {nets} {
+  set window [expr {round(1.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set strays {}
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  dict for {name item} $nets {
+    lassign $item net leaf
+    set allowed [expr {$leaf ? {M2 M3 M4 M5} : {M6 M7}}]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set boxes {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend boxes [list [expr {[$box xMin] - $window}] [expr {[$box yMin] - $window}] \
+        [expr {[$box xMax] + $window}] [expr {[$box yMax] + $window}]]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend boxes [list [expr {[$box xMin] - $window}] [expr {[$box yMin] - $window}] \
+        [expr {[$box xMax] + $window}] [expr {[$box yMax] + $window}]]
+    }
+    set stray 0
+    $iterator begin $wire
+    while {!$stray && [$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia] || [[$shape getTechLayer] getName] in $allowed} {
+          continue
+        }
+        set access 0
+        foreach box $boxes {
+          lassign $box x0 y0 x1 y1
+          if {[$shape xMin] >= $x0 && [$shape yMin] >= $y0 && [$shape xMax] <= $x1 && [$shape yMax] <= $y1} {
+            set access 1
+            break
+          }
+        }
+        if {!$access} {
+          set stray 1
+          break
+        }
+      }
+    }
+    if {$stray} {
+      lappend strays $net $leaf
+    }
+  }
+  return $strays
+}
+
+# The router left these nets where their moved guides met full tracks. Each
+# one is routed again with the rest in place: guides over its whole box on
+# its own layers, and at each pin a stack within one routing cell of it.
+proc snapped_box {box margin} {
+  set block [ord::get_db_block]
+  set gcell [$block getGCellTileSize]
+  set die [$block getDieArea]
+  set x0 [expr {max([$die xMin], ([$box xMin] / $gcell - $margin) * $gcell)}]
+  set y0 [expr {max([$die yMin], ([$box yMin] / $gcell - $margin) * $gcell)}]
+  set x1 [expr {min([$die xMax], ([$box xMax] / $gcell + 1 + $margin) * $gcell)}]
+  set y1 [expr {min([$die yMax], ([$box yMax] / $gcell + 1 + $margin) * $gcell)}]
+  return [list $x0 $y0 $x1 $y1]
+}
+
+set clock_nets [clock_tree_nets]
+set strays [stray_clock_nets $clock_nets]
+foreach {net leaf} $strays {
+  set own_layers [expr {$leaf ? {M2 M3 M4 M5} : {M6 M7}}]
+  set access_layers [expr {$leaf ? {M1} : {M1 M2 M3 M4 M5}}]
+  odb::dbWire_destroy [$net getWire]
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  foreach layer_name $own_layers {
+    set layer [layer $layer_name]
+    add_guide $net $layer $layer {*}[snapped_box [$net getTermBBox] 1]
+  }
+  foreach iterm [$net getITerms] {
+    foreach layer_name $access_layers {
+      set layer [layer $layer_name]
+      set above [layer_at [expr {[level $layer] + 1}]]
+      add_guide $net $layer $above {*}[snapped_box [$iterm getBBox] 1]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        for {set step [level [$box getTechLayer]]} {$step < [level [layer [lindex $own_layers 0]]]} {incr step} {
+          add_guide $net [layer_at $step] [layer_at [expr {$step + 1}]] {*}[snapped_box $box 1]
+        }
+      }
+    }
+  }
+}
+utl::info FLW 921 "route_post: [expr {[llength $strays] / 2}] clock nets off their layers routed again"
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
-if {$changed} {
+if {$changed || [llength $strays]} {
   detailed_route {*}[lreplace $::all_args 1 1 $::env(REPORTS_DIR)/5_route_eco_drc.rpt]
   global_connect
   annotate
   report_state "repaired"
+  set strays [stray_clock_nets [clock_tree_nets]]
+  utl::info FLW 922 "route_post: [expr {[llength $strays] / 2}] clock nets off their layers after routing again"
 }
