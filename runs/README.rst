@@ -524,3 +524,25 @@ scan chains, share separation (after the lockup latch correction), cells
 (hold buffers 3.12%, SLVT 2.77%), pins, and the timing views against the
 block's own timing (0.0 ps at SS and FF). Not run on T7: the release
 faults, which need every check to pass first.
+
+10 T8: from an empty build
+==========================
+
+T8 runs commit ``bdabc09`` on eight threads from an empty build folder
+through global routing, and the routing and later stages from the commit
+that follows it, whose earlier inputs are the same. Each change answers a
+figure of T7:
+
+===========================================  ====================================================
+Change                                       Expected effect
+===========================================  ====================================================
+a gate of up to three registers more than    the one register at 133.8 ps of clock slew and
+10 um apart takes ``ICGx4``                  350.2 ps of insertion delay under 60 and 350 ps
+repairs before routing aim 10% under the     fewer of the clock gates' test-enable pins over
+transition limit                             120 ps after extraction
+the repair after routing sets the flow's     no weak delay cell as a repeater, so the repair
+cells aside and keeps setup                  after routing can be kept
+clock nets off their layers after the first  trunk wire off M6 and M7 and leaf wire on M6 and
+pass routed again with guides on their own   M7 from 170.4 and 122.6 um towards none
+layers only
+===========================================  ====================================================
