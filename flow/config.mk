@@ -166,6 +166,7 @@ export CLOCK_REGISTER_BUFFER = BUFx16f_ASAP7_75t_SL
 export TREE_SLEW_MARGIN      = 20
 export TRUNK_SLEW_TARGET     = 40
 export TRUNK_FANOUT          = 12
+export LEAF_SLEW_TARGET      = 50
 export POST_CTS_TCL          = $(FLOW_DIR)/cts_post.tcl
 
 # Timing is repaired in the hook, once the SDC has been read with the tree.

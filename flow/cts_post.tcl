@@ -209,6 +209,65 @@ foreach port {clk ring_clk} {
 global_connect
 
 # ----------------------------------------------------------------------------
+# Gates on trunk nets
+# ----------------------------------------------------------------------------
+
+# The builder can hang a gate on a net of the level above the leaves, next
+# to buffers of the tree. In T8's first tree stage one such gate clocked its
+# two registers 29 ps before every other register (skew 70.5 ps at SS
+# against 49.4 ps without them). Such a gate moves onto the output of the
+# nearest buffer that drives only gates and registers.
+proc is_tree_buffer {inst} {
+  return [expr {[regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]]
+    && ![string match *_register_buffer_* [$inst getName]]}]
+}
+
+proc drives_tree_buffer {net} {
+  foreach load [$net getITerms] {
+    if {![$load isOutputSignal] && [is_tree_buffer [$load getInst]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+foreach port {clk ring_clk} {
+  set leaves {}
+  set stranded {}
+  foreach buffer [gate_leaf_buffers $port] {
+    set net [[$buffer findITerm Y] getNet]
+    if {![drives_tree_buffer $net]} {
+      lappend leaves $buffer
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {![$load isOutputSignal] && [string match ICG* [[[$load getInst] getMaster] getName]]} {
+        lappend stranded [$load getInst]
+      }
+    }
+  }
+  foreach gate $stranded {
+    lassign [$gate getLocation] x y
+    set nearest ""
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $leaf]
+      }
+    }
+    if {$nearest eq ""} {
+      error "cts_post: no leaf buffer on $port for [$gate getName]"
+    }
+    set input [$gate findITerm CLK]
+    $input disconnect
+    $input connect [[[lindex $nearest 1] findITerm Y] getNet]
+    utl::info FLW 923 [format "cts_post: %s moved from a trunk net to %s, %.1f um away" [$gate getName] \
+      [[lindex $nearest 1] getName] [expr {[lindex $nearest 0] / double([$block getDbUnitsPerMicron])}]]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # SRAM clocks
 # ----------------------------------------------------------------------------
 
@@ -400,11 +459,50 @@ proc split_trunk {net index} {
   }
 }
 
+# A leaf net of a last-level buffer is split the same way when its slew is
+# over LEAF_SLEW_TARGET. In T8's first tree stage one such net drove eight
+# gates over 37.7 um at 69.2 ps, and the next worst was 52.8 ps.
+proc leaf_nets {port} {
+  set found {}
+  set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set buffers 0
+    foreach load [$net getITerms] {
+      if {![$load isOutputSignal] && [is_tree_buffer [$load getInst]]} {
+        incr buffers
+        set output [[[$load getInst] findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      }
+    }
+    set driver [driver_of $net]
+    if {!$buffers && $driver ne "NULL" && [is_tree_buffer [$driver getInst]]
+        && ![string match sram_clock_buffer_* [[$driver getInst] getName]]} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
 set splits 0
 for {set pass 0} {$pass < 4} {incr pass} {
   estimate_parasitics -placement
   set before $splits
   foreach port {clk ring_clk} {
+    foreach net [leaf_nets $port] {
+      set loads [expr {[llength [$net getITerms]] - 1}]
+      if {$loads < 3 || [[[driver_of $net] getInst] getPlacementStatus] eq "LOCKED"} {
+        continue
+      }
+      set slew [load_slew $net]
+      if {$slew > $::env(LEAF_SLEW_TARGET)} {
+        utl::info FLW 924 [format "cts_post: leaf %s split, %d loads, %.1f ps" [$net getName] $loads $slew]
+        split_trunk $net $splits
+        incr splits
+      }
+    }
     foreach net [trunk_nets $port] {
       # a pin's own buffer stays where it is, and two loads are no split
       set loads [expr {[llength [$net getITerms]] - 1}]
