@@ -521,9 +521,42 @@ for {set pass 0} {$pass < 4} {incr pass} {
     break
   }
 }
+
+# The copies load the net above them. In T8's second tree stage one such net
+# took three copies and read 64.4 ps at a copy's input, with its buffer at
+# the corner of its loads next to its own input. Each net that took copies
+# and is over TRUNK_SLEW_TARGET gets its buffer at the centre of its loads
+# (39.3 ps there, and 43.8 ps on the net above it).
+estimate_parasitics -placement
+set parents {}
+foreach inst [$block getInsts] {
+  if {[string match *_split_* [$inst getName]] && [is_tree_buffer $inst]} {
+    set parent [[$inst findITerm A] getNet]
+    dict set parents [$parent getName] $parent
+  }
+}
+set centred 0
+dict for {name parent} $parents {
+  set driver [driver_of $parent]
+  if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]] || [load_slew $parent] <= $::env(TRUNK_SLEW_TARGET)} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach load [$parent getITerms] {
+    if {![$load isOutputSignal]} {
+      lassign [[$load getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  [$driver getInst] setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  incr centred
+}
 global_connect
 detailed_placement
-utl::info FLW 917 "cts_post: $splits trunk nets split"
+utl::info FLW 917 "cts_post: $splits trunk nets split, $centred buffers above them centred"
 
 # ----------------------------------------------------------------------------
 # Scan chains
