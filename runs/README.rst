@@ -528,10 +528,8 @@ faults, which need every check to pass first.
 10 T8: from an empty build
 ==========================
 
-T8 runs commit ``bdabc09`` on eight threads from an empty build folder
-through global routing, and the routing and later stages from the commit
-that follows it, whose earlier inputs are the same. Each change answers a
-figure of T7:
+T8 runs on eight threads from an empty build folder. Each change answers
+a figure of T7:
 
 ===========================================  ====================================================
 Change                                       Expected effect
@@ -546,3 +544,42 @@ clock nets off their layers after the first  trunk wire off M6 and M7 and leaf w
 pass routed again with guides on their own   M7 from 170.4 and 122.6 um towards none
 layers only
 ===========================================  ====================================================
+
+Placement (commit ``bdabc09``) read +88.7 ps of setup at SS, with 98,139
+cells. The first tree stage then missed two targets:
+
+::
+
+    slow   func  clk skew (ps)                            70.5     80.0  ok
+    slow   func  clk clock slew (ps)                      69.2     60.0  MISS
+    slow   func    worst at u_mask_gen/generator[0].u_generator/u_gate_state/u_icg_clone_23/CLK
+
+The skew came from two registers behind one gate copy
+(``u_context/u_key1_ram/u_capture_gate/u_icg_clone_9``) that the builder
+had hung on a net of the level above the leaves, next to three buffers, so
+they were clocked at 270.5 ps while every other register came after
+299 ps. ``ring_clk`` had one such gate too. The slew was on a last-level
+buffer's net that drove eight gates over 37.7 um. The flow now moves a gate
+found on a trunk net to the nearest leaf buffer, and splits a leaf net that
+is over 50 ps at placement parasitics (``LEAF_SLEW_TARGET``) as it splits
+the last trunk level (commit ``1763e80``). On the second tree stage the
+split copies loaded the net above them, and one of those nets read 64.4 ps,
+with its buffer at the corner of its loads. A buffer whose net took copies
+and is over 40 ps now stands at the centre of its loads (commit
+``24a100e``), which the same database read at 39.3 ps, with 43.8 ps on the
+net above. The three tree stages, at placement parasitics:
+
+===============================  ===========  ===========  ===========
+Figure at the tree stage         first        second       third
+===============================  ===========  ===========  ===========
+skew at SS / FF (ps)             70.5 / 50.6  42.4 / 34.7  43.9 / 35.5
+insertion delay at SS (ps)       341.0        341.5        344.3
+clock slew at SS (ps)            69.2         64.4         49.9
+ring_clk skew at SS (ps)         69.4         37.0         37.0
+setup WNS at SS (ps)             +33.3        +33.9        +35.0
+hold WNS at FF (ps)              +11.7        +11.7        +11.7
+hold buffers, share of area      2.97%        2.91%        2.91%
+===============================  ===========  ===========  ===========
+
+The third tree stage meets every clock target, and T8 went on from it.
+
