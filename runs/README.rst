@@ -577,7 +577,7 @@ insertion delay at SS (ps)       341.0        341.5        344.3
 clock slew at SS (ps)            69.2         64.4         49.9
 ring_clk skew at SS (ps)         69.4         37.0         37.0
 setup WNS at SS (ps)             +33.3        +33.9        +35.0
-hold WNS at FF (ps)              +11.7        +11.7        +11.7
+hold WNS at FF (ps)              +11.7        +11.7        +11.2
 hold buffers, share of area      2.97%        2.91%        2.91%
 ===============================  ===========  ===========  ===========
 
