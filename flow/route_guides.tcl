@@ -159,3 +159,78 @@ dict for {name item} $nets {
   }
 }
 utl::info FLW 915 "route_guides: $moved_trunk guides up to M6 and M7 above the leaves, $moved_leaf down to M4 and M5 on the leaves"
+
+# ----------------------------------------------------------------------------
+# Detours
+# ----------------------------------------------------------------------------
+
+# Guides over a net's own box on its own layers, and at each pin a stack
+# within one routing cell of it
+proc snapped_box {box margin} {
+  set block [ord::get_db_block]
+  set gcell [$block getGCellTileSize]
+  set die [$block getDieArea]
+  set x0 [expr {max([$die xMin], ([$box xMin] / $gcell - $margin) * $gcell)}]
+  set y0 [expr {max([$die yMin], ([$box yMin] / $gcell - $margin) * $gcell)}]
+  set x1 [expr {min([$die xMax], ([$box xMax] / $gcell + 1 + $margin) * $gcell)}]
+  set y1 [expr {min([$die yMax], ([$box yMax] / $gcell + 1 + $margin) * $gcell)}]
+  return [list $x0 $y0 $x1 $y1]
+}
+
+proc own_layer_guides {net leaf} {
+  set own_layers [expr {$leaf ? {M2 M3 M4 M5} : {M6 M7}}]
+  set access_layers [expr {$leaf ? {M1} : {M1 M2 M3 M4 M5}}]
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  foreach layer_name $own_layers {
+    set layer [layer $layer_name]
+    add_guide $net $layer $layer {*}[snapped_box [$net getTermBBox] 1]
+  }
+  foreach iterm [$net getITerms] {
+    foreach layer_name $access_layers {
+      set layer [layer $layer_name]
+      add_guide $net $layer [layer_at [expr {[level $layer] + 1}]] {*}[snapped_box [$iterm getBBox] 1]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        for {set step [level [$box getTechLayer]]} {$step < [level [layer [lindex $own_layers 0]]]} {incr step} {
+          add_guide $net [layer_at $step] [layer_at [expr {$step + 1}]] {*}[snapped_box $box 1]
+        }
+      }
+    }
+  }
+}
+
+# In T8 the global router took one trunk net of 46 um half perimeter round
+# a full stretch of M6 for 209 um of guides, 79.8 ps of clock slew at
+# global-route parasitics. A trunk net whose guides run more than three
+# times its half perimeter gets guides over its own box on M6 and M7
+# instead, and the detailed router finds its way there.
+set detours 0
+dict for {name item} $nets {
+  lassign $item net leaf
+  if {$leaf} {
+    continue
+  }
+  set box [$net getTermBBox]
+  set half_perimeter [expr {[$box dx] + [$box dy]}]
+  set length 0
+  foreach guide [$net getGuides] {
+    set via [$guide getViaLayer]
+    if {$via eq "NULL" || $via eq [$guide getLayer]} {
+      set guide_box [$guide getBox]
+      set length [expr {$length + max([$guide_box dx], [$guide_box dy])}]
+    }
+  }
+  if {$half_perimeter > 0 && $length > 3 * $half_perimeter} {
+    own_layer_guides $net $leaf
+    utl::info FLW 925 [format "route_guides: %s detours (%.1f um of guides for %.1f um), guides over its own box" \
+      $name [expr {$length / double([$block getDbUnitsPerMicron])}] [expr {$half_perimeter / double([$block getDbUnitsPerMicron])}]]
+    incr detours
+  }
+}
+utl::info FLW 926 "route_guides: $detours trunk nets with guides over their own box"
+

@@ -148,48 +148,13 @@ proc stray_clock_nets {nets} {
 }
 
 # The router left these nets where their moved guides met full tracks. Each
-# one is routed again with the rest in place: guides over its whole box on
-# its own layers, and at each pin a stack within one routing cell of it.
-proc snapped_box {box margin} {
-  set block [ord::get_db_block]
-  set gcell [$block getGCellTileSize]
-  set die [$block getDieArea]
-  set x0 [expr {max([$die xMin], ([$box xMin] / $gcell - $margin) * $gcell)}]
-  set y0 [expr {max([$die yMin], ([$box yMin] / $gcell - $margin) * $gcell)}]
-  set x1 [expr {min([$die xMax], ([$box xMax] / $gcell + 1 + $margin) * $gcell)}]
-  set y1 [expr {min([$die yMax], ([$box yMax] / $gcell + 1 + $margin) * $gcell)}]
-  return [list $x0 $y0 $x1 $y1]
-}
-
+# one is routed again with the rest in place, with guides over its own box
+# on its own layers (own_layer_guides).
 set clock_nets [clock_tree_nets]
 set strays [stray_clock_nets $clock_nets]
 foreach {net leaf} $strays {
-  set own_layers [expr {$leaf ? {M2 M3 M4 M5} : {M6 M7}}]
-  set access_layers [expr {$leaf ? {M1} : {M1 M2 M3 M4 M5}}]
   odb::dbWire_destroy [$net getWire]
-  foreach guide [$net getGuides] {
-    odb::dbGuide_destroy $guide
-  }
-  foreach layer_name $own_layers {
-    set layer [layer $layer_name]
-    add_guide $net $layer $layer {*}[snapped_box [$net getTermBBox] 1]
-  }
-  foreach iterm [$net getITerms] {
-    foreach layer_name $access_layers {
-      set layer [layer $layer_name]
-      set above [layer_at [expr {[level $layer] + 1}]]
-      add_guide $net $layer $above {*}[snapped_box [$iterm getBBox] 1]
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        for {set step [level [$box getTechLayer]]} {$step < [level [layer [lindex $own_layers 0]]]} {incr step} {
-          add_guide $net [layer_at $step] [layer_at [expr {$step + 1}]] {*}[snapped_box $box 1]
-        }
-      }
-    }
-  }
+  own_layer_guides $net $leaf
 }
 utl::info FLW 921 "route_post: [expr {[llength $strays] / 2}] clock nets off their layers routed again"
 
