@@ -583,3 +583,26 @@ hold buffers, share of area      2.97%        2.91%        2.91%
 
 The third tree stage meets every clock target, and T8 went on from it.
 
+
+Global routing took 1,719 s and ended with no overflow. At global-route
+parasitics T8 read:
+
+::
+
+    slow   func  clk skew (ps)                            51.6     80.0  ok
+    slow   func  clk insertion delay (ps)                350.1    350.0  MISS
+    slow   func  clk clock slew (ps)                      79.8     60.0  MISS
+    slow   func    worst at clkbuf_5_6__f_clk_trunk_split_31/A
+    slow   func  setup WNS (ps)                           36.6
+    fast   func  hold WNS (ps)                            11.3
+
+The slew is on one trunk net, ``clknet_4_3_0_clk_trunk``, whose four
+buffers lie within 33.3 by 13.0 um. The global router found M6 full
+between them and took the net south to y = 20 um and back, 209 um of
+guides for a half perimeter of 46 um. No other trunk net runs past 2.0
+times its half perimeter. Before detailed routing, a trunk net whose
+guides run past three times its half perimeter now gets guides over its
+own box on M6 and M7 instead (commit ``8df7a34``), which the detailed
+router, with the real tracks, can follow. In T7 the insertion delay fell
+by 23.5 ps from global route to the extracted layout. T8 went on to
+detailed routing at ``8df7a34``.
