@@ -184,6 +184,7 @@ name    = "clock_root_on_m3"
 build   = "openroad -no_splash -exit tests/faults/clock_root_on_m3.tcl"
 command = "make check-clock-layers"
 says    = "trunk nets leave M6 and M7"
+needs   = ["build/final.odb"]
 release = true
 
 [[fault]]
@@ -191,6 +192,7 @@ name    = "weak_clock_buffer"
 build   = "openroad -no_splash -exit tests/faults/weak_clock_buffer.tcl"
 command = "make check-clock-tree"
 says    = "check_clock_tree: FAIL"
+needs   = ["build/final.odb"]
 release = true
 
 [[fault]]
@@ -198,6 +200,7 @@ name    = "ff_view_from_ss"
 build   = "cp handoff/aydin_gcm_ss.lib handoff/aydin_gcm_ff.lib"
 command = "make check-models"
 says    = "check_models: FAIL at fast"
+needs   = ["build/final.odb"]
 release = true
 
 [[fault]]
@@ -205,4 +208,5 @@ name    = "south_pins_swapped"
 build   = "python3.11 tests/faults/swap_south_pins.py handoff/aydin_gcm.lef"
 command = "make check-pins"
 says    = "south edge differs"
+needs   = ["build/final.gds", "build/final.v"]
 release = true
