@@ -193,11 +193,26 @@ do-global_route:
 		CHECKS=$(BUILD)/checks_global_route CHECK_PARASITICS=global_routing
 
 route: global_route
-	$(call run_stage,route,cat flow/route_guides.tcl flow/route_post.tcl; $(LATE_SETTINGS),global_route,$(BUILD)/route.odb)
+	$(call run_stage,route,cat flow/route_guides.tcl flow/route_post.tcl; $(LATE_SETTINGS),global_route,$(BUILD)/detail_route.odb)
 
 do-route:
 	$(TREE_SDC) $(RESULTS)/5_1_grt.sdc
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_2_route
+	cp $(RESULTS)/5_2_route.odb $(BUILD)/detail_route.odb
+
+# Cells that the repair after routing left overlapping are legalized and
+# their nets routed again before the fillers go in.
+.PHONY: route_fix do-route_fix
+route_fix: route
+	$(call run_stage,route_fix,cat flow/route_fix.tcl; $(LATE_SETTINGS),route,$(BUILD)/route.odb)
+
+do-route_fix:
+	cp $(BUILD)/detail_route.odb $(RESULTS)/5_2_route.odb
+	$(TREE_SDC) $(RESULTS)/5_1_grt.sdc
+	$(ORFS) run RUN_LOG_NAME_STEM=5_2_route_fix RUN_SCRIPT=$(CURDIR)/flow/route_fix.tcl \
+		> $(BUILD)/route_fix.log 2>&1 || { tail -n 20 $(BUILD)/route_fix.log; exit 1; }
+	grep "FLW-09" $(BUILD)/route_fix.log
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $(BUILD)/route.odb
 
 # ----------------------------------------------------------------------------
@@ -205,8 +220,8 @@ do-route:
 # ----------------------------------------------------------------------------
 
 .PHONY: final do-final
-final: route
-	$(call run_stage,final,$(LATE_SETTINGS),route,$(BUILD)/final.gds)
+final: route_fix
+	$(call run_stage,final,$(LATE_SETTINGS),route_fix,$(BUILD)/final.gds)
 
 do-final:
 	$(TREE_SDC) $(RESULTS)/5_route.sdc
