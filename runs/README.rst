@@ -606,3 +606,64 @@ own box on M6 and M7 instead (commit ``8df7a34``), which the detailed
 router, with the real tracks, can follow. In T7 the insertion delay fell
 by 23.5 ps from global route to the extracted layout. T8 went on to
 detailed routing at ``8df7a34``.
+
+Detailed routing took 1:43:10 with the repair inside the routing session
+(peak memory 29.6 GB). The first pass ended with no violation. The repair
+then read the extracted layout, with both corners loaded:
+
+::
+
+    route_post: routed
+    worst slack max 8.2
+    worst slack min 5.6
+    [INFO RSZ-0034] Found 34 slew violations.
+    [INFO RSZ-0038] Inserted 34 buffers in 33 nets.
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+    [INFO FLW-0920] route_post: 37 cells new or changed
+    [INFO FLW-0921] route_post: 107 clock nets off their layers routed again
+
+The second pass began from 3,035 markers and ended with none. After it:
+
+::
+
+    route_post: repaired
+    worst slack max 11.9
+    worst slack min 1.3
+    u_aes/u_start_gate/u_icg_clone_5/SE   120.00  137.17  -17.17 (VIOLATED)
+    [INFO FLW-0922] route_post: 81 clock nets off their layers after routing again
+
+Three results of this stage miss what it aimed at. The 34 slew misses were
+the clock gates' test-enable pins (up to 138.4 ps) and a few data pins.
+The repair buffered their nets on the extraction, but the new nets were
+timed on wire-load models until they were routed (EST-0027), and after
+routing 23 test-enable pins were still over 120 ps, up to 137.2 ps, some on
+gates that had not been over before. Rerouting the clock nets that had left
+their layers, with guides on their own layers only, brought them from 107
+to 81: the router still leaves its guides where the tracks of those layers
+are taken near the pins. Hold fell from +5.6 to +1.3 ps in the flow's
+extraction once those clock nets were routed again.
+
+The filler step then stopped on an overlap:
+
+::
+
+    [WARNING DPL-0005] Overlap check failed (1).
+     u_aes\/u_share1\/bank\[2\].entry\[7\].state\[4\]$_DFF_P_ (SDFHx1_ASAP7_75t_L) overlaps u_aes\/u_share1\/_09320_ (OR4x2_ASAP7_75t_R)
+    [ERROR DPL-0033] detailed placement checks failed.
+
+The repair had upsized ``_09320_`` from ``OR4x1_ASAP7_75t_L`` in place,
+one site wider, but it locks every cell that was placed before it, resized
+ones included, so the legalizer could not move it. A stage of its own
+(``route_fix``, commit ``1fd6055``) now legalizes cells that overlap after
+routing and routes their nets again, before the fillers. Its first trial
+showed that the detailed router in a new session checks the whole design
+again (2.4 million markers in its first iteration, against 3,035 in the
+routing session), so the stage costs a full routing pass whenever a cell
+overlaps. The repair's locking itself is left as it is, since a change
+there would start T8's routing stage again; it is an open item.
+
+T8's routing stage had run at ``8df7a34``, whose routing inputs equal
+those of ``1fd6055``. Its result (``5_2_route.odb``) was kept as the new
+stage's input, and the stage key that the Makefile computes for those
+inputs was written by hand, so that ``make final`` went on from
+``route_fix``.
