@@ -199,9 +199,10 @@ do-route:
 	$(TREE_SDC) $(RESULTS)/5_1_grt.sdc
 	$(ORFS) do-5_2_route
 	cp $(RESULTS)/5_2_route.odb $(BUILD)/detail_route.odb
+	cp $(RESULTS)/5_2_route_drt.odb $(BUILD)/detail_route_unrepaired.odb
 
-# Cells that the repair after routing left overlapping are legalized and
-# their nets routed again before the fillers go in.
+# The filler step needs a legal placement. Where the repair after routing
+# left cells overlapping, the layout from before the repair goes on instead.
 .PHONY: route_fix do-route_fix
 route_fix: route
 	$(call run_stage,route_fix,cat flow/route_fix.tcl; $(LATE_SETTINGS),route,$(BUILD)/route.odb)
@@ -212,6 +213,11 @@ do-route_fix:
 	$(ORFS) run RUN_LOG_NAME_STEM=5_2_route_fix RUN_SCRIPT=$(CURDIR)/flow/route_fix.tcl \
 		> $(BUILD)/route_fix.log 2>&1 || { tail -n 20 $(BUILD)/route_fix.log; exit 1; }
 	grep "FLW-09" $(BUILD)/route_fix.log
+	if grep -q "^route_fix: unrepaired" $(BUILD)/route_fix.log; then \
+	  cp $(BUILD)/detail_route_unrepaired.odb $(RESULTS)/5_2_route.odb; \
+	elif ! grep -q "^route_fix: repaired" $(BUILD)/route_fix.log; then \
+	  echo "route_fix: no verdict in $(BUILD)/route_fix.log"; exit 1; \
+	fi
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $(BUILD)/route.odb
 
