@@ -654,16 +654,26 @@ The filler step then stopped on an overlap:
 The repair had upsized ``_09320_`` from ``OR4x1_ASAP7_75t_L`` in place,
 one site wider, but it locks every cell that was placed before it, resized
 ones included, so the legalizer could not move it. A stage of its own
-(``route_fix``, commit ``1fd6055``) now legalizes cells that overlap after
-routing and routes their nets again, before the fillers. Its first trial
-showed that the detailed router in a new session checks the whole design
+(``route_fix``, commit ``1fd6055``) was first written to legalize cells
+that overlap after routing and route their nets again, before the fillers.
+Its trial showed that the detailed router in a new session checks the whole design
 again (2.4 million markers in its first iteration, against 3,035 in the
-routing session), so the stage costs a full routing pass whenever a cell
-overlaps. The repair's locking itself is left as it is, since a change
-there would start T8's routing stage again; it is an open item.
+routing session). It reached 3.8 million markers at the end of that
+iteration and then crashed:
+
+::
+
+    Error: checkConnectivity break, net seed_data[57]
+    Segmentation fault
+
+The stage now keeps the repaired layout only when its placement is legal,
+and otherwise takes the layout saved before the repair (commit
+``530370d``). T8 therefore carries no repair after routing, like T7. The
+repair's locking itself is left as it is, since a change there would start
+T8's routing stage again; it is an open item.
 
 T8's routing stage had run at ``8df7a34``, whose routing inputs equal
-those of ``1fd6055``. Its result (``5_2_route.odb``) was kept as the new
-stage's input, and the stage key that the Makefile computes for those
+those of ``530370d``. Its results (``5_2_route.odb`` and the layout before
+the repair) were kept as the new stage's input, and the stage key that the Makefile computes for those
 inputs was written by hand, so that ``make final`` went on from
 ``route_fix``.
