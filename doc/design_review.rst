@@ -246,7 +246,8 @@ their ``+test`` option.
        and its last buffers are fed from the gates' last-level buffers. Each
        clock pin's net to its root gets a repeater when it is over 40 ps.
        A trunk built by the project from fixed taps was not built.
-     - clock tree check (slew at every tree pin), runs T6 and T7
+     - clock tree check (slew at every tree pin), runs T6 and T7; run T8:
+       60.0 ps at SS and 58.1 ps at FF, met
    * - D4
      - Skew was 100.3 ps at SS. The gates' clock inputs arrived within
        21 ps for 90% of them, with late tails under the over-slewed nets, a
@@ -257,15 +258,19 @@ their ``+test`` option.
        fixes of D3 pull in the tails, and the ungated registers stand at
        the gates' level with a buffer in place of the gate.
      - clock tree check at SS and FF, runs T6 and T7 (runs/README.rst gives
-       the spans of gated and ungated arrivals)
+       the spans of gated and ungated arrivals); run T8: 41.9 ps at SS and
+       32.8 ps at FF
    * - D5
      - The flow classed a net that drives buffers together with gates or
        registers as a leaf net, so 51 nets above the last buffers left M6
        and M7 for 1,848 um.
      - serious
      - A net that drives a buffer is above the last buffer level, in the
-       flow's trunk rule, its layer moves and the layer check alike.
-     - clock layer check, run T6
+       flow's trunk rule, its layer moves and the layer check alike. Clock
+       nets that leave their layers after the first routing pass are routed
+       again with guides on their own layers only.
+     - clock layer check, runs T6, T7 and T8: still missed in T8, 86 trunk
+       nets off M6 and M7 for 172.8 um
    * - D6
      - ``scan_mode`` is held by case analysis in ``func``, so the flow
        neither buffered its port nor repaired its net: 201 and 184 ps at the
@@ -305,5 +310,34 @@ their ``+test`` option.
      - moderate
      - The flow's hold margin is 12 ps and the ECO's 6 ps, so that sign-off
        hold is at least 5 ps in both modes.
-     - sign-off ``slack``, run T6
+     - sign-off ``slack``, run T6; run T8: +6.1 ps at FF in both modes
+   * - D11
+     - The tree builder hung a gate copy on a net of the level above the
+       leaves, so its two registers were clocked 29 ps before all others
+       (skew 70.5 ps at SS at T8's first tree stage), and one last-level
+       buffer drove eight gates over 37.7 um at 69.2 ps.
+     - moderate
+     - A gate found on a trunk net moves to the nearest last-level buffer,
+       a leaf net over 50 ps is split, and a buffer whose net took split
+       copies and is over 40 ps stands at the centre of its loads.
+     - clock tree check, run T8: 43.9 ps of skew and 49.9 ps of slew at the
+       tree stage, 41.9 ps and 60.0 ps extracted
+   * - D12
+     - The repair after routing locks every cell placed before it, the
+       cells it resizes included, so an upsized cell stayed over its
+       neighbour and stopped the filler step. A new router session on that
+       layout routed the whole design again and crashed.
+     - serious
+     - Where the repaired layout has overlapping cells, the layout from
+       before the repair goes on to the fillers. The locking itself is not
+       yet corrected.
+     - run T8: repair set aside, 35 transitions over 120 ps at SS; open
+   * - D13
+     - The clock gates' test-enable nets, one buffer over about 27 gates and
+       100 um of M2 to M4, read 10 to 15% slower after extraction than in
+       every repair before routing, which aimed 10 to 20% under the limit.
+     - moderate
+     - None yet. The repair after routing buffered them on the extraction,
+       but timed its new nets on wire-load models, and 23 pins stayed over.
+     - sign-off ``electrical``, run T8: open
 

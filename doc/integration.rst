@@ -13,16 +13,13 @@ views are written by ``make views`` into ``build/views/`` from the final
 database of a run. The small views are committed in ``handoff/``, and the
 GDS, netlist and parasitics are named there by their checksums.
 
-Most figures in these notes are those of run T5, built from commit
-``b68033d``, with its sign-off at commit ``e061b3d``. Run T7 (commit
-``a0b7672``) followed it, and the views in ``handoff/`` and section 9 are
-T7's. Every figure below names its run, and those that rest on the SRAMs'
-typical-only timing or on the specified SRAM power are estimates. Neither
-run is signed off. At T7 the outline, pins, supply pins, grid and scan
-protocol are those of T5, the chains hold 1,053 or 1,054 flops, sign-off's
-power on the workload is 116.9 mW at TT, static drop is 1.75% on ``VDD``
-and 1.84% on ``VSS``, setup is +27.4 ps at SS and hold +3.0 ps at FF in
-both modes.
+The figures in these notes are those of run T8, release 1.0, built from
+commit ``530370d`` (the release notes give the run and its verdict), and
+the views in ``handoff/`` are T8's. Every figure below names its run, and
+those that rest on the SRAMs' typical-only timing or on the specified SRAM
+power are estimates. T8 is not signed off (section 9). Its outline, pins,
+supply pins and grid are those of T5 and T7, and its abstract is the same
+file as T7's.
 
 2 Views
 =======
@@ -76,7 +73,7 @@ derate at both corners, and every figure that rests on it is an estimate.
 3.1 Outline and Orientation
 ---------------------------
 
-The outline is 283.500 by 177.120 um (T5), with the long edge to the south.
+The outline is 283.500 by 177.120 um (T5 and T8), with the long edge to the south.
 The abstract obstructs M1 to M7 over the whole outline, so the top routes
 no signal across the block. It reaches the signal pins at the south and
 north edges, and the supply pins on M8 and M9 (section 4.1), whose straps
@@ -98,7 +95,7 @@ level.
 The south pins are on M5, each 0.024 um wide and 0.240 um deep from the
 edge, at a pitch of 0.288 um (six M5 tracks). In R0 they run in the order
 of ``south_pin_order.txt``: ingress, key load and egress from west to east,
-each bus from bit 0 upward. The spans of T5 are given below, measured from
+each bus from bit 0 upward. The spans of T5 and T8 are given below, measured from
 the instance's west edge.
 
 ==========  ====  ====================  ====================
@@ -145,7 +142,7 @@ Signals use M1 to M7 inside the block. M8 and M9 carry only the block's
 power mesh (``VDD`` and ``VSS``), whose straps are the block's supply pins
 and run from edge to edge. The straps are 1.600 um wide at a pitch of
 21.600 um, with the ``VSS`` strap of each pair 3.200 um before its ``VDD``
-strap. The positions of T5 are given below, from the instance's west and
+strap. The positions of T5 and T8 are given below, from the instance's west and
 south edges.
 
 =====  ==========  =====  ==================================  ==================================
@@ -170,50 +167,51 @@ Sign-off reads the block's static IR drop with the supply ideal at the 39
 M9 pin shapes of each net, and with each instance at its power from the
 sign-off power run of section 4.3, which includes the SRAM powers of the
 specification (3.5 mW for each 256x128 and 2 mW for each 256x64 SRAM, an
-estimate). The locked limit is 2% per rail. T5 gives the figures below.
+estimate). The locked limit is 2% per rail. T8 gives the figures below.
 
 =====  ============  =========================  =========================================
-Rail   Drop (T5)     Limit                      Worst point
+Rail   Drop (T8)     Limit                      Worst point
 =====  ============  =========================  =========================================
-VDD    1.82%         2%                         clkbuf_leaf_91_clk_trunk (30.1, 135.3)
-VSS    1.54%         2%                         clkbuf_leaf_99_clk_trunk (117.1, 154.4)
+VDD    1.79%         2%                         clkbuf_leaf_92_clk_trunk (116.3, 114.2)
+VSS    2.11%         2%                         clkbuf_leaf_92_clk_trunk (116.3, 113.9)
 =====  ============  =========================  =========================================
 
-The report gives these as 12.8 mV and 10.8 mV, against a supply of 0.7 V.
+The report gives these as 12.6 mV and 14.8 mV, against a supply of 0.7 V.
+The drop on ``VSS`` is over the limit (section 9).
 In a hierarchy the IR-drop limit is shared out between the
 levels, since the top's drop from the supply to the block's pins adds to
 the block's own. The block's locked limit gives the block the whole 2%, so
 no share for the top is set yet. If the 2% holds from the supply to the
-cells, T5 leaves the top 0.18% on ``VDD`` (1.2 mV at 0.7 V) and 0.46% on
-``VSS`` (3.2 mV) from the supply to the M8 and M9 pins. The split is an
+cells, T8 leaves the top 0.21% on ``VDD`` (1.4 mV at 0.7 V) and nothing on
+``VSS`` from the supply to the M8 and M9 pins. The split is an
 open item (section 9). A smaller share for the block needs a new block grid
 and a new sign-off run.
 
 4.3 Power on the Workload
 -------------------------
 
-Sign-off's power on T5 is taken on the bench's sustained 1 KB workload
+Sign-off's power on T8 is taken on the bench's sustained 1 KB workload
 (``test=workload``, 41,722.7 ns with ``clk`` at 909 ps and ``ring_clk`` at
 5 ns), in func at TT, with the activity of every pin annotated. The figures
 are given below.
 
 ===========================================  ==========
-Part (T5, TT, workload)                      Power
+Part (T8, TT, workload)                      Power
 ===========================================  ==========
-clock tree                                   18.5 mW
+clock tree                                   24.4 mW
 sequential cells                             14.8 mW
-combinational cells                          24.4 mW
+combinational cells                          24.7 mW
 SRAMs, from their Liberty                    27.8 mW
 SRAMs, as specified (added by sign-off)      25.5 mW
-total                                        111.0 mW
+total                                        117.2 mW
 leakage, included above                      1.4 mW
 ===========================================  ==========
 
 The total counts the SRAMs twice, once from their Liberty (about 3.09 mW
 each) and once at the specified 25.5 mW for the nine, so it is the upper
-figure and 85.5 mW is the lower. The activity comes from a simulation
+figure and 91.7 mW is the lower. The activity comes from a simulation
 without cell delays, so glitch power is left out, and the SRAM figures are
-estimates. The workload takes 4,631 nJ. Two instances at this activity take
+estimates. The workload takes 4,892 nJ. Two instances at this activity take
 twice the figure.
 
 5 Clocks and Resets
@@ -235,22 +233,23 @@ Clock           func        shift         Pin (R0, from west edge)    Registers
 Each clock pin drives one strong buffer beside the pin. The port budgets
 count from the mean clock arrival at the block's registers, so a neighbour
 that meets the budgets at the pin needs no knowledge of the tree. The
-clock arrivals of T5 are given below. Sign-off's figure is the mean
+clock arrivals of T8 are given below. Sign-off's figure is the mean
 arrival at the registers, and the insertion delay and skew are the
 project's own clock check on the extracted layout.
 
 =============================  ==========  ==========  ==========
-Figure (T5, func)              SS          TT          FF
+Figure (T8, func)              SS          TT          FF
 =============================  ==========  ==========  ==========
-``clk`` mean arrival           262.1 ps    206.4 ps    177.5 ps
-``clk`` insertion delay        342.6 ps                247.6 ps
-``clk`` skew                   100.3 ps                85.4 ps
-``ring_clk`` mean arrival      166.0 ps    130.2 ps    111.4 ps
-``ring_clk`` insertion delay   200.7 ps                136.4 ps
-``ring_clk`` skew              61.8 ps                 42.0 ps
+``clk`` mean arrival           272.8 ps    213.7 ps    182.8 ps
+``clk`` insertion delay        320.6 ps                218.3 ps
+``clk`` skew                   41.9 ps                 32.8 ps
+``ring_clk`` mean arrival      179.1 ps    139.9 ps    119.3 ps
+``ring_clk`` insertion delay   214.0 ps                145.2 ps
+``ring_clk`` skew              33.5 ps                 27.0 ps
 =============================  ==========  ==========  ==========
 
-The ``clk`` skew misses its 80 ps target at both corners (section 9).
+Every clock target is met, and the clock slew is at most 60.0 ps at SS and
+58.1 ps at FF on every pin of the tree.
 
 5.2 Resets and Release
 ----------------------
@@ -288,18 +287,19 @@ effect, and both must be applied after shift before func.
 Shift mode is ``scan_mode`` and ``scan_enable`` high, with both clocks at
 100 MHz. Chain i runs from ``scan_in[i]`` to ``scan_out[i]`` and shifts one
 flop at every rising clock edge. Every clock gate passes the clock, and
-both resets are held inactive. The chains of T5 (``scan_chains.txt`` of the
+both resets are held inactive. The chains of T8 (``scan_chains.txt`` of the
 run) are given below.
 
 ==========  ======  =====================  ==========================================
 Chains      Flops   ``scan_out``           Lockup latches
 ==========  ======  =====================  ==========================================
-0 to 10     1,052   as shifted in          none
-11          1,052   as shifted in          2, around the ring node's flops
-12 to 15    1,051   inverted               none
+0 to 3      1,054   as shifted in          none
+4 to 10     1,053   inverted               none
+11          1,053   inverted               2, around the ring node's flops
+12 to 15    1,053   inverted               none
 ==========  ======  =====================  ==========================================
 
-The 16 chains hold 16,828 flops. Chain 11 passes from ``clk`` into the 281
+The 16 chains hold 16,852 flops. Chain 11 passes from ``clk`` into the 281
 ``ring_clk`` flops of the ring node at its positions 1 to 281, through a
 lockup latch on ``clk`` (``scan_lockup_11_1``), and back through one on
 ``ring_clk`` (``scan_lockup_11_282``). The 14 flops outside the chains are
@@ -307,10 +307,10 @@ the eight flops of the two reset synchronizers and the six port handshake
 flops with asynchronous clear, for which the kit has no scan flop.
 
 In shift the constraints give every data and scan port 2.0 ns of input and
-output delay against its clock. Sign-off on T5 gives +353 ps of setup slack
-at SS and +1.1 ps of hold slack at FF in shift, and 7.33 ns of slack from
-the last flop to ``scan_out`` at SS. The project's scan flush simulation
-on T5's final netlist passed every chain in length, order and inversion,
+output delay against its clock. Sign-off on T8 gives +349.4 ps of setup
+slack at SS and +6.1 ps of hold slack at FF in shift, and 7.30 ns of slack
+from the last flop to ``scan_out`` at SS. The project's scan flush
+simulation on T8's final netlist passed every chain in length, order and inversion,
 with ``ring_clk`` at 0, 2 and -2 ns from ``clk``. Capture is not a
 specified mode. The data ports carry no transfers in shift, and the SRAM
 contents are undefined afterwards.
@@ -361,65 +361,63 @@ The SDCs read ``/opt/signoff/sdc.tcl`` of the sign-off tool for the mean
 clock arrival (``at_mean_arrival``). A top-level flow without that tool
 replaces it with a ``-clock`` and ``-reference_pin`` pair of its own. Port
 registers are to be clocked within 30 ps of the mean. Sign-off's port check
-of T5 allows 45.5 ps and finds the seed port's registers up to 52.6 ps late
-at SS (section 9).
+allows 45.5 ps, and on T8 every port register lies within 16.9 ps of the
+mean at SS, TT and FF.
 
 8 Timing Margins
 ================
 
 The block is timed with 30 ps of setup and 10 ps of hold uncertainty, 5%
 OCV, the grade's aging derates (+4% late at SS, -4% early at FF) and the
-10% derate on the SRAMs' typical view. The worst slacks of T5 under these
+10% derate on the SRAMs' typical view. The worst slacks of T8 under these
 are given below, from sign-off on extracted parasitics.
 
 =======================  ==========  ==========  ==========
-Check (T5)               SS          TT          FF
+Check (T8)               SS          TT          FF
 =======================  ==========  ==========  ==========
-setup, func              -16.3 ps    +198.8 ps   +274.3 ps
-hold, func               +25.4 ps    +13.3 ps    +1.1 ps
-output hold, func        +77.2 ps    +48.9 ps    +30.4 ps
-removal, func            +37.4 ps    +19.4 ps    +9.3 ps
-setup, shift             +353.0 ps   +387.8 ps   +406.0 ps
-hold, shift              +25.4 ps    +13.3 ps    +1.1 ps
+setup, func              +14.3 ps    +214.3 ps   +277.6 ps
+hold, func               +36.7 ps    +19.4 ps    +6.1 ps
+output hold, func        +82.4 ps    +54.1 ps    +35.6 ps
+removal, func            +50.2 ps    +29.9 ps    +16.6 ps
+setup, shift             +349.4 ps   +385.4 ps   +403.6 ps
+hold, shift              +36.7 ps    +19.4 ps    +6.1 ps
 =======================  ==========  ==========  ==========
 
-Setup at SS misses by 16.3 ps on 73 of 36,983 endpoints, all on the block
-cipher's round select into its share banks, so the block keeps no setup
-margin at SS. The worst hold path at FF is a scan hop inside the hash
-multiplier (``u_ghash/share[1].operand_q[124]`` to the scan input of
-``u_ghash/share[0].operand_q[0]``), in both modes.
+The worst setup path at SS runs from a round-select copy
+(``u_aes/u_share_select0/select[2]``) to the block cipher's output register
+``u_aes/done_share0[104]``. The worst hold path at FF is a scan hop from an
+egress SRAM's read register (``u_egress/u_buffer_high/rdata_q[20]``) to the
+scan input of ``u_ghash/share[0].accumulator_q[72]``, in both modes.
 
 Flat timing at a top level is expected to read hold inside a block 4 to
 6 ps worse than the block timed alone, so the block aims at +5 ps of hold
-slack at FF. T5 has +1.1 ps, which does not meet that aim, so a flat
-run at the top can show hold misses of a few picoseconds inside the block
-until its margin is raised.
+slack at FF. T8 keeps +6.1 ps, so a flat run at the top keeps at least
+0.1 ps of hold inside the block if the loss stays within 6 ps. The block
+keeps +14.3 ps of setup at SS.
 
 9 Open Items
 ============
 
-The items below are open at T7. The first four are the rows of the block's
-pending list, with the figures that they carry, and the rest are open for
-integration. Setup and hold are met in both modes at SS, TT and FF, and the
-port registers lie within 14.6 ps of the mean clock arrival.
+The items below are open at T8, release 1.0. The first four are the rows
+of the block's pending list, with the figures that they carry, and the
+rest are open for integration. Setup and hold are met in both modes at SS,
+TT and FF, every clock target is met, and the port registers lie within
+16.9 ps of the mean clock arrival.
 
 ====  ==========================================  ============================================================
-Item  Open at T7                                  Figure and effect at the top
+Item  Open at T8                                  Figure and effect at the top
 ====  ==========================================  ============================================================
-1     data transitions over 120 ps                19 pins at SS, worst 133.8 ps on one register clock pin and
-                                                  up to 126.9 ps on clock-gate test enables, 6 pins at TT and
-                                                  7 at FF, up to 122 ps. No port pin is among them.
-2     DRC                                         one V1.S.2 marker at (221.72, 22.85) um in the block.
-3     clock tree                                  insertion delay 350.2 ps at SS against 350 ps and clock slew
-                                                  133.8 ps at SS and 89.8 ps at FF, both at one register; skew
-                                                  66.5 ps at SS and 43.5 ps at FF is met.
-4     clock layers                                74 nets above the last buffer level leave M6 and M7 for
-                                                  170.4 um in all, and 20 leaf nets run on M6 or M7 for
-                                                  122.6 um.
-5     hold margin for flat timing                 +3.0 ps at FF, into an SRAM's typical-only hold (estimate),
-                                                  against the +5 ps that the block aims at (section 8).
-6     IR-drop share between the levels            the block takes 1.75% of 2% on ``VDD`` and 1.84% on ``VSS``
-                                                  at T7, and no share for the top is set (section 4.2).
-7     mirrored instance                           not built or checked at a top level (sections 3.3 and 4.1).
-8     sign-off                                    T7 is not signed off, and the views are T7's.
+1     data transitions over 120 ps                35 pins at SS, worst 138.4 ps, nearly all on clock gates'
+                                                  test-enable pins, and 13 pins at TT and at FF, up to 132 ps.
+                                                  No port pin is among them.
+2     static IR drop on ``VSS``                   2.11% against 2%, at a clock buffer near (116.3, 113.9) um;
+                                                  ``VDD`` is 1.79%. The top has no share left on ``VSS``.
+3     DRC                                         three V1.S.2 markers in the block, at (153.09, 122.41),
+                                                  (185.33, 67.33) and (63.24, 13.67) um.
+4     clock layers                                86 nets above the last buffer level leave M6 and M7 for
+                                                  172.8 um in all, and 25 leaf nets run on M6 or M7 for
+                                                  109.1 um.
+5     IR-drop share between the levels            no share for the top is set (section 4.2).
+6     mirrored instance                           not built or checked at a top level (sections 3.3 and 4.1).
+7     sign-off                                    T8 is not signed off, and the views are T8's.
 ====  ==========================================  ============================================================

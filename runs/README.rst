@@ -22,14 +22,15 @@ T4   0b67182    global routing      +8.1      0       5.8   stopped   n/a  15,75
 T5   b68033d    GDS, sign-off       -16.3     -361.4  +1.1  0         0    16,362, 107,925 (2.8% SLVT)
 T6   1bf34fb    detailed routing    +23.5     0       +0.2  0         0    17,115, 111,134 (2.8% SLVT)
 T7   a0b7672    GDS, sign-off       +27.4     0       +3.0  0         1    17,074, 110,738 (2.8% SLVT)
+T8   530370d    GDS, sign-off       +14.3     0       +6.1  0         3    17,086, 110,619 (2.8% SLVT)
 ===  =========  ==================  ========  ======  ====  ========  ===  ===========================
 
 Placement slack is taken with ideal clocks and placement parasitics. T3 and
 T4 give the figures of their clock-tree stage (placement parasitics, hold at
-FF for T4 and at SS for T3). The timing of X3, T5 and T7 is sign-off's, on
+FF for T4 and at SS for T3). The timing of X3, T5, T7 and T8 is sign-off's, on
 extracted parasitics (hold at FF), and their DRC count is the router's
-markers, except T7's, which is the deck's (the router left none). T6 gives the flow's own extraction of its routed layout, with both
-corners loaded. The cell areas of T6 and T7 are those at global routing. runs/signoff.csv holds the figures that sign-off recorded for T5. Runs use
+markers, except T7's and T8's, which are the deck's (the router left none). T6 gives the flow's own extraction of its routed layout, with both
+corners loaded. The cell areas of T6 and T7 are those at global routing, and T8's is sign-off's. runs/signoff.csv holds the figures that sign-off recorded for T8. Runs use
 eight threads unless their section says otherwise.
 
 2 T0: first placement, SLVT at synthesis
@@ -677,3 +678,56 @@ those of ``530370d``. Its results (``5_2_route.odb`` and the layout before
 the repair) were kept as the new stage's input, and the stage key that the Makefile computes for those
 inputs was written by hand, so that ``make final`` went on from
 ``route_fix``.
+
+``make final`` then streamed the layout from before the repair. Views came
+from ``make views VIEW_RUN=T8`` and ``make handoff``, and ``make signoff``
+ran sign-off (``--record``) and the own checks. Sign-off ended SIGNOFF FAIL
+with 27 checks passed:
+
+::
+
+    FAIL  ir           1 of 2 items passed, 1028 s
+            fail drop/VSS: 2.1131 % (at most 2), 14.8 mV at clkbuf_leaf_92_clk_trunk (116.316, 113.94)
+    OPEN  drc          3 of 4 items passed, 1114 s
+            fail rule/V1.S.2: 3 of 'Min. corner-to-corner spacing between two V1 instances ...' at (153.09, 122.41), (185.33, 67.33), (63.24, 13.67)
+    OPEN  electrical   7 of 13 items passed, 492 s
+            fail slew/func/SS: 35 pins over; worst u_aes/byte_gate[14].u_gate/u_icg_clone_1/SE 0.1384 ns (at most 0.12)
+    PASS  slack        45 of 45 items passed, 505 s
+    PASS  clocks       16 of 16 items passed, 1421 s
+    SIGNOFF FAIL aydin_gcm (not signed off): 27 passed; failed: ir; open: drc, electrical
+
+Every clock target is now met on the extracted layout, and setup and hold
+pass in both modes at SS, TT and FF, with +6.1 ps of hold at FF against the
+5 ps that the block keeps for flat timing at the top. The test-enable nets
+are the cause of nearly every transition miss: one ``BUFx12f`` drives about
+27 gates over 106 um of M2 to M4, and the extraction reads them 10 to 15%
+above the estimate of every repair before routing. Static drop on ``VSS``
+rose from 1.84% to 2.11%, at a last-level clock buffer near the die centre,
+where the leaf and trunk splits of T8's tree added buffers. The figures on
+the final database:
+
+=============================  =============  =============  =============
+Figure (extracted, SS / FF)    T5             T7             T8
+=============================  =============  =============  =============
+skew (ps)                      100.3 / 85.4   66.5 / 43.5    41.9 / 32.8
+insertion delay (ps)           342.6 / 247.6  350.2 / 231.2  320.6 / 218.3
+clock slew, worst pin (ps)     156.7 / 169.0  133.8 / 89.8   60.0 / 58.1
+trunk wire off M6 and M7 (um)  1,848          170.4          172.8
+leaf wire on M6 and M7 (um)    125            122.6          109.1
+setup WNS at SS (ps)           -16.3          +27.4          +14.3
+hold WNS at FF (ps)            +1.1           +3.0           +6.1
+transitions over 120 ps, SS    141            19             35
+static drop, VDD / VSS         1.82% / 1.54%  1.75% / 1.84%  1.79% / 2.11%
+deck markers                   0              1              3
+=============================  =============  =============  =============
+
+``runs/t8_clock_arrivals.txt`` (``make clock-histogram``) shows the
+registers' arrivals at SS. All 16,580 registers on ``clk`` lie between
+278.7 and 320.6 ps, and 15,245 of them between 290 and 310 ps. The other own checks passed on T8's final database:
+clock tree at SS and FF in both modes, cells (hold buffers 3.10% of cell
+area, SLVT 2.78% of cells), scan chains (16 of 1,053 or 1,054 flops, 2
+lockup latches), floorplan (52.11%), share separation on the final netlist
+(19,178 registers, no fault), scan flush (54 runs), four-state reset
+simulation (9 runs), timing views against the block's own timing (0.0 ps at
+SS and FF) and pins. The clock layer check missed, as above.
+

@@ -9,11 +9,17 @@ in OpenROAD-flow-scripts on ASAP7 at 909 ps (1.1 GHz) at SS, 0.63 V, 100 C,
 with the grade's aging derates. `LANES` = 4 masked S-box lanes give 40 cycles
 a block, or 3.5 Gb/s.
 
-![Routed layout, run T7](runs/final_layout.png)
+![Routed layout, run T8](runs/final_layout.png)
 
-**The design is not signed off.** Run T7 is routed and streamed to GDS, and
-`signoff run` has run on it in both modes (`func` and `shift`). Every miss
-stands in `signoff/pending` with its figure and in the table below.
+**Release 1.0, not signed off.** Run T8 built commit `530370d` from an
+empty build folder to GDS with `make signoff` and `make views`, and
+`signoff run signoff/aydin_gcm.toml --release` on it ends SIGNOFF FAIL.
+Sign-off (`--record`) passes 27 checks and leaves three open: static IR
+drop on `VSS` (2.11% against 2%), data transitions over 120 ps (35 pins at
+SS, all but a few on clock gates' test-enable pins) and three DRC markers
+of one via rule. The project's clock layer check also misses. Every miss
+stands in `signoff/pending` with its figure, and the release notes are in
+`doc/release_notes.rst`.
 
 The RTL was frozen at commit `734d7e2` and changed once since, at `48d30cb`,
 to register a copy of the block cipher's round select beside each share
@@ -22,39 +28,39 @@ bank (review row D1, from T5's setup miss). The outline is held at
 
 ## Targets
 
-The table gives each target of the specification against the latest
-measured figure and the run that made it. Runs are described in
-`runs/README.rst`. T7 ran commit `ea790b0` through global routing and
-`a0b7672` from detailed routing on (the global-route inputs of the two are
-equal), and its sign-off ran at `a0b7672` with the bench, coverage and
-mutant figures of that commit.
+The table gives each target of the specification against the figure of
+T8, the release run. Runs are described in `runs/README.rst`. T8 ran its
+stages up to detailed routing at `8df7a34`, whose inputs to them equal
+`530370d`'s, and its routing-fix stage, final database, views and sign-off
+at `530370d` and the commits after it that change only records and
+documents.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured (T8) | Met |
 |---|---|---|---|
-| Setup, every mode and corner, derates and 30 ps uncertainty | WNS >= 0 | +27.4 ps at SS in `func` (T5: -16.3 ps) | T7, sign-off |
-| Hold, every mode and corner, derates and 10 ps uncertainty | >= 0 | +3.0 ps at FF in `func` and `shift`, into an SRAM's typical-only hold (estimate) | T7, sign-off |
-| Bench on the synthesized and final netlists | every run passes | 24 of 24 | T7, sign-off `gatesim` |
-| Skew, all registers | <= 80 ps | 66.5 ps SS, 43.5 ps FF | T7, own check |
-| Insertion delay | <= 350 ps | 350.2 ps SS (one register), 231.2 ps FF | T7, own check |
-| Clock slew, every tree pin | <= 60 ps | 133.8 ps SS, 104.1 ps TT, 89.8 ps FF at one register clock pin; the rest under 60 ps | T7, own check and sign-off `clocks` |
-| Port registers about the mean arrival | within 45.5 ps | at most 14.6 ps from the mean at SS, TT and FF (T5: 52.6 ps) | T7, sign-off `clocks` |
-| Data transition | <= 120 ps | 19 pins over at SS (worst 133.8 ps, the clock pin above), 6 at TT, 7 at FF (T5: 141, 43, 36) | T7, sign-off |
-| Clock nets above the leaves on M6 and M7 | every net | 74 nets leave them for 170.4 um in all (T5: 51 nets, 1,848 um); 20 leaf nets on M6 or M7 for 122.6 um | T7, own check |
-| Hold buffers | < 8% of cell area | 3.12% | T7, own check |
-| SLVT share | <= 28% of cells | 2.77% | T7, own check |
-| Static IR drop | <= 2% per rail | 1.75% VDD, 1.84% VSS (estimate, SRAM power as specified) | T7, sign-off |
-| Starting utilization | 52% | 52.11% on the fixed outline | T7, own check |
-| Outline | 1.6:1, long edge south, at most 50,214 um2 | 283.500 x 177.120 um (1.601), 50,214 um2 | T7, own check and sign-off `goals` |
-| South and north pins | 587 and 172, in interface order | 587 and 172, order checked in the floorplan, LEF, GDS, netlist and timing views | T7, own checks |
-| Scan | 16 balanced chains | 16 chains of 1,053 or 1,054 flops, 2 lockup latches, flushed | T7, own checks |
-| Share separation, single mask use | no fault | no fault on the final netlist (19,180 registers) | T7, own check |
-| Routing and DRC | no violation | router 0, deck 1 (V1.S.2, corner spacing of two V1 cuts) | T7, sign-off |
-| Timing views against the block's own timing | within 2 ps | 0.0 ps at SS and FF on 66 ports | T7, own check |
-| Sustained 1 KB workload | <= 42 cycles a block | 40.47 | T7, sign-off `bench` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | T7, sign-off `mutants` |
-| Coverage | 90% of lines and of branches | 100% and 100% (three exclusions with written reasons) | T7, sign-off `coverage` |
-| Power on the workload | none | 116.9 mW at TT (estimate) | T7, sign-off |
-| Cells | about 50,000 | 91,890 at synthesis (by unit in section 2 of the specification), 110,738 placed and routed | T7 |
+| Setup, every mode and corner, derates and 30 ps uncertainty | WNS >= 0 | +14.3 ps at SS in `func` | yes |
+| Hold, every mode and corner, derates and 10 ps uncertainty | >= 0 | +6.1 ps at FF in `func` and `shift` (into an SRAM's typical-only hold, estimate) | yes |
+| Bench on the RTL and the synthesized and final netlists | every run passes | 16 of 16 on the RTL, 24 of 24 on the netlists | yes |
+| Skew, all registers | <= 80 ps | 41.9 ps SS, 32.8 ps FF | yes |
+| Insertion delay | <= 350 ps | 320.6 ps SS, 218.3 ps FF | yes |
+| Clock slew, every tree pin | <= 60 ps | 60.0 ps SS, 58.1 ps FF (own check), 36.3 ps TT (sign-off) | yes |
+| Port registers about the mean arrival | within 45.5 ps | at most 16.9 ps from the mean at SS, TT and FF | yes |
+| Data transition | <= 120 ps | 35 pins over at SS (worst 138.4 ps), 13 at TT and 13 at FF | no |
+| Clock nets above the leaves on M6 and M7, leaf nets on M2 to M5 | every net | 86 nets leave M6 and M7 for 172.8 um in all, and 25 leaf nets run on M6 or M7 for 109.1 um | no |
+| Hold buffers | < 8% of cell area | 3.10% | yes |
+| SLVT share | <= 28% of cells | 2.78% | yes |
+| Static IR drop | <= 2% per rail | 1.79% VDD, 2.11% VSS (estimate, SRAM power as specified) | no |
+| Starting utilization | 52% | 52.11% on the fixed outline | yes |
+| Outline | 1.6:1, long edge south, at most 50,214 um2 | 283.500 x 177.120 um (1.601), 50,214 um2 | yes |
+| South and north pins | 587 and 172, in interface order | 587 and 172, order checked in the floorplan, LEF, GDS, netlist and timing views | yes |
+| Scan | 16 balanced chains | 16 chains of 1,053 or 1,054 flops, 2 lockup latches, flushed in 54 runs | yes |
+| Share separation, single mask use | no fault | no fault on the final netlist (19,178 registers) | yes |
+| Routing and DRC | no violation | router 0, deck 3 (V1.S.2, corner spacing of two V1 cuts) | no |
+| Timing views against the block's own timing | within 2 ps | 0.0 ps at SS and FF on 65 and 66 ports | yes |
+| Sustained 1 KB workload | <= 42 cycles a block | 40.47 | yes |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | yes |
+| Coverage | 90% of lines and of branches | 100% and 100% (three exclusions with written reasons) | yes |
+| Power on the workload | none | 117.2 mW at TT (estimate) | |
+| Cells | about 50,000 | 91,890 at synthesis (by unit in section 2 of the specification), 110,619 placed and routed | off the estimate |
 
 The cell count is about twice the planned 50,000. `LANES` = 4 is the
 smallest count that meets the throughput goal, so the planned size was
@@ -63,17 +69,27 @@ nor cut. The locked `cells` limit of 100,000 is a ceiling against that
 estimate. Figures that rest on the SRAMs' typical-only timing view are
 estimates.
 
+The exit criteria stand as follows.
+
+| Exit criterion | Figure (T8) | Met |
+|---|---|---|
+| 1. Sign-off at SS and FF with the derates and transition limits | setup and hold pass in both modes at SS, TT and FF; transitions, IR drop on `VSS` and three DRC markers open | no |
+| 2. Every clock net above the leaves on M6 and M7 apart from pin access | 86 nets off M6 and M7 for 172.8 um | no |
+| 3. Sustained workload within 5% of 40 cycles a block | 40.47 cycles | yes |
+| 4. Views delivered from a run that meets 1 to 3 | views of T8 in `handoff/` and `build/views/`, from a run that misses 1 and 2 | no |
+
 ## Status
 
-Closed: the specification, interface, integration notes and review table
-(`doc/`), the Python reference model (`model/`, `tests/model/`), the RTL at
-`LANES` = 4 (`rtl/`), the self-checking testbench with twelve runs (`tb/`),
-unit benches (`tests/unit/`), constraints for `func` and `shift`
-(`constraints/`), the flow from synthesis through scan stitching, clock
-tree, routing, repair on the routed layout and GDS (`flow/`), the hand-off
-views (`make views`, `handoff/`), and the project's own checks
-(`scripts/`). The clock layer, clock tree, share, scan, pin and model checks
-each have a planted fault in `signoff/aydin_gcm.toml` (`tests/faults/`).
+Closed: the specification, interface, integration notes, review table and
+release notes (`doc/`), the Python reference model (`model/`,
+`tests/model/`), the RTL at `LANES` = 4 (`rtl/`), the self-checking
+testbench with twelve runs (`tb/`), unit benches (`tests/unit/`),
+constraints for `func` and `shift` (`constraints/`), the flow from
+synthesis through scan stitching, clock tree, routing, repair on the routed
+layout and GDS (`flow/`), the hand-off views (`make views`, `handoff/`), and
+the project's own checks (`scripts/`). The clock layer, clock tree, share,
+scan, pin and model checks each have a planted fault in
+`signoff/aydin_gcm.toml` (`tests/faults/`).
 
 The four reseed details that the interface left open are settled in its
 section 5 as the RTL behaves, and the bench judges them from commit
@@ -85,34 +101,26 @@ the edge that ends the interval and clears at the edge after the eighth word.
 A smaller RESEED written while a reseed is pending ends a longer interval at
 once.
 
-`signoff run signoff/aydin_gcm.toml --record` on T7 ended SIGNOFF FAIL:
-25 checks passed, `drc`, `slack` and `faults` failed, and `clocks` and
-`electrical` are open. `slack` failed only because its pending row, written
-for T5, no longer matched a miss: every setup and hold check passed in both
-modes at SS, TT and FF, and the row is gone. `faults` failed because sign-off's
-copy of a project over 3 GB leaves out large built files unless a fault
-names them; with `needs` added to its two entries, `signoff run --only
-faults` on T7's build passed 2 of 2.
-
 Open:
-- Clock slew, insertion delay and one data transition come from one
-  register clock pin (`u_aes/u_share2/bank[2].entry[11].state[7]`), 133.8 ps
-  at SS, the only register clocked after 330 ps (`runs/t7_clock_arrivals.txt`).
-  Its gate copy was sized `ICGx2` for its two registers, which stand 19.7 by
-  19.4 um apart. The flow now sizes small gates for their registers' span
-  as well, which has not been run yet.
-  Without it the tree meets its targets. The repair after routing, which
-  would have reached it and the 18 other pins over 120 ps (clock-gate test
-  enables up to 126.9 ps), was not applied in T7: its first version took
-  the flow's barred delay cells and lost 70 ps of setup, and is corrected
-  but not yet run.
-- The deck finds one V1.S.2 marker at (221.72, 22.85) um, where the router
+- Static IR drop on `VSS` is 2.11% (14.8 mV) at a last-level clock buffer
+  near (116.3, 113.9) um, against 2%. T7 read 1.84% on the same grid; T8's
+  tree has more buffers (the leaf and trunk splits) around the die centre.
+  The grid has not been changed.
+- Data transitions: 35 pins at SS are over 120 ps, up to 138.4 ps, nearly
+  all on clock gates' test-enable pins fed by one buffer over about 27
+  gates and 106 um of M2 to M4. The repair after routing buffered them, but
+  it locks the cells it resizes, and one upsized cell was left over its
+  neighbour, so the routing-fix stage set the repaired layout aside (a new
+  router session crashed on it). Even the repaired layout kept 23 of these
+  pins over 120 ps, since the repair timed its new nets on wire-load models.
+- DRC: the deck finds three V1.S.2 markers (corner spacing of two V1 cuts)
+  at (153.09, 122.41), (185.33, 67.33) and (63.24, 13.67) um, where the router
   reported none.
-- Clock layers: 74 nets above the last buffer level leave M6 and M7 for
-  170.4 um in all, at most 11.4 um on one net, and 20 leaf nets run on M6 or
-  M7 for 122.6 um. Exit criterion 2 is not met.
-- Hold at FF is +3.0 ps, against the 5 ps that the block aims to keep for
-  flat timing at the top.
+- Clock layers: 86 nets above the last buffer level leave M6 and M7 for
+  172.8 um in all, at most 6.0 um on one net, mostly where a pin's via stack
+  steps aside on M3 or M5, and 25 leaf nets run on M6 or M7 for 109.1 um.
+  Exit criterion 2 is not met. Three attempts, each aimed at a named cause,
+  have missed (runs T6, T7 and T8 in `runs/README.rst`).
 - Two mutants survive sign-off's draw, since neither can reach a port. A
   Trivium state bit of generator 4 changes only mask values, which cancel in
   every output; the unit bench in `tests/unit/mask_gen` compares all nine
@@ -120,14 +128,14 @@ Open:
   node's first port-reset stage never reset is hidden by the node's internal
   reset for every reset that spans a ring clock edge, which section 8.3 of
   the interface requires.
-- The hand-off views in `handoff/` come from T7, which is not signed off.
+- The hand-off views in `handoff/` come from T8, which is not signed off.
   Their clock-tree latency arcs and output transitions carry no derate, and
   each output table is timed at 4 fF only, its rise with load taken from
   OpenSTA's model writer and scaled by the cell derate.
-- T7 was built in steps: its tree and global route on four threads, its
-  routing on eight, and its final database by hand from the layout saved
-  before the repair. `make signoff` from an empty build folder has not been
-  run on the commits since.
+- T8's routing stage stopped at the filler step on the overlap above, and
+  was kept as the input of the new routing-fix stage, with the stage key
+  that the Makefile computes for its inputs written by hand
+  (`runs/README.rst`, section 10).
 
 ## Use
 
@@ -154,7 +162,7 @@ views (`check-pins`). It fails where any of them fails.
 `make views VIEW_RUN=NAME` writes the hand-off views of run NAME into
 `build/views/`, and `make handoff` copies the small ones into `handoff/`.
 `make clock-histogram` writes the registers' clock arrivals at SS on the
-final database, as in `runs/t7_clock_arrivals.txt`. `make area-table` gives
+final database, as in `runs/t8_clock_arrivals.txt`. `make area-table` gives
 the cells, flops and area of each unit of
 `build/synth.v` (or of `AREA_NETLIST`) for the specification's section 2.
 Every stage keeps its database in `build/` and runs again only when the
