@@ -12,8 +12,11 @@ final database, ``make views VIEW_RUN=T8`` and ``make signoff`` at
 ``530370d``, whose inputs to the earlier stages are the same. Later commits
 change only records, documents and the hand-off views written by that run.
 ``signoff run signoff/aydin_gcm.toml --release`` on the run ends
-SIGNOFF FAIL, so the release is not signed off. Section 4 lists what
-stays open.
+SIGNOFF FAIL with 27 checks passed and ``ir``, ``drc``, ``electrical`` and
+``faults`` failed, so the release is not signed off. Of the six planted
+faults, the clock layer check's cannot be judged while that check fails on
+the clean layout, and the clock tree check's was too weak for T8's tree and
+has been made stronger since. Section 4 lists what stays open.
 
 2 Delivered Views
 =================

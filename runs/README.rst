@@ -731,3 +731,15 @@ lockup latches), floorplan (52.11%), share separation on the final netlist
 simulation (9 runs), timing views against the block's own timing (0.0 ps at
 SS and FF) and pins. The clock layer check missed, as above.
 
+
+``signoff run signoff/aydin_gcm.toml --release`` on T8 ended SIGNOFF FAIL,
+27 checks passed; ``ir``, ``drc`` and ``electrical`` failed as above, and
+``faults`` passed 4 of 6. ``clock_root_on_m3`` could not be judged, since
+the clock layer check already fails on the clean copy. ``weak_clock_buffer``
+failed: on T8's tree the buffer with the most loads is a 16-register
+cluster buffer, which a ``BUFx2`` still drove at 57.4 ps, so the clock tree
+check passed with the fault planted. The planted fault now turns the tree's
+root buffer into the delay cell ``HB1xp67``; on T8's final database the
+clock tree check then fails (insertion delay 354.1 ps at SS). A ``BUFx2``
+at the root was tried first and added only 9.7 ps. The release run itself
+used the earlier fault.

@@ -1,41 +1,43 @@
 # ============================================================================
 # weak_clock_buffer.tcl
-# Deliberate test bug: the busiest clock buffer made the weakest
+# Deliberate test bug: the clock root made a weak delay cell
 # ============================================================================
 
-# Run in OpenROAD from the project's root. Of the buffers that drive clock
-# nets, the one with the most loads becomes a BUFx2, whose slow edge at
-# those loads and whose late arrival the clock tree check must report as
-# clock slew and skew.
+# Run in OpenROAD from the project's root. The buffer that drives the first
+# net of clk's tree with more than one load, the root's net, becomes the
+# weak delay cell HB1xp67, whose slow edge there and late arrival at every
+# register the clock tree check must report as clock slew and insertion
+# delay. Earlier choices let the check pass on T8: the buffer with the most
+# loads was a 16-register cluster buffer, which a BUFx2 still drove at
+# 57.4 ps, and a BUFx2 at the root added only 9.7 ps.
 
 read_db build/final.odb
 set block [ord::get_db_block]
-set weak  [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set weak  [[ord::get_db] findMaster HB1xp67_ASAP7_75t_L]
 
-set busiest ""
-set most 0
-foreach inst [$block getInsts] {
-  if {![regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set loads [expr {[llength [$net getITerms]] - 1}]
-    if {$loads > $most} {
-      set most $loads
-      set busiest $inst
+set net [[$block findBTerm clk] getNet]
+set root ""
+while {$root eq ""} {
+  set loads {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lappend loads [$iterm getInst]
     }
   }
-}
-if {$busiest eq ""} {
-  puts "weak_clock_buffer: no buffer drives a clock net"
-  exit 1
+  if {[llength $loads] > 1 && $driver ne ""} {
+    set root $driver
+  } elseif {[llength $loads] == 1 && [regexp {^(BUF|CLKBUF)} [[[lindex $loads 0] getMaster] getName]]} {
+    set net [[[lindex $loads 0] findITerm Y] getNet]
+  } else {
+    puts "weak_clock_buffer: no buffered root on clk"
+    exit 1
+  }
 }
 
-set old [[$busiest getMaster] getName]
-$busiest swapMaster $weak
+set old [[$root getMaster] getName]
+$root swapMaster $weak
 write_db build/final.odb
-puts "weak_clock_buffer: [$busiest getName] with $most loads from $old to BUFx2_ASAP7_75t_R"
+puts "weak_clock_buffer: [$root getName] from $old to HB1xp67_ASAP7_75t_L, driving [$net getName]"

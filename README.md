@@ -13,7 +13,8 @@ a block, or 3.5 Gb/s.
 
 **Release 1.0, not signed off.** Run T8 built commit `530370d` from an
 empty build folder to GDS with `make signoff` and `make views`, and
-`signoff run signoff/aydin_gcm.toml --release` on it ends SIGNOFF FAIL.
+`signoff run signoff/aydin_gcm.toml --release` on it ends SIGNOFF FAIL
+(27 checks passed; `ir`, `drc`, `electrical` and `faults` failed).
 Sign-off passes 27 checks and misses three: static IR drop on `VSS`
 (2.11% against 2%), data transitions over 120 ps (35 pins at SS, all but a
 few on clock gates' test-enable pins) and three DRC markers of one via
