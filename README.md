@@ -129,6 +129,12 @@ Open:
   node's first port-reset stage never reset is hidden by the node's internal
   reset for every reset that spans a ring clock edge, which section 8.3 of
   the interface requires.
+- Planted faults in the release run: the clock layer check's cannot be
+  judged while that check fails on the clean layout, and the clock tree
+  check's was too weak for T8's tree (a `BUFx2` on a 16-register cluster
+  still met the limits). It now turns the root buffer into a delay cell,
+  which makes the check fail on T8's final database (354.1 ps of insertion
+  delay); sign-off has not run it since.
 - The hand-off views in `handoff/` come from T8, which is not signed off.
   Their clock-tree latency arcs and output transitions carry no derate, and
   each output table is timed at 4 fF only, its rise with load taken from
