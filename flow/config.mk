@@ -88,6 +88,9 @@ export PIN_LAYER              = M5
 export PIN_PITCH              = 0.288
 
 export PDN_TCL                = $(FLOW_DIR)/pdn.tcl
+# An M5 strap pair goes inside a rail end beside an SRAM when the nearest
+# pair stands further than this (um) from it (pdn.tcl).
+export ROW_END_STRAP_GAP      = 2.0
 
 # ----------------------------------------------------------------------------
 # Routing layers
@@ -107,9 +110,10 @@ export FASTROUTE_TCL         = $(FLOW_DIR)/fastroute.tcl
 
 export PLACE_DENSITY       = 0.62
 
-# Every repair before routing aims 10% under the transition limit. In T7 the
-# extracted slew on the clock gates' test-enable nets came out 6% over the
-# placement estimate (126.9 ps at SS against 120 ps).
+# The repairs of the placement stages aim 10% under the transition limit.
+# The tree stage and global routing, whose repairs come last before the
+# wires are real, have margins of their own (TREE_SLEW_MARGIN,
+# GRT_SLEW_MARGIN).
 export SLEW_MARGIN = 10
 
 # Cells that placement and repair add join the supplies after each step. The
@@ -183,16 +187,21 @@ export HOLD_SLACK_MARGIN      = 12
 # ----------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
+# The repair after global routing aims 35% under the transition limit
+# (route_pre.tcl).
+export GRT_SLEW_MARGIN      = 35
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_guides.tcl
 
 # ----------------------------------------------------------------------------
 # Repair after routing
 # ----------------------------------------------------------------------------
 
-# Repair on the routed layout aims past the limits by the difference seen
-# between the flow's extraction and sign-off's, and keeps 5 ps of hold for
-# flat timing at the top.
+# Repair on the routed layout aims past the limits, and keeps 5 ps of hold
+# for flat timing at the top. The buffers that it adds drive nets that have
+# no wires until they are routed, and are timed without them (EST-0027): in
+# T8, 23 test-enable pins that a margin of 10 had repaired read up to
+# 137.2 ps once routed. The transition margin is 20 for that reason.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_post.tcl
-export ECO_SLEW_MARGIN       = 10
+export ECO_SLEW_MARGIN       = 20
 export ECO_SETUP_MARGIN      = 5
 export ECO_HOLD_MARGIN       = 6

@@ -47,12 +47,8 @@ report_state "routed"
 # Repair
 # ----------------------------------------------------------------------------
 
-set placed {}
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend placed $inst
-  }
 }
 global_route -start_incremental
 
@@ -65,24 +61,45 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
-# Only new and resized cells may move: the rest are locked while the new
-# cells are legalized, and placed again afterwards.
-foreach inst $placed {
-  $inst setPlacementStatus LOCKED
+# Only new and resized cells may move: the cells that kept their place and
+# size are locked while the others are legalized, and placed again
+# afterwards. In T8 the resized cells were locked too, and one OR4 upsized
+# in place overlapped a flop, which stopped the filler step.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex $before($name) 1] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
 }
 detailed_placement
-foreach inst $placed {
+foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
+# The wires of every net on a new, moved or resized cell are routed again.
 set changed 0
+set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![info exists before($name)] || $before($name) ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
     incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
   }
 }
-utl::info FLW 920 "route_post: $changed cells new or changed"
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 920 "route_post: $changed cells new or changed, [dict size $touched] nets to route again"
 
 global_route -end_incremental -allow_congestion -verbose
 

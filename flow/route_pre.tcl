@@ -12,8 +12,12 @@ set_global_routing_layer_adjustment M6-$::env(MAX_ROUTING_LAYER) 0.10
 
 # Repair after global routing aims under the transition limits by a margin,
 # since sign-off reads extracted wires at SS. Without it, 421 pins of the
-# first routed trial were up to 100 ps over 120 ps.
-set ::env(SLEW_MARGIN) $::env(TREE_SLEW_MARGIN)
+# first routed trial were up to 100 ps over 120 ps. The margin is the largest
+# ratio seen between this stage's estimate and sign-off's extraction: T8's
+# 35 pins over 120 ps at sign-off read 83 to 95 ps here, up to 1.46 times
+# less (the clock gates' test-enable nets, 100 um of M2 to M4 each), under
+# the 96 ps that a margin of 20 aimed at.
+set ::env(SLEW_MARGIN) $::env(GRT_SLEW_MARGIN)
 
 # ----------------------------------------------------------------------------
 # Trunk rule
