@@ -161,7 +161,13 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
 export PRE_CTS_TCL           = $(FLOW_DIR)/cts_pre.tcl
 export CLOCK_INPUT_BUFFER    = BUFx24_ASAP7_75t_SL
 export CLOCK_GATE_CELL       = ICGx4_ASAP7_75t_SL
-export CLOCK_GATE_SIZES      = 3 ICGx2_ASAP7_75t_SL 6 ICGx4_ASAP7_75t_SL 16 ICGx5p33DC_ASAP7_75t_SL
+# Gates of 7 to 16 registers are ICGx5. The double-width ICGx5p33DC that
+# T5 to T8 used joins its pins on M2 through V1 cuts of its own, three of
+# them off the 18 nm grid, and the router's cuts beside them broke the
+# deck's corner spacing (V1.S.2): every marker of T7 (one) and T8 (three)
+# lies in a copy of that cell. ICGx5 has only on-grid cuts, and a CLK pin of
+# 2.2 fF against 5.9 fF.
+export CLOCK_GATE_SIZES      = 3 ICGx2_ASAP7_75t_SL 6 ICGx4_ASAP7_75t_SL 16 ICGx5_ASAP7_75t_SL
 export CLOCK_GATE_SINKS      = 16
 export CLOCK_GATE_SPAN       = 20
 export CLOCK_GATE_SHORT_SPAN = 10
