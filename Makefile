@@ -51,13 +51,17 @@ else \
 fi
 endef
 
+# Each stage reads config.mk up to the header of the section after its own,
+# matched as a whole line: matched as a prefix, '# Routing' ended the tree
+# stage's range at '# Routing layers', so that the tree stage's key left out
+# every clock tree setting.
 comma := ,
-SYNTH_SETTINGS = sed -n '1$(comma)/^\# Floorplan/p' flow/config.mk
-FLOW_SETTINGS  = sed -n '1$(comma)/^\# Clock tree/p' flow/config.mk; \
+SYNTH_SETTINGS = sed -n '1$(comma)/^\# Floorplan$$/p' flow/config.mk
+FLOW_SETTINGS  = sed -n '1$(comma)/^\# Clock tree$$/p' flow/config.mk; \
 	cat constraints/func.sdc constraints/flow.sdc flow/supply_connect.tcl
-TREE_SETTINGS  = sed -n '1$(comma)/^\# Routing/p' flow/config.mk; \
+TREE_SETTINGS  = sed -n '1$(comma)/^\# Routing$$/p' flow/config.mk; \
 	cat constraints/func.sdc constraints/flow.sdc flow/parasitics.tcl
-ROUTE_SETTINGS = sed -n '1$(comma)/^\# Repair after routing/p' flow/config.mk; \
+ROUTE_SETTINGS = sed -n '1$(comma)/^\# Repair after routing$$/p' flow/config.mk; \
 	cat constraints/func.sdc constraints/flow.sdc flow/parasitics.tcl
 LATE_SETTINGS  = cat flow/config.mk constraints/func.sdc constraints/flow.sdc flow/parasitics.tcl
 
