@@ -254,7 +254,8 @@ their ``+test`` option.
        gate copy took 19 to 33 ps by its load, and the ungated registers
        sat behind delay buffers on a tree of their own.
      - serious
-     - Each gate is sized for its load (ICGx2, x4 or x5p33DC), the slew
+     - Each gate is sized for its load (ICGx2, x4 or x5; x5p33DC up to
+       T8), the slew
        fixes of D3 pull in the tails, and the ungated registers stand at
        the gates' level with a buffer in place of the gate.
      - clock tree check at SS and FF, runs T6 and T7 (runs/README.rst gives

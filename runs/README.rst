@@ -743,3 +743,42 @@ root buffer into the delay cell ``HB1xp67``; on T8's final database the
 clock tree check then fails (insertion delay 354.1 ps at SS). A ``BUFx2``
 at the root was tried first and added only 9.7 ps. The release run itself
 used the earlier fault.
+
+11 T9: drop, test-enable transitions and the repair after routing
+=================================================================
+
+T9 runs on eight threads from an empty build folder: synthesis to placement
+at commit ``07efbdd``, the tree stage onward at ``cd54a13``, whose inputs for
+the earlier stages are the same. Each change answers a figure of T8:
+
+=============================================  ====================================================
+Change                                         Expected effect
+=============================================  ====================================================
+a strap pair just inside each rail end beside  the drop at T8's worst spot (14.8 mV on ``VSS``, a
+an SRAM where the nearest pair stood more      rail end 5.1 um past the last strap, west of the IV
+than 2 um away (four ends, 3.75 to 5.12 um)    SRAM) and at the next three ends falls under 2%
+the repair after global routing aims 35%       the test-enable pins, which read 83 to 95 ps there
+under the transition limit instead of 20%      and 120 to 138 ps at sign-off, under 120 ps
+the repair after routing leaves resized        its result is kept, so the last transition misses
+cells free and routes every net on a changed   and hold are repaired on the extraction
+cell again; its transition margin is 20
+gates of 7 to 16 registers take ``ICGx5``      no V1.S.2 marker: each of T7's and T8's lay in an
+instead of ``ICGx5p33DC``                      ``ICGx5p33DC``, beside one of its own off-grid cuts
+=============================================  ====================================================
+
+The first start of T9 (at ``07efbdd``) was stopped at global routing when
+the markers were traced to that cell. Its tree stage equalled T8's third
+(skew 43.9 ps, insertion delay 344.3 ps, clock slew 49.9 ps at SS). The
+restart showed that the tree stage's key had left out the clock tree
+settings, since the range of the configuration that it reads ended at the
+first line beginning ``# Routing``; the ranges now end at whole header
+lines (commit ``cd54a13``).
+
+The ratio behind the second change was measured on T8's databases: for each
+of the 35 pins over 120 ps at sign-off, the estimate at global route was 1.30
+to 1.46 times less than sign-off's extraction, and the placement estimate of
+the tree stage 1.13 to 1.83 times less. On the clock gates' test-enable nets
+the extraction reads 1.75 times the estimated wire resistance (M2 to M4 and
+their vias) and 1.16 times the capacitance. An earlier note that the
+extraction read these nets 10 to 15% slower was wrong. On T8's global route,
+2,130 nets (20,852 pins) stood over 78 ps, the new target.
