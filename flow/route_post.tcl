@@ -10,6 +10,8 @@
 
 set block [ord::get_db_block]
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_drt.odb
+set failed_mark [file join $::env(RESULTS_DIR) 5_2_route_eco_failed.txt]
+file delete $failed_mark
 
 # The routing step sets no cells aside, unlike the flow's repair steps. In
 # T7 the repair without this line chose a weak delay cell (HB1xp67) as a
@@ -173,14 +175,23 @@ foreach {net leaf} $strays {
   odb::dbWire_destroy [$net getWire]
   own_layer_guides $net $leaf
 }
-utl::info FLW 921 "route_post: [expr {[llength $strays] / 2}] clock nets off their layers routed again"
+utl::info FLW 932 "route_post: [expr {[llength $strays] / 2}] clock nets off their layers routed again"
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
 if {$changed || [llength $strays]} {
-  detailed_route {*}[lreplace $::all_args 1 1 $::env(REPORTS_DIR)/5_route_eco_drc.rpt]
+  # A router error here (such as DRT-1231, a pin without an access point)
+  # leaves the layout unfinished. It is marked, and route_fix.tcl then takes
+  # the layout saved before the repair.
+  if {[catch {detailed_route {*}[lreplace $::all_args 1 1 $::env(REPORTS_DIR)/5_route_eco_drc.rpt]} message]} {
+    set mark [open $failed_mark w]
+    puts $mark $message
+    close $mark
+    utl::warn FLW 929 "route_post: the router stopped on the repaired layout: $message"
+    return
+  }
   global_connect
   annotate
   report_state "repaired"
