@@ -208,13 +208,20 @@ proc own_layer_guides {net leaf} {
 # a full stretch of M6 for 209 um of guides, 79.8 ps of clock slew at
 # global-route parasitics. A trunk net whose guides run more than three
 # times its half perimeter gets guides over its own box on M6 and M7
-# instead, and the detailed router finds its way there.
+# instead, and the detailed router finds its way there. In T9 a gate's leaf
+# net of three registers, 32 um of half perimeter beside the IV SRAM, took
+# 222 um of guides on M2 to M5 (238 ps of clock slew at global-route
+# parasitics), down to y = 19 um and back, since the router saw no room to
+# cross the strap column at the SRAM's west rail end. A leaf net's loads
+# lie within 20 um straight, and its many pins make its guides run up to
+# about six times its half perimeter (at most 84 um in T9), so a leaf net
+# counts as a detour only past three times its half perimeter and 100 um;
+# it gets guides over its own box on M2 to M5.
+set leaf_detour_length 100
 set detours 0
+set dbu [$block getDbUnitsPerMicron]
 dict for {name item} $nets {
   lassign $item net leaf
-  if {$leaf} {
-    continue
-  }
   set box [$net getTermBBox]
   set half_perimeter [expr {[$box dx] + [$box dy]}]
   set length 0
@@ -225,6 +232,9 @@ dict for {name item} $nets {
       set length [expr {$length + max([$guide_box dx], [$guide_box dy])}]
     }
   }
+  if {$leaf && $length <= $leaf_detour_length * $dbu} {
+    continue
+  }
   if {$half_perimeter > 0 && $length > 3 * $half_perimeter} {
     own_layer_guides $net $leaf
     utl::info FLW 925 [format "route_guides: %s detours (%.1f um of guides for %.1f um), guides over its own box" \
@@ -232,5 +242,5 @@ dict for {name item} $nets {
     incr detours
   }
 }
-utl::info FLW 926 "route_guides: $detours trunk nets with guides over their own box"
+utl::info FLW 926 "route_guides: $detours clock nets with guides over their own box"
 
