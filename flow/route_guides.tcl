@@ -211,8 +211,10 @@ proc own_layer_guides {net leaf} {
 # instead, and the detailed router finds its way there. In T9 a gate's leaf
 # net of three registers, 32 um of half perimeter beside the IV SRAM, took
 # 222 um of guides on M2 to M5 (238 ps of clock slew at global-route
-# parasitics), down to y = 19 um and back, since the router saw no room to
-# cross the strap column at the SRAM's west rail end. A leaf net's loads
+# parasitics), down to y = 19 um and back (T8 gave the same net 39 um); the
+# strap pair that T9 added at the SRAM's west rail end stands between its
+# gate and one register, which is the likely cause, not a proven one. A
+# leaf net's loads
 # lie within 20 um straight, and its many pins make its guides run up to
 # about six times its half perimeter (at most 84 um in T9), so a leaf net
 # counts as a detour only past three times its half perimeter and 100 um;
