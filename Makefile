@@ -199,10 +199,18 @@ do-global_route:
 route: global_route
 	$(call run_stage,route,cat flow/route_guides.tcl flow/route_post.tcl; $(LATE_SETTINGS),global_route,$(BUILD)/detail_route.odb)
 
+# The routing session's own database lost the router's patches to the
+# extraction of the repair after routing (route_post.tcl), so the layouts
+# come from the copies saved before each extraction: the repaired one where
+# the repair was routed, else the one as first routed.
 do-route:
 	$(TREE_SDC) $(RESULTS)/5_1_grt.sdc
 	$(ORFS) do-5_2_route
-	cp $(RESULTS)/5_2_route.odb $(BUILD)/detail_route.odb
+	if [ -f $(RESULTS)/5_2_route_repaired.odb ]; then \
+	  cp $(RESULTS)/5_2_route_repaired.odb $(BUILD)/detail_route.odb; \
+	else \
+	  cp $(RESULTS)/5_2_route_drt.odb $(BUILD)/detail_route.odb; \
+	fi
 	cp $(RESULTS)/5_2_route_drt.odb $(BUILD)/detail_route_unrepaired.odb
 
 # The filler step needs a legal placement. Where the repair after routing

@@ -8,8 +8,17 @@
 # new session on the saved database, the same pass routed the whole design
 # again (3.3 million markers at its first iteration in T6's trial).
 
+# Extraction drops the router's patches (the small shapes that meet minimum
+# area and corner rules) from the database. The layout is therefore saved
+# before each extraction: 5_2_route_drt.odb as routed, and
+# 5_2_route_repaired.odb once the repair is routed. T9's repaired layout
+# was written after its last extraction and reached sign-off without
+# patches (sign-off's routing check: 25,653 minimum-area findings on M2 and
+# 12,376 corner-spacing findings on M2 to M7).
 set block [ord::get_db_block]
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_drt.odb
+set repaired_db [file join $::env(RESULTS_DIR) 5_2_route_repaired.odb]
+file delete $repaired_db
 set failed_mark [file join $::env(RESULTS_DIR) 5_2_route_eco_failed.txt]
 file delete $failed_mark
 
@@ -193,6 +202,7 @@ if {$changed || [llength $strays]} {
     return
   }
   global_connect
+  orfs_write_db $repaired_db
   annotate
   report_state "repaired"
   set strays [stray_clock_nets [clock_tree_nets]]
