@@ -11,7 +11,8 @@ come from the review of the first plan. Rows S1 to S5 come from the review of
 the corrected plan and its unit contracts. Rows C1 to C6 come from the review
 of the clock tree as changed after the first routed trial (section 9.4 of the
 specification), with figures from run T4's clock-tree stage at SS. Rows D1
-to D10 come from the review of run T5's routed and extracted records. Every fix below is in the plan, and
+to D10 come from the review of run T5's routed and extracted records, rows
+D11 to D13 from T8's, and rows D14 to D18 from T8's and T9's. Every fix below is in the plan, and
 the table names the test or run that covers each row. Bench runs are named by
 their ``+test`` option.
 
@@ -324,21 +325,70 @@ their ``+test`` option.
      - clock tree check, run T8: 43.9 ps of skew and 49.9 ps of slew at the
        tree stage, 41.9 ps and 60.0 ps extracted
    * - D12
-     - The repair after routing locks every cell placed before it, the
+     - The repair after routing locked every cell placed before it, the
        cells it resizes included, so an upsized cell stayed over its
        neighbour and stopped the filler step. A new router session on that
        layout routed the whole design again and crashed.
      - serious
-     - Where the repaired layout has overlapping cells, the layout from
-       before the repair goes on to the fillers. The locking itself is not
-       yet corrected.
-     - run T8: repair set aside, 35 transitions over 120 ps at SS; open
+     - Only cells that kept their place and size are locked; every net on a
+       new, moved or resized cell is routed again. A router error in the
+       repair's pass is marked, and the routing-fix stage then takes the
+       layout from before the repair. The layouts are saved before each
+       extraction, which drops the router's patches (run T9's repaired
+       layout reached sign-off without them); that last part has not run.
+     - run T9: repaired layout legal (28 cells, 56 nets routed again, no
+       marker); its patches lost, see D18
    * - D13
      - The clock gates' test-enable nets, one buffer over about 27 gates and
-       100 um of M2 to M4, read 10 to 15% slower after extraction than in
-       every repair before routing, which aimed 10 to 20% under the limit.
+       100 um of M2 to M4, read 1.30 to 1.46 times slower after extraction
+       than at global route, and 1.13 to 1.83 times slower than at the tree
+       stage, while the repair after global routing aimed 20% under the
+       limit (run T8, 35 pins up to 138.4 ps at SS).
      - moderate
-     - None yet. The repair after routing buffered them on the extraction,
-       but timed its new nets on wire-load models, and 23 pins stayed over.
-     - sign-off ``electrical``, run T8: open
+     - The repair after global routing aims 35% under the limit, and the
+       repair after routing 20%, since its new nets are timed without
+       wires until they are routed.
+     - sign-off ``electrical``, run T9: no pin over any limit at SS, TT or
+       FF in either mode
+   * - D14
+     - Rails that end beside an SRAM are fed from one side only. T8's worst
+       static drop (14.8 mV on ``VSS``, 2.11%) lay at a clock buffer on a
+       rail end 5.1 um past the last strap, west of the IV SRAM, and the
+       next worst spots at the next such ends.
+     - moderate
+     - A strap pair stands just inside each rail end beside an SRAM where
+       the nearest pair is over 2 um away, the SRAMs' pin edges aside (four
+       ends).
+     - sign-off ``ir``, run T9: both rails within 2%
+   * - D15
+     - Every V1.S.2 marker of T7 (one) and T8 (three) lay in an
+       ``ICGx5p33DC``, whose pins are joined on M2 through V1 cuts of its
+       own, three of them off the 18 nm grid.
+     - moderate
+     - Gates of 7 to 16 registers are ``ICGx5``, whose cuts are on the grid.
+     - sign-off ``drc``, run T9: no V1.S.2 marker
+   * - D16
+     - The tree stage's key read the configuration only up to the first
+       line beginning ``# Routing`` (``# Routing layers``), so no clock tree
+       setting was in it, and a change there kept the old tree.
+     - serious
+     - Each stage's range ends at a whole header line.
+     - run T9: the gate size change rebuilt the tree stage
+   * - D17
+     - At global routing a gate's leaf net of three registers took 222 um
+       of guides for 32 um of half perimeter (238 ps of clock slew at
+       global-route parasitics), round the strap column west of the IV SRAM.
+     - serious
+     - A leaf net past three times its half perimeter and 100 um of guides
+       gets guides over its own box on M2 to M5.
+     - run T9: one net caught; clock tree check on T9u
+   * - D18
+     - The repair session extracts the routed layout, which drops the
+       router's patches, and the routing step writes its database after
+       the hook: T9's repaired layout had 25,653 minimum-area findings on
+       M2 and 12,376 corner-spacing findings at sign-off.
+     - serious
+     - The layout is saved before each extraction, and the routing stage
+       takes the repaired copy from there.
+     - not yet run; T9u, the layout as first routed, stands in
 

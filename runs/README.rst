@@ -748,8 +748,10 @@ used the earlier fault.
 =================================================================
 
 T9 runs on eight threads from an empty build folder: synthesis to placement
-at commit ``07efbdd``, the tree stage onward at ``cd54a13``, whose inputs for
-the earlier stages are the same. Each change answers a figure of T8:
+at commit ``07efbdd``, the tree stage and global routing at ``cd54a13``, and
+detailed routing, the routing-fix stage and the final stage at ``e6b6f56``;
+each later commit leaves the inputs of the stages before it as they were.
+Each change answers a figure of T8:
 
 =============================================  ====================================================
 Change                                         Expected effect
@@ -782,3 +784,73 @@ the extraction reads 1.75 times the estimated wire resistance (M2 to M4 and
 their vias) and 1.16 times the capacitance. An earlier note that the
 extraction read these nets 10 to 15% slower was wrong. On T8's global route,
 2,130 nets (20,852 pins) stood over 78 ps, the new target.
+
+Placement equalled T8's (+88.7 ps at SS, 98,139 cells). The tree stage with
+``ICGx5`` met every target at placement parasitics: skew 47.5 ps at SS and
+35.4 ps at FF, insertion delay 344.8 ps, clock slew 46.3 ps, ``ring_clk``
+skew 27.3 ps, setup +37.0 ps at SS, hold +11.7 ps at FF, hold buffers 2.90%
+of cell area.
+
+Global routing ended with no overflow, but the stage took 4,521 s instead of
+T8's 1,719 s: its repair at 35% under the limit buffered 2,107 nets (4,305
+buffers, 1.9% more cell area) in 2,594 s, since each buffer is routed
+globally again before the next net. At global-route parasitics one gate's
+leaf net of three registers read 238.4 ps of clock slew, and with it 398.4
+ps of insertion delay and 103.5 ps of skew at SS: the router had taken its
+32 um half perimeter round for 222 um of guides, down to y = 19 um and back,
+where T8 gave the same net 39 um. The strap pair added at the IV SRAM's west
+rail end stands between its gate and one register, the likely cause. A leaf
+net past three times its half perimeter and 100 um of guides now gets guides
+over its own box on M2 to M5 (commit ``650c9de``), as a trunk net did since
+T8; it caught that net alone, and detailed routing started again with it.
+
+Detailed routing took 1:38:44 with the repair inside the routing session
+(peak memory 23.5 GB at eight threads). The first pass ended with no
+violation (33,728 markers at its first iteration). The repair then read the
+extracted layout, with both corners loaded:
+
+::
+
+    route_post: routed
+    worst slack max 24.3
+    worst slack min 3.7
+    [INFO RSZ-0034] Found 25 slew violations.
+    [INFO RSZ-0038] Inserted 23 buffers in 24 nets.
+    [INFO RSZ-0032] Inserted 3 hold buffers.
+    [INFO FLW-0920] route_post: 28 cells new or changed, 56 nets to route again
+    [INFO FLW-0932] route_post: 134 clock nets off their layers routed again
+
+No pin was over 120 ps before the repair; the 25 were over its aim of 96 ps.
+The second pass began from 2,747 markers and ended with none, and after it
+setup read +22.7 ps, hold +1.3 ps, no transition over 120 ps, and 114 clock
+nets off their layers. The placement was legal, so the routing-fix stage
+kept the repaired layout.
+
+Sign-off on that layout (``signoff run signoff/aydin_gcm.toml --record``, in
+the T9 build at ``918c973``, whose flow inputs equal ``e6b6f56``'s) ended
+SIGNOFF FAIL with 25 checks passed. ``electrical`` and ``ir`` passed every
+item and failed only because their pending rows had nothing left under them,
+``slack`` passed 45 of 45 and ``clocks`` 16 of 16, and the deck found no
+V1.S.2 marker. But ``routing`` passed 4 of 20 items (25,653 minimum-area
+findings on M2, 12,376 corner-spacing findings on M2 to M7), ``lvs`` missed
+21 shapes in the GDS, and the deck found 31,539 V1.M2.EN.2, 2,932 M3.S.6,
+459 M2.S.6, 20 V1.S.3 and 2 M4.S.2 markers. Sign-off's note gave the cause:
+
+::
+
+    note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+The repair session extracts the layout before and after its second pass,
+and the flow's routing step writes its database only after the hook, so the
+repaired layout lost the router's patches. T7 and T8 never used a repaired
+layout, and their layouts were saved before the first extraction. The flow
+now saves the layout before each extraction and takes the repaired copy
+from there (commit ``8cac4a1``); that has not yet run, and it changes the
+routing stage's inputs.
+
+T9u is T9's layout as first routed (``5_2_route_drt.odb``, saved before any
+extraction, with the first pass's patches), taken by hand through the
+flow's filler and final steps at ``918c973`` in a build folder of its own,
+with views from ``make views VIEW_RUN=T9u``. It carries no repair after
+routing, like T7 and T8. Its stage keys after routing are not written,
+since no stage of the flow made it.
