@@ -23,6 +23,8 @@ T5   b68033d    GDS, sign-off       -16.3     -361.4  +1.1  0         0    16,36
 T6   1bf34fb    detailed routing    +23.5     0       +0.2  0         0    17,115, 111,134 (2.8% SLVT)
 T7   a0b7672    GDS, sign-off       +27.4     0       +3.0  0         1    17,074, 110,738 (2.8% SLVT)
 T8   530370d    GDS, sign-off       +14.3     0       +6.1  0         3    17,086, 110,619 (2.8% SLVT)
+T9   e6b6f56    GDS, sign-off       +28.5     0       +4.9  0         (1)  16,951, 113,678 (2.7% SLVT)
+T9u  (e6b6f56)  GDS, sign-off       +30.1     0       +8.0  0         0    16,949, 113,678 (2.7% SLVT)
 ===  =========  ==================  ========  ======  ====  ========  ===  ===========================
 
 Placement slack is taken with ideal clocks and placement parasitics. T3 and
@@ -30,7 +32,7 @@ T4 give the figures of their clock-tree stage (placement parasitics, hold at
 FF for T4 and at SS for T3). The timing of X3, T5, T7 and T8 is sign-off's, on
 extracted parasitics (hold at FF), and their DRC count is the router's
 markers, except T7's and T8's, which are the deck's (the router left none). T6 gives the flow's own extraction of its routed layout, with both
-corners loaded. The cell areas of T6 and T7 are those at global routing, and T8's is sign-off's. runs/signoff.csv holds the figures that sign-off recorded for T8. Runs use
+corners loaded. The cell areas of T6 and T7 are those at global routing, and T8's and T9's are sign-off's. (1) T9's repaired layout lost the router's patches (section 11); the deck found 34,952 markers of five rules on it. runs/signoff.csv holds the figures that sign-off recorded for T8. Runs use
 eight threads unless their section says otherwise.
 
 2 T0: first placement, SLVT at synthesis
@@ -854,3 +856,56 @@ flow's filler and final steps at ``918c973`` in a build folder of its own,
 with views from ``make views VIEW_RUN=T9u``. It carries no repair after
 routing, like T7 and T8. Its stage keys after routing are not written,
 since no stage of the flow made it.
+
+Sign-off on T9u (``signoff run signoff/aydin_gcm.toml --record`` at
+``918c973``, after ``make views VIEW_RUN=T9u`` and ``make handoff`` in T9u's
+own checkout) ended SIGNOFF FAIL with 27 checks passed, and every item of
+every check passed except one in each of ``electrical``, ``drc`` and ``ir``:
+
+::
+
+    FAIL  electrical   13 of 14 items passed, 710 s
+            fail pending/*: nothing fails under the pending row aydin_gcm:electrical: remove the row
+    FAIL  drc          3 of 4 items passed, 1333 s
+            fail pending/*: nothing fails under the pending row aydin_gcm:drc: remove the row
+    FAIL  ir           2 of 3 items passed, 1342 s
+            fail pending/*: nothing fails under the pending row aydin_gcm:ir: remove the row
+    PASS  routing      5 of 5 items passed, 1461 s
+    figures: ... cell_area_um2=16949 ... power_mw=110.82 ... setup_slack_ns=0.030121 hold_slack_ns=0.008042 ...
+
+Those three rows are removed. No transition is over 120 ps (worst 119.4 ps
+at SS, on a data pin; the test-enable pins read 104.4 ps at TT and FF), the
+static drop is 1.27% on ``VDD`` and 1.28% on ``VSS`` (8.99 mV, at an egress
+SRAM), the deck finds no marker in its 105 windows, and setup and hold pass
+in both modes at SS, TT and FF with +8.0 ps of hold at FF. runs/signoff.csv
+now holds T9u's figures. The own checks on T9u's final database: clock tree
+PASS at SS and FF in both modes, cells PASS (hold buffers 2.91%, SLVT
+2.69%), scan chains, floorplan (52.11%), share separation (19,178
+registers), scan flush (54 runs), four-state reset simulation (9 runs),
+timing views against the block's own timing (0.0 ps at SS and FF) and pins
+all PASS; the clock layer check MISSES. ``runs/t9u_clock_arrivals.txt``
+shows the registers' arrivals at SS: all 16,580 on ``clk`` between 273.4 and
+312.1 ps.
+
+=============================  =============  =============  =============
+Figure (extracted, SS / FF)    T7             T8             T9u
+=============================  =============  =============  =============
+skew (ps)                      66.5 / 43.5    41.9 / 32.8    38.6 / 28.5
+insertion delay (ps)           350.2 / 231.2  320.6 / 218.3  312.1 / 210.4
+clock slew, worst pin (ps)     133.8 / 89.8   60.0 / 58.1    48.5 / 38.8
+trunk wire off M6 and M7 (um)  170.4          172.8          308.3
+leaf wire off M2 to M5 (um)    122.6          109.1          51.0
+setup WNS at SS (ps)           +27.4          +14.3          +30.1
+hold WNS at FF (ps)            +3.0           +6.1           +8.0
+transitions over 120 ps, SS    19             35             0
+static drop, VDD / VSS         1.75% / 1.84%  1.79% / 2.11%  1.27% / 1.28%
+deck markers                   1              3              0
+power at TT (mW)               116.9          117.2          110.8
+=============================  =============  =============  =============
+
+The repaired T9 layout (before its patches were lost) read, in the flow's
+own extraction, no transition over 120 ps and 114 clock nets off their
+layers against T9u's first-routed 134 in the same count; its sign-off
+figures other than the patch findings were: setup +28.5 ps at SS, hold
++4.9 ps at FF, 1.3% drop on each rail, 110.9 mW. With the patches kept
+(commit ``8cac4a1``), that layout is the one that the next run makes.
