@@ -873,7 +873,16 @@ every check passed except one in each of ``electrical``, ``drc`` and ``ir``:
     PASS  routing      5 of 5 items passed, 1461 s
     figures: ... cell_area_um2=16949 ... power_mw=110.82 ... setup_slack_ns=0.030121 hold_slack_ns=0.008042 ...
 
-Those three rows are removed. No transition is over 120 ps (worst 119.4 ps
+Those three rows are removed, and ``signoff run signoff/aydin_gcm.toml`` on
+T9u at ``ffe3116`` (same layout and views, the new pending list) ended:
+
+::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS aydin_gcm: 31 passed; not applicable: frozen, antenna, levels
+
+T9u is not made by the flow from one commit, so this verdict is not a
+release's. No transition is over 120 ps (worst 119.4 ps
 at SS, on a data pin; the test-enable pins read 104.4 ps at TT and FF), the
 static drop is 1.27% on ``VDD`` and 1.28% on ``VSS`` (8.99 mV, at an egress
 SRAM), the deck finds no marker in its 105 windows, and setup and hold pass

@@ -31,10 +31,12 @@ T9's layout as first routed, saved before any extraction, taken by hand
 through the flow's filler and final steps (`runs/README.rst`, section 11).
 `signoff run signoff/aydin_gcm.toml --record` on T9u passed every item of
 every check, and ended SIGNOFF FAIL only because the pending rows of
-`electrical`, `drc` and `ir` had nothing left under them; those rows are
-removed. The project's clock layer check still misses (exit criterion 2).
-T9u was not made by `make` from one commit, so it is neither signed off nor
-a release, and it delivers no views. The figures of this README come from
+`electrical`, `drc` and `ir` had nothing left under them. With those rows
+removed, `signoff run signoff/aydin_gcm.toml` on T9u at `ffe3116` ends
+**SIGNOFF PASS** (31 checks passed; frozen, antenna and levels not
+applicable). The project's clock layer check still misses (exit criterion
+2). T9u was not made by `make` from one commit, so it is not a release, and
+it delivers no views. The figures of this README come from
 T8 and T9u as the tables say; the records were written at the commit that
 carries them.
 
@@ -90,7 +92,7 @@ The exit criteria stand as follows.
 
 | Exit criterion | Release 1.0 (T8) | Best since (T9u) | Met |
 |---|---|---|---|
-| 1. Sign-off at SS and FF with the derates and transition limits | transitions, IR drop on `VSS` and three DRC markers open | every item of every sign-off check passes; no run built by `make` from one commit has shown it yet | not yet |
+| 1. Sign-off at SS and FF with the derates and transition limits | transitions, IR drop on `VSS` and three DRC markers open | SIGNOFF PASS on T9u (31 checks); no run built by `make` from one commit has shown it yet | not yet |
 | 2. Every clock net above the leaves on M6 and M7 apart from pin access | 86 nets off M6 and M7 for 172.8 um | 125 nets for 308.3 um | no |
 | 3. Sustained workload within 5% of 40 cycles a block | 40.47 cycles | 40.47 cycles | yes |
 | 4. Views delivered from a run that meets 1 to 3 | views of T8 in `handoff/`, from a run that misses 1 and 2 | none | no |
