@@ -11,8 +11,8 @@
 # it reached 3.8 million markers in its first iteration and then crashed
 # (checkConnectivity break, segmentation fault). The repair now leaves
 # resized cells free, and this stage stays as the guard: where cells
-# overlap, or the router stopped on the repaired layout
-# (5_2_route_eco_failed.txt, written by route_post.tcl), the layout saved
+# overlap, or the router stopped on the repaired layout or left violations
+# in it (5_2_route_eco_failed.txt, written by route_post.tcl), the layout saved
 # before the repair is taken instead, and the repair's work is lost.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -20,7 +20,7 @@ load_design 5_2_route.odb 5_1_grt.sdc
 
 set failed_mark [file join $::env(RESULTS_DIR) 5_2_route_eco_failed.txt]
 if {[file exists $failed_mark]} {
-  utl::warn FLW 931 "route_fix: the router stopped on the repaired layout ([string trim [read [open $failed_mark]]]), the layout before the repair is taken"
+  utl::warn FLW 931 "route_fix: the router stopped on, or left violations in, the repaired layout ([string trim [read [open $failed_mark]]]), the layout before the repair is taken"
   puts "route_fix: unrepaired"
   exit 0
 }

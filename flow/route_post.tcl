@@ -194,11 +194,29 @@ if {$changed || [llength $strays]} {
   # A router error here (such as DRT-1231, a pin without an access point)
   # leaves the layout unfinished. It is marked, and route_fix.tcl then takes
   # the layout saved before the repair.
-  if {[catch {detailed_route {*}[lreplace $::all_args 1 1 $::env(REPORTS_DIR)/5_route_eco_drc.rpt]} message]} {
+  set eco_report $::env(REPORTS_DIR)/5_route_eco_drc.rpt
+  file delete $eco_report
+  if {[catch {detailed_route {*}[lreplace $::all_args 1 1 $eco_report]} message]} {
     set mark [open $failed_mark w]
     puts $mark $message
     close $mark
     utl::warn FLW 929 "route_post: the router stopped on the repaired layout: $message"
+    return
+  }
+  # The router writes its last violations to the report, which stays empty
+  # when it finished clean. A layout that it left with violations, or a
+  # report that is missing, is marked like a stop.
+  if {![file exists $eco_report]} {
+    set verdict "no violation report at $eco_report"
+  } else {
+    set eco_violations [regexp -all -line {^violation type:} [read [open $eco_report]]]
+    set verdict [expr {$eco_violations ? "$eco_violations violations left in $eco_report" : ""}]
+  }
+  if {$verdict ne ""} {
+    set mark [open $failed_mark w]
+    puts $mark $verdict
+    close $mark
+    utl::warn FLW 933 "route_post: the repaired layout is not clean: $verdict"
     return
   }
   global_connect
