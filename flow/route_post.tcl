@@ -175,22 +175,23 @@ proc stray_clock_nets {nets} {
   return $strays
 }
 
-# The router left these nets where their moved guides met full tracks. Each
-# one is routed again with the rest in place, with guides over its own box
-# on its own layers (own_layer_guides).
-set clock_nets [clock_tree_nets]
-set strays [stray_clock_nets $clock_nets]
-foreach {net leaf} $strays {
-  odb::dbWire_destroy [$net getWire]
-  own_layer_guides $net $leaf
-}
-utl::info FLW 932 "route_post: [expr {[llength $strays] / 2}] clock nets off their layers routed again"
+# The clock nets off their layers are counted, and no longer routed again.
+# In T9 this step routed the 134 such nets again with guides over their own
+# box on their own layers: 114 were still off their layers afterwards, and
+# nets on the clock path of one scan path's capture register came out up
+# to 15 um longer (clknet_2_1_0_clk_trunk 125.4 to 140.3 um,
+# clknet_4_6_0_clk_trunk 48.5 to 58.3 um). That scan path then set the
+# repaired layout's worst hold at FF, +4.9 ps at sign-off, where the layout
+# as first routed had +8.0 ps on its worst path; the hold repair had run
+# before these nets were routed again.
+set strays [stray_clock_nets [clock_tree_nets]]
+utl::info FLW 932 "route_post: [expr {[llength $strays] / 2}] clock nets off their layers, not routed again"
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
-if {$changed || [llength $strays]} {
+if {$changed} {
   # A router error here (such as DRT-1231, a pin without an access point)
   # leaves the layout unfinished. It is marked, and route_fix.tcl then takes
   # the layout saved before the repair.
