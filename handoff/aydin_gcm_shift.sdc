@@ -78,7 +78,7 @@ set_case_analysis 1 [get_ports scan_enable]  ;# flops take SI, clock gates open
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-set core_clock [list -clock clk -reference_pin [get_pins {u_ingress/skid_early\[2\]$_SDFFE_PP1P_/CLK}]]
+set core_clock [list -clock clk -reference_pin [get_pins {u_context/iv_flow\[4\]$_DFFE_PP_/CLK}]]
 set ring_clock [list -clock ring_clk -reference_pin [get_pins {u_ring/out_second$_SDFFE_PP0P_/CLK}]]
 
 proc inputs_of {patterns} {
