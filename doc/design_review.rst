@@ -12,7 +12,7 @@ the corrected plan and its unit contracts. Rows C1 to C6 come from the review
 of the clock tree as changed after the first routed trial (section 9.4 of the
 specification), with figures from run T4's clock-tree stage at SS. Rows D1
 to D10 come from the review of run T5's routed and extracted records, rows
-D11 to D13 from T8's, and rows D14 to D18 from T8's and T9's. Every fix below is in the plan, and
+D11 to D13 from T8's, and rows D14 to D20 from T8's and T9's. Every fix below is in the plan, and
 the table names the test or run that covers each row. Bench runs are named by
 their ``+test`` option.
 
@@ -335,9 +335,10 @@ their ``+test`` option.
        repair's pass is marked, and the routing-fix stage then takes the
        layout from before the repair. The layouts are saved before each
        extraction, which drops the router's patches (run T9's repaired
-       layout reached sign-off without them); that last part has not run.
+       layout reached sign-off without them).
      - run T9: repaired layout legal (28 cells, 56 nets routed again, no
-       marker); its patches lost, see D18
+       marker), its patches lost (D18); run T10: the repaired layout kept
+       and signed off with its patches
    * - D13
      - The clock gates' test-enable nets, one buffer over about 27 gates and
        100 um of M2 to M4, read 1.30 to 1.46 times slower after extraction
@@ -390,5 +391,27 @@ their ``+test`` option.
      - serious
      - The layout is saved before each extraction, and the routing stage
        takes the repaired copy from there.
-     - not yet run; T9u, the layout as first routed, stands in
+     - run T10: sign-off ``routing``, ``drc`` and ``lvs`` pass on the
+       repaired layout
+   * - D19
+     - The repair after routing routed again, with guides over their own
+       box, every clock net off its layers after its hold repair had run.
+       In T9 114 of 134 stayed off their layers, two trunk nets on one
+       register's clock path came out 10 and 15 um longer, and a scan path
+       behind them set the worst hold at FF, +4.9 ps at sign-off against
+       +8.0 ps on the layout as first routed.
+     - moderate
+     - The repair counts the clock nets off their layers and routes none of
+       them again.
+     - run T10: hold +9.3 ps at FF in both modes
+   * - D20
+     - Nothing read the router's violations after the repair's second pass,
+       so a repaired layout left with violations would have gone on to the
+       filler and final steps.
+     - moderate
+     - A repaired layout with any violation in the router's report, or
+       without the report, is marked like a router stop, and the
+       routing-fix stage takes the layout as first routed.
+     - T9's reports read as 0, 1 and 7 violations; run T10: 0, repaired
+       layout kept
 
