@@ -21,7 +21,9 @@ were written at ``e2b60e5`` by ``make views VIEW_RUN=T10`` and committed
 in ``handoff/`` at ``a8248e0``. Unlike T8, T10's layout keeps the repair after routing,
 which added or changed 28 cells and routed 56 nets again.
 
-.. release verdict
+``signoff run signoff/aydin_gcm.toml`` on T10 at ``a8248e0`` ends SIGNOFF
+PASS with 31 checks passed. The release run's verdict is given in the
+release notes.
 
 Every figure below names its run, and those that rest on the SRAMs'
 typical-only timing or on the specified SRAM power are estimates. T10's
@@ -459,10 +461,10 @@ Item  Open at T10                                 Figure and effect at the top
 ====  ==========================================  ============================================================
 1     clock layers                                125 nets above the last buffer level leave M6 and M7 for
                                                   308.3 um in all (at most 8.6 um on one net), and 12 leaf
-                                                  nets leave M2 to M5 for 51.0 um. The grade's layer rule is
-                                                  missed after three attempts (T6 to T8). The routes lie
-                                                  under the abstract's obstruction, and the views are timed
-                                                  with them.
+                                                  nets leave M2 to M5 for 51.0 um. The layer rule of the
+                                                  requirements is missed after three attempts (T6 to T8).
+                                                  The routes lie under the abstract's obstruction, and the
+                                                  views are timed with them.
 2     mutants                                     sign-off catches 28 of its 30 mutants on T10, and the two
                                                   survivors reach no port. The mask generator's is caught by
                                                   its unit bench. The ring reset's first port stage left
@@ -480,6 +482,7 @@ Item  Open at T10                                 Figure and effect at the top
 6     strap pairs at the SRAMs' rail ends         the four M5 pairs run the full core height, also below the
                                                   SRAMs (section 4.1). They lie under the abstract's
                                                   obstruction.
+7     clock layer check's planted fault           it cannot be judged while the check fails on the clean
+                                                  layout, so a release run's faults check fails on it, as
+                                                  in release 1.0.
 ====  ==========================================  ============================================================
-
-.. sign-off row

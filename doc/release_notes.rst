@@ -2,26 +2,31 @@
 Aydin-GCM Release Notes
 ==========================
 
-1 Release 1.0
+1 Release 1.1
 =============
 
-Release 1.0 of ``aydin_gcm`` is the layout of run T8. The run started from
-an empty build folder and rebuilt every stage with ``make``: synthesis to
-detailed routing at commit ``8df7a34``, then the routing-fix stage, the
-final database, ``make views VIEW_RUN=T8`` and ``make signoff`` at
-``530370d``, whose inputs to the earlier stages are the same. Later commits
-change only records, documents and the hand-off views written by that run.
-``signoff run signoff/aydin_gcm.toml --release`` on the run ends
-SIGNOFF FAIL with 27 checks passed and ``ir``, ``drc``, ``electrical`` and
-``faults`` failed, so the release is not signed off. Of the six planted
-faults, the clock layer check's cannot be judged while that check fails on
-the clean layout, and the clock tree check's was too weak for T8's tree and
-has been made stronger since. Section 4 lists what stays open.
+Release 1.1 of ``aydin_gcm`` is the layout of run T10. The run started
+from an empty build folder and built every stage with ``make signoff`` on
+eight threads: synthesis to global routing at commit ``e156df5``, and
+detailed routing with the repair after routing, the routing-fix stage and
+the final stage at ``e2b60e5``, whose inputs to the earlier stages are the
+same. ``make views VIEW_RUN=T10`` wrote the views, which were committed
+with the recorded sign-off figures at ``a8248e0``. At that commit ``signoff run signoff/aydin_gcm.toml`` on
+T10 ends SIGNOFF PASS with 31 checks passed. The release run,
+``signoff run signoff/aydin_gcm.toml --release``, had not ended when these
+notes were written.
+
+T10 differs from release 1.0 in the flow only, and the RTL is the same.
+The repair after routing is kept with its patches (review rows D12, D18 and
+D20), clock nets are no longer routed again after it (D19), strap pairs
+stand inside the rail ends beside the SRAMs (D14), the repair after global
+routing aims 35% under the transition limit (D13), and gates of 7 to 16
+registers are ``ICGx5`` (D15).
 
 2 Delivered Views
 =================
 
-The views below are written by ``make views`` from T8's final database.
+The views below are written by ``make views`` from T10's final database.
 The small ones are committed in ``handoff/``, and ``handoff/manifest.txt``
 names the commit, the run and the sha256 of every file, the GDS, netlist
 and parasitics included.
@@ -41,51 +46,73 @@ File                       Contents
 ``south_pin_order.txt``    the south-edge pins from west to east
 =========================  =========================================================
 
-The Aydin-GCM Integration Notes give the placement, supplies, clocks,
-resets, scan protocol, port budgets and margins from the same run.
+The abstract is the same file as release 1.0's. The Aydin-GCM Integration
+Notes give the placement, supplies, clocks, resets, scan protocol, port
+budgets and margins from T10.
 
 3 Exit Criteria
 ===============
 
-The exit criteria of the requirements are judged on T8 in the table below.
+The exit criteria of the requirements are judged on T10 in the table below.
 
 ====  ==========================================  =================================================  ======
-No.   Criterion                                   T8                                                 Met
+No.   Criterion                                   T10                                                Met
 ====  ==========================================  =================================================  ======
-1     sign-off at SS and FF with the derates      setup +14.3 ps at SS, hold +6.1 ps at FF, both     no
-      and transition limits                       modes; 35 pins over 120 ps at SS, static drop
-                                                  2.11% on ``VSS``, three DRC markers
-2     clock nets above the leaves on M6 and M7    86 nets leave them for 172.8 um in all             no
+1     sign-off at SS and FF with the derates      setup +30.1 ps at SS, hold +9.3 ps at FF, both     yes
+      and transition limits                       modes; no pin over 120 ps (worst 108.5 ps at
+                                                  SS); static drop 1.27% and 1.28%; no DRC
+                                                  marker; SIGNOFF PASS
+2     clock nets above the leaves on M6 and M7    125 nets leave them for 308.3 um in all            no
 3     sustained workload within 5% of 40 cycles   40.47 cycles a block                               yes
       a block
-4     views from a run that meets 1 to 3          views of T8, which misses 1 and 2                  no
+4     views from a run that meets 1 to 3          views of T10, which misses 2                       no
 ====  ==========================================  =================================================  ======
 
-Every clock target is met on the extracted layout: skew 41.9 ps at SS and
-32.8 ps at FF, insertion delay 320.6 and 218.3 ps, and clock slew at most
-60.0 ps at SS on every pin of the tree. The bench passes 16 of 16 runs on
+Every clock target is met on the extracted layout: skew 38.6 ps at SS and
+28.5 ps at FF, insertion delay 312.1 and 210.4 ps, and clock slew at most
+48.5 ps at SS on every pin of the tree. The bench passes 16 of 16 runs on
 the RTL and 24 of 24 on the two netlists, with 100% line and branch
-coverage and 28 of 30 mutants and 20 of 20 control mutants caught.
+coverage and 28 of 30 mutants and 20 of 20 control mutants caught. Power on
+the sustained workload is 110.8 mW at TT (estimate).
 
 4 Open Items
 ============
 
-The open items of the release are given below. Each of the first four
-stands in ``signoff/pending`` with its figure.
+The open items of the release are given below. The first stands in
+``signoff/pending`` with its figure.
 
 ====  ==========================================  ============================================================
 Item  Open                                        Figure and cause
 ====  ==========================================  ============================================================
-1     data transitions                            35 pins over 120 ps at SS, up to 138.4 ps, nearly all on
-                                                  clock gates' test-enable pins. The repair after routing
-                                                  left one upsized cell over its neighbour, since it locks
-                                                  the cells it resizes, and its layout was set aside.
-2     static IR drop on ``VSS``                   2.11% against 2%, at a clock buffer near the die centre.
-3     DRC                                         three V1.S.2 markers that the router did not report.
-4     clock layers                                86 trunk nets off M6 and M7 for 172.8 um, 25 leaf nets on
-                                                  M6 or M7 for 109.1 um, after three attempts.
-5     mutants                                     two survivors of sign-off's draw reach no port; the mask
+1     clock layers                                125 trunk nets off M6 and M7 for 308.3 um, 12 leaf nets
+                                                  off M2 to M5 for 51.0 um, after three attempts. Most of
+                                                  the length is pin access that the router runs outside
+                                                  its guides, within 2 um of a pin.
+2     planted fault of the clock layer check      it cannot be judged while the check fails on the clean layout.
+3     strap pairs at the SRAMs' rail ends         they run the full core height, also where no SRAM is.
+4     mutants                                     two survivors of sign-off's draw reach no port; the mask
                                                   generator's is caught by its unit bench.
+5     timing views                                clock-tree latency arcs and output transitions carry no
+                                                  derate, and output tables are timed at 4 fF only.
 6     integration                                 no IR-drop share for the top, and no mirrored instance
                                                   built or checked at a top level.
 ====  ==========================================  ============================================================
+
+5 Release 1.0
+=============
+
+Release 1.0 of ``aydin_gcm`` is the layout of run T8. The run started from
+an empty build folder and rebuilt every stage with ``make``: synthesis to
+detailed routing at commit ``8df7a34``, then the routing-fix stage, the
+final database, ``make views VIEW_RUN=T8`` and ``make signoff`` at
+``530370d``, whose inputs to the earlier stages are the same. Later commits
+change only records, documents and the hand-off views written by that run.
+``signoff run signoff/aydin_gcm.toml --release`` on the run ends
+SIGNOFF FAIL with 27 checks passed and ``ir``, ``drc``, ``electrical`` and
+``faults`` failed, so the release is not signed off. Of the six planted
+faults, the clock layer check's cannot be judged while that check fails on
+the clean layout, and the clock tree check's was too weak for T8's tree and
+has been made stronger since. Release 1.0 left open the transitions over
+120 ps (35 pins at SS), the static drop on ``VSS`` (2.11%), three DRC
+markers, the clock layers, two surviving mutants and the integration items
+that release 1.1 still lists.
