@@ -20,7 +20,7 @@ views, which are committed in `handoff/` with the recorded sign-off figures
 at `a8248e0`. At that commit, `signoff run signoff/aydin_gcm.toml` on T10
 ends **SIGNOFF PASS** (31 checks passed; frozen, antenna and levels not
 applicable), so exit criterion 1 is met by a run that `make` built from
-one commit. The release run, `signoff run signoff/aydin_gcm.toml
+an empty build folder. The release run, `signoff run signoff/aydin_gcm.toml
 --release`, had not ended when this was written. The project's clock layer
 check still misses (exit criterion 2).
 
