@@ -22,8 +22,9 @@ in ``handoff/`` at ``a8248e0``. Unlike T8, T10's layout keeps the repair after r
 which added or changed 28 cells and routed 56 nets again.
 
 ``signoff run signoff/aydin_gcm.toml`` on T10 at ``a8248e0`` ends SIGNOFF
-PASS with 31 checks passed. The release run's verdict is given in the
-release notes.
+PASS with 31 checks passed. The release run at the same commit ends
+SIGNOFF FAIL on two of its planted faults (release notes, section 1), so
+release 1.1 is not signed off.
 
 Every figure below names its run, and those that rest on the SRAMs'
 typical-only timing or on the specified SRAM power are estimates. T10's
@@ -482,7 +483,9 @@ Item  Open at T10                                 Figure and effect at the top
 6     strap pairs at the SRAMs' rail ends         the four M5 pairs run the full core height, also below the
                                                   SRAMs (section 4.1). They lie under the abstract's
                                                   obstruction.
-7     clock layer check's planted fault           it cannot be judged while the check fails on the clean
-                                                  layout, so a release run's faults check fails on it, as
-                                                  in release 1.0.
+7     planted faults of the release run           the clock layer check's cannot be judged while the check
+                                                  fails on the clean layout, and the clock tree check passed
+                                                  with a delay cell planted at the root, since it stops at
+                                                  such a cell. The release run's faults check fails on
+                                                  both. Neither touches the delivered layout.
 ====  ==========================================  ============================================================

@@ -13,8 +13,14 @@ the final stage at ``e2b60e5``, whose inputs to the earlier stages are the
 same. ``make views VIEW_RUN=T10`` wrote the views, which were committed
 with the recorded sign-off figures at ``a8248e0``. At that commit ``signoff run signoff/aydin_gcm.toml`` on
 T10 ends SIGNOFF PASS with 31 checks passed. The release run,
-``signoff run signoff/aydin_gcm.toml --release``, had not ended when these
-notes were written.
+``signoff run signoff/aydin_gcm.toml --release`` at the same commit, ends
+SIGNOFF FAIL with 30 checks passed and ``faults`` failed, so the release is
+not signed off. Two of the six planted faults failed. The clock layer
+check's cannot be judged while that check fails on the clean layout. The
+clock tree check's, which makes the root a delay cell, went unseen: the
+check walks the tree through buffers, inverters and clock gates only, so it
+read the clock slew ahead of the delay cell alone (26.5 ps) and 345.8 ps of
+insertion delay against 350.
 
 T10 differs from release 1.0 in the flow only, and the RTL is the same.
 The repair after routing is kept with its patches (review rows D12, D18 and
@@ -88,7 +94,10 @@ Item  Open                                        Figure and cause
                                                   off M2 to M5 for 51.0 um, after three attempts. Most of
                                                   the length is pin access that the router runs outside
                                                   its guides, within 2 um of a pin.
-2     planted fault of the clock layer check      it cannot be judged while the check fails on the clean layout.
+2     planted faults                              the clock layer check's cannot be judged while the check
+                                                  fails on the clean layout. The clock tree check stops at a
+                                                  cell in the tree that is no buffer, inverter or clock gate,
+                                                  and passed with its planted delay cell at the root.
 3     strap pairs at the SRAMs' rail ends         they run the full core height, also where no SRAM is.
 4     mutants                                     two survivors of sign-off's draw reach no port; the mask
                                                   generator's is caught by its unit bench.

@@ -21,8 +21,12 @@ at `a8248e0`. At that commit, `signoff run signoff/aydin_gcm.toml` on T10
 ends **SIGNOFF PASS** (31 checks passed; frozen, antenna and levels not
 applicable), so exit criterion 1 is met by a run that `make` built from
 an empty build folder. The release run, `signoff run signoff/aydin_gcm.toml
---release`, had not ended when this was written. The project's clock layer
-check still misses (exit criterion 2).
+--release` at the same commit, ends **SIGNOFF FAIL** (30 checks passed;
+`faults` failed), so release 1.1 is not signed off. Two of its six planted
+faults failed: the clock layer check's cannot be judged, since that check
+misses on the clean layout (exit criterion 2), and the clock tree check's
+weak root cell went unseen, since the check walks the tree through buffers,
+inverters and clock gates only and stopped at the planted delay cell.
 
 Release 1.0 (run T8, commit `530370d`) ended SIGNOFF FAIL on transitions,
 IR drop on `VSS`, three DRC markers and two planted faults; T10 closes the
@@ -82,7 +86,7 @@ The exit criteria stand as follows.
 | 1. Sign-off at SS and FF with the derates and transition limits | transitions, IR drop on `VSS` and three DRC markers open | SIGNOFF PASS on T10 (31 checks): setup +30.1 ps, hold +9.3 ps, no transition over 120 ps, drop 1.28%, no DRC marker | yes |
 | 2. Every clock net above the leaves on M6 and M7 apart from pin access | 86 nets off M6 and M7 for 172.8 um | 125 nets for 308.3 um | no |
 | 3. Sustained workload within 5% of 40 cycles a block | 40.47 cycles | 40.47 cycles | yes |
-| 4. Views delivered from a run that meets 1 to 3 | views of T8, from a run that misses 1 and 2 | views of T10 in `handoff/`, from a run that misses 2 | no |
+| 4. Views delivered from a run that meets 1 to 3 | views of T8, from a run that misses 1 and 2 | views of T10 in `handoff/`, from a run that misses 2; the release run fails on two planted faults | no |
 
 ## Status
 
@@ -117,7 +121,15 @@ Open:
   each aimed at a named cause, have missed (runs T6, T7 and T8 in
   `runs/README.rst`), and the row stands in `signoff/pending`.
 - The planted fault of the clock layer check cannot be judged while that
-  check fails on the clean layout.
+  check fails on the clean layout, and the release run's `faults` check
+  fails on it.
+- The clock tree check finds the tree's pins by walking through buffers,
+  inverters and clock gates, so a cell of another kind in the tree hides
+  every pin behind it from the clock slew figure. In release 1.1's run the
+  planted fault that makes the root a delay cell (`HB1xp67`) read 345.8 ps
+  of insertion delay (limit 350) and 26.5 ps of clock slew, measured only
+  ahead of the delay cell, so the check passed with the fault in and the
+  `faults` check failed. The check has not been changed yet.
 - The strap pairs at the SRAMs' rail ends run the full height of the core,
   also below the SRAMs, where they are not needed; at global routing one
   clock leaf net went 222 um round the column west of the IV SRAM (review row
