@@ -64,10 +64,18 @@ proc ps {seconds} {
 # Clock network
 # ----------------------------------------------------------------------------
 
-# Every cell pin from each clock port through buffers and clock gates to the
-# clock pins of registers and SRAMs, found in the database and named for the
-# timer.
+# Every cell pin from each clock port to the clock pins of registers,
+# latches and SRAMs, found in the database and named for the timer. The walk
+# passes every other cell, not only buffers, inverters and clock gates: with
+# only those, a delay cell planted at the root hid every pin behind it, and
+# the check passed (26.5 ps of clock slew, read ahead of the delay cell).
+set sequential {}
+foreach cell [all_registers -cells] {
+  dict set sequential [get_full_name $cell] 1
+}
+
 proc network_pins {port} {
+  global sequential
   set found {}
   set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
   set seen {}
@@ -80,7 +88,12 @@ proc network_pins {port} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
-      if {[$iterm isOutputSignal] || ![regexp {^(BUF|CLKBUF|INV|ICG)} [[$inst getMaster] getName]]} {
+      if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      # The database escapes the brackets that the timer's names leave bare
+      set timer_name [string map {\\ {}} [$inst getName]]
+      if {[dict exists $sequential $timer_name] && ![regexp {^ICG} [[$inst getMaster] getName]]} {
         continue
       }
       foreach output [$inst getITerms] {

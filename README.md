@@ -129,7 +129,11 @@ Open:
   planted fault that makes the root a delay cell (`HB1xp67`) read 345.8 ps
   of insertion delay (limit 350) and 26.5 ps of clock slew, measured only
   ahead of the delay cell, so the check passed with the fault in and the
-  `faults` check failed. The check has not been changed yet.
+  `faults` check failed. The check now walks through every cell that is no
+  register, latch or SRAM. On T10's final database it then reads the same
+  22,206 pins on `clk` and passes (48.5 ps at SS), and with the fault
+  planted it fails (85.5 ps at SS, at the delay cell's output); no release
+  run has run it yet.
 - The strap pairs at the SRAMs' rail ends run the full height of the core,
   also below the SRAMs, where they are not needed; at global routing one
   clock leaf net went 222 um round the column west of the IV SRAM (review row
