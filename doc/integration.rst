@@ -485,7 +485,8 @@ Item  Open at T10                                 Figure and effect at the top
                                                   obstruction.
 7     planted faults of the release run           the clock layer check's cannot be judged while the check
                                                   fails on the clean layout, and the clock tree check passed
-                                                  with a delay cell planted at the root, since it stops at
-                                                  such a cell. The release run's faults check fails on
-                                                  both. Neither touches the delivered layout.
+                                                  with a delay cell planted at the root, since it stopped
+                                                  at such a cell (changed since). The release run's faults
+                                                  check fails on both. Neither touches the delivered
+                                                  layout.
 ====  ==========================================  ============================================================

@@ -95,9 +95,11 @@ Item  Open                                        Figure and cause
                                                   the length is pin access that the router runs outside
                                                   its guides, within 2 um of a pin.
 2     planted faults                              the clock layer check's cannot be judged while the check
-                                                  fails on the clean layout. The clock tree check stops at a
-                                                  cell in the tree that is no buffer, inverter or clock gate,
-                                                  and passed with its planted delay cell at the root.
+                                                  fails on the clean layout. The clock tree check stopped at
+                                                  a cell in the tree that is no buffer, inverter or clock
+                                                  gate, and passed with its planted delay cell at the root.
+                                                  It walks through such cells since ``f0787ff``, which no
+                                                  release run has run.
 3     strap pairs at the SRAMs' rail ends         they run the full core height, also where no SRAM is.
 4     mutants                                     two survivors of sign-off's draw reach no port; the mask
                                                   generator's is caught by its unit bench.
