@@ -123,10 +123,10 @@ Open:
 - The planted fault of the clock layer check cannot be judged while that
   check fails on the clean layout, and the release run's `faults` check
   fails on it.
-- The clock tree check finds the tree's pins by walking through buffers,
-  inverters and clock gates, so a cell of another kind in the tree hides
-  every pin behind it from the clock slew figure. In release 1.1's run the
-  planted fault that makes the root a delay cell (`HB1xp67`) read 345.8 ps
+- At release 1.1 the clock tree check found the tree's pins by walking
+  through buffers, inverters and clock gates only, so a cell of another
+  kind in the tree hid every pin behind it from the clock slew figure. In
+  the release run the planted fault that makes the root a delay cell (`HB1xp67`) read 345.8 ps
   of insertion delay (limit 350) and 26.5 ps of clock slew, measured only
   ahead of the delay cell, so the check passed with the fault in and the
   `faults` check failed. The check now walks through every cell that is no
