@@ -486,6 +486,134 @@ proc leaf_nets {port} {
   return $found
 }
 
+# ----------------------------------------------------------------------------
+# Leaf nets across an SRAM
+# ----------------------------------------------------------------------------
+
+# The SRAMs obstruct M1 to M4 and carry straps on M5, so a leaf net whose
+# loads lie on both sides of one must cross it on M6, off the leaf layers.
+# Routed alone from T10's global route, four such nets ran about 17 um each
+# on M6: last-level buffers with gates either side of a key share SRAM, and
+# the ring node's registers either side of the hash-subkey 0 SRAM. Loads are
+# grouped by the gap between SRAM columns in which they stand, and each gap
+# other than the driver's gets a copy of the driver at the centre of its
+# loads.
+set ::sram_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend ::sram_boxes [$inst getBBox]
+  }
+}
+
+# Index of the gap between SRAM columns at a point, or empty outside them
+proc sram_gap {x y} {
+  set inside 0
+  set gap 0
+  foreach box $::sram_boxes {
+    if {$y >= [$box yMin] && $y <= [$box yMax]} {
+      set inside 1
+      if {[$box xMax] <= $x} {
+        incr gap
+      }
+    }
+  }
+  return [expr {$inside ? $gap : ""}]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc is_level {inst} {
+  if {![regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set output [$inst findITerm Y]
+  return [expr {$output ne "NULL" && [$output getNet] ne "NULL"}]
+}
+
+# Nets of buffers that drive no further buffer
+proc buffer_leaf_nets {port} {
+  set found {}
+  set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set buffers 0
+    foreach load [$net getITerms] {
+      if {![$load isOutputSignal] && [is_level [$load getInst]]} {
+        incr buffers
+        lappend pending [[[$load getInst] findITerm Y] getNet]
+      }
+    }
+    set driver [driver_of $net]
+    if {!$buffers && $driver ne "NULL" && [is_level [$driver getInst]]
+        && ![string match sram_clock_buffer_* [[$driver getInst] getName]]} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+set sides 0
+foreach port {clk ring_clk} {
+  foreach net [buffer_leaf_nets $port] {
+    set driver [[driver_of $net] getInst]
+    set own [sram_gap {*}[centre $driver]]
+    set groups {}
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} {
+        continue
+      }
+      lassign [centre [$load getInst]] x y
+      set gap [sram_gap $x $y]
+      if {$gap eq "" || $own eq ""} {
+        set gap $own
+      }
+      dict lappend groups $gap [list $load $x $y]
+    }
+    if {[dict size $groups] < 2} {
+      continue
+    }
+
+    # The driver keeps its own gap's loads, or the largest group if it has none
+    if {![dict exists $groups $own]} {
+      set own ""
+      dict for {gap group} $groups {
+        if {$own eq "" || [llength $group] > [llength [dict get $groups $own]]} {
+          set own $gap
+        }
+      }
+      set group [dict get $groups $own]
+      $driver setLocation [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}] \
+        [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+      $driver setPlacementStatus PLACED
+    }
+    dict for {gap group} $groups {
+      if {$gap eq $own} {
+        continue
+      }
+      set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_side_$sides"]
+      set copy_net [odb::dbNet_create $block "[$net getName]_side_$sides"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect [[$driver findITerm A] getNet]
+      [$copy findITerm Y] connect $copy_net
+      foreach load $group {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      $copy setLocation [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}] \
+        [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+      $copy setPlacementStatus PLACED
+      utl::info FLW 934 [format "cts_post: %s has %d loads across an SRAM, given to %s" \
+        [$net getName] [llength $group] [$copy getName]]
+      incr sides
+    }
+  }
+}
+utl::info FLW 935 "cts_post: $sides buffer copies for leaf nets across an SRAM"
+
 set splits 0
 for {set pass 0} {$pass < 4} {incr pass} {
   estimate_parasitics -placement

@@ -36,9 +36,16 @@ proc is_tree_cell {inst} {
 }
 
 # The clock gates are the tree's last level. A net that drives a buffer is
-# above the last buffer level, whatever else it drives.
+# above the last buffer level, whatever else it drives. A buffer or inverter
+# whose output drives nothing is a load that the tree builder added for
+# balance, not a level: 163 of the 286 nets that T10 took above the leaves
+# were last-level buffers' nets with only such a load besides their gates.
 proc is_buffer {inst} {
-  return [regexp {^(BUF|CLKBUF|INV)} [[$inst getMaster] getName]]
+  if {![regexp {^(BUF|CLKBUF|INV)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set output [$inst findITerm Y]
+  return [expr {$output ne "NULL" && [$output getNet] ne "NULL"}]
 }
 
 # ----------------------------------------------------------------------------

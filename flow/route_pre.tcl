@@ -29,7 +29,8 @@ set ::env(SLEW_MARGIN) $::env(GRT_SLEW_MARGIN)
 # M7.W.3) and the width table's next step is five times it. A net that
 # drives a buffer is above the last buffer level, whatever else it drives,
 # and nets that drive only clock gates, registers and SRAM clock pins are
-# leaf nets.
+# leaf nets. A buffer or inverter whose output drives nothing is a load that
+# the tree builder added for balance, not a level.
 set block [ord::get_db_block]
 create_ndr -name clock_trunk -spacing {M6:M7 *2} -width *1
 set trunk 0
@@ -44,9 +45,9 @@ foreach port {clk ring_clk} {
       }
       set inst [$load getInst]
       if {[regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]]} {
-        set leaf 0
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
+          set leaf 0
           lappend pending $output
         }
       }

@@ -29,9 +29,14 @@ proc is_tree_cell {master} {
 }
 
 # The clock gates are the tree's last level. A net that drives a buffer is
-# above the last buffer level, whatever else it drives.
-proc is_buffer {master} {
-  return [regexp {^(BUF|CLKBUF|INV)} [$master getName]]
+# above the last buffer level, whatever else it drives. A buffer or inverter
+# whose output drives nothing is a balancing load, not a level.
+proc is_buffer {inst} {
+  if {![regexp {^(BUF|CLKBUF|INV)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set output [$inst findITerm Y]
+  return [expr {$output ne "NULL" && [$output getNet] ne "NULL"}]
 }
 
 # ----------------------------------------------------------------------------
@@ -52,7 +57,7 @@ foreach port {clk ring_clk} {
         continue
       }
       set inst [$load getInst]
-      if {[is_buffer [$inst getMaster]]} {
+      if {[is_buffer $inst]} {
         set leaf 0
       }
       if {![is_tree_cell [$inst getMaster]]} {
