@@ -414,4 +414,28 @@ their ``+test`` option.
        routing-fix stage takes the layout as first routed.
      - T9's reports read as 0, 1 and 7 violations; run T10: 0, repaired
        layout kept
-
+   * - D21
+     - The flow's guide moves and the clock layer check took the tree
+       builder's balancing inverters, whose outputs drive nothing, for a
+       buffer level, while the trunk rule did not. In T10, 163 last-level
+       buffers' nets therefore counted as nets above the leaves and had
+       their guides moved up to M6 and M7, and 84 of them were among the
+       125 nets that the check found off M6 and M7.
+     - moderate
+     - A buffer or inverter whose output drives nothing is a load, not a
+       level, in the trunk rule, the guide moves and the clock layer check
+       alike.
+     - clock nets routed alone on T10's global route (run record, section 14):
+       133 nets off M6 and M7 for 300.6 um before, 40 for 84.0 um after;
+       no full run yet
+   * - D22
+     - A leaf net with loads on both sides of an SRAM column can cross it
+       only on M6, since the SRAMs obstruct M1 to M4. Routed alone from
+       T10's global route, four such nets ran about 17 um each on M6.
+     - moderate
+     - Each gap between SRAM columns in which a last-level or cluster
+       buffer has loads gets a copy of the buffer at the centre of those
+       loads.
+     - tree stage rerun on T10's placement, 12 copies, skew 53.9 ps at SS;
+       clock nets routed alone after it: no leaf net across an SRAM; no
+       full run yet

@@ -22,9 +22,16 @@ in ``handoff/`` at ``a8248e0``. Unlike T8, T10's layout keeps the repair after r
 which added or changed 28 cells and routed 56 nets again.
 
 ``signoff run signoff/aydin_gcm.toml`` on T10 at ``a8248e0`` ends SIGNOFF
-PASS with 31 checks passed. The release run at the same commit ends
-SIGNOFF FAIL on two of its planted faults (release notes, section 1), so
-release 1.1 is not signed off.
+PASS with 31 checks passed.
+
+Release 1.2 is run T11, which ran ``make signoff`` from a clean checkout of
+``4decf61`` with an empty build folder and gave T10's layout again. Its
+abstract, timing views, constraints and netlist equal T10's, and its GDS
+equals T10's in every shape, so every T10 figure below is also T11's. The
+views were committed in ``handoff/`` at ``ad27bc9``. The release run at that
+commit ends SIGNOFF FAIL on one planted fault, the clock layer check's,
+which cannot be judged while that check misses (release notes, section 1),
+so release 1.2 is not signed off.
 
 Every figure below names its run, and those that rest on the SRAMs'
 typical-only timing or on the specified SRAM power are estimates. T10's

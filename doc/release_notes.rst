@@ -2,37 +2,26 @@
 Aydin-GCM Release Notes
 ==========================
 
-1 Release 1.1
+1 Release 1.2
 =============
 
-Release 1.1 of ``aydin_gcm`` is the layout of run T10. The run started
-from an empty build folder and built every stage with ``make signoff`` on
-eight threads: synthesis to global routing at commit ``e156df5``, and
-detailed routing with the repair after routing, the routing-fix stage and
-the final stage at ``e2b60e5``, whose inputs to the earlier stages are the
-same. ``make views VIEW_RUN=T10`` wrote the views, which were committed
-with the recorded sign-off figures at ``a8248e0``. At that commit ``signoff run signoff/aydin_gcm.toml`` on
-T10 ends SIGNOFF PASS with 31 checks passed. The release run,
-``signoff run signoff/aydin_gcm.toml --release`` at the same commit, ends
-SIGNOFF FAIL with 30 checks passed and ``faults`` failed, so the release is
-not signed off. Two of the six planted faults failed. The clock layer
-check's cannot be judged while that check fails on the clean layout. The
-clock tree check's, which makes the root a delay cell, went unseen: the
-check walks the tree through buffers, inverters and clock gates only, so it
-read the clock slew ahead of the delay cell alone (26.5 ps) and 345.8 ps of
-insertion delay against 350.
-
-T10 differs from release 1.0 in the flow only, and the RTL is the same.
-The repair after routing is kept with its patches (review rows D12, D18 and
-D20), clock nets are no longer routed again after it (D19), strap pairs
-stand inside the rail ends beside the SRAMs (D14), the repair after global
-routing aims 35% under the transition limit (D13), and gates of 7 to 16
-registers are ``ICGx5`` (D15).
+Release 1.2 of ``aydin_gcm`` is the layout of run T11. The run started
+from a clean checkout of commit ``4decf61`` with an empty build folder and
+built every stage with ``make signoff`` on eight threads. ``make views
+VIEW_RUN=T11`` wrote the views, which were committed at ``ad27bc9``. The
+flow is release 1.1's, and T11 gave T10's layout again, with the same
+netlist, tree, routing and recorded sign-off figures and a GDS equal to
+T10's. The release run, ``signoff run signoff/aydin_gcm.toml --release`` at
+``ad27bc9``, ends SIGNOFF FAIL with 30 checks passed and ``faults`` failed,
+so the release is not signed off. Five of the six planted faults are
+caught, the clock tree check's among them since its walk was corrected at
+``f0787ff``. The clock layer check's cannot be judged while that check
+fails on the clean layout.
 
 2 Delivered Views
 =================
 
-The views below are written by ``make views`` from T10's final database.
+The views below are written by ``make views`` from T11's final database.
 The small ones are committed in ``handoff/``, and ``handoff/manifest.txt``
 names the commit, the run and the sha256 of every file, the GDS, netlist
 and parasitics included.
@@ -54,24 +43,24 @@ File                       Contents
 
 The abstract is the same file as release 1.0's. The Aydin-GCM Integration
 Notes give the placement, supplies, clocks, resets, scan protocol, port
-budgets and margins from T10.
+budgets and margins from T10, which T11 equals.
 
 3 Exit Criteria
 ===============
 
-The exit criteria of the requirements are judged on T10 in the table below.
+The exit criteria of the requirements are judged on T11 in the table below.
 
 ====  ==========================================  =================================================  ======
-No.   Criterion                                   T10                                                Met
+No.   Criterion                                   T11                                                Met
 ====  ==========================================  =================================================  ======
 1     sign-off at SS and FF with the derates      setup +30.1 ps at SS, hold +9.3 ps at FF, both     yes
       and transition limits                       modes; no pin over 120 ps (worst 108.5 ps at
                                                   SS); static drop 1.27% and 1.28%; no DRC
-                                                  marker; SIGNOFF PASS
+                                                  marker; every release check but faults passes
 2     clock nets above the leaves on M6 and M7    125 nets leave them for 308.3 um in all            no
 3     sustained workload within 5% of 40 cycles   40.47 cycles a block                               yes
       a block
-4     views from a run that meets 1 to 3          views of T10, which misses 2                       no
+4     views from a run that meets 1 to 3          views of T11, which misses 2                       no
 ====  ==========================================  =================================================  ======
 
 Every clock target is met on the extracted layout: skew 38.6 ps at SS and
@@ -95,11 +84,7 @@ Item  Open                                        Figure and cause
                                                   the length is pin access that the router runs outside
                                                   its guides, within 2 um of a pin.
 2     planted faults                              the clock layer check's cannot be judged while the check
-                                                  fails on the clean layout. The clock tree check stopped at
-                                                  a cell in the tree that is no buffer, inverter or clock
-                                                  gate, and passed with its planted delay cell at the root.
-                                                  It walks through such cells since ``f0787ff``, which no
-                                                  release run has run.
+                                                  fails on the clean layout.
 3     strap pairs at the SRAMs' rail ends         they run the full core height, also where no SRAM is.
 4     mutants                                     two survivors of sign-off's draw reach no port; the mask
                                                   generator's is caught by its unit bench.
@@ -109,7 +94,25 @@ Item  Open                                        Figure and cause
                                                   built or checked at a top level.
 ====  ==========================================  ============================================================
 
-5 Release 1.0
+5 Release 1.1
+=============
+
+Release 1.1 is the layout of run T10, built from an empty build folder at
+``e156df5`` and ``e2b60e5`` with the views committed at ``a8248e0``. There
+``signoff run signoff/aydin_gcm.toml`` ends SIGNOFF PASS with 31 checks
+passed, and the release run ends SIGNOFF FAIL on two planted faults: the
+clock layer check's, which cannot be judged, and the clock tree check's,
+which went unseen because the check walked the tree through buffers,
+inverters and clock gates only and stopped at the planted delay cell (26.5 ps
+of clock slew read ahead of it, 345.8 ps of insertion delay against 350).
+T10 differs from release 1.0 in the flow only, and the RTL is the same.
+The repair after routing is kept with its patches (review rows D12, D18 and
+D20), clock nets are no longer routed again after it (D19), strap pairs
+stand inside the rail ends beside the SRAMs (D14), the repair after global
+routing aims 35% under the transition limit (D13), and gates of 7 to 16
+registers are ``ICGx5`` (D15).
+
+6 Release 1.0
 =============
 
 Release 1.0 of ``aydin_gcm`` is the layout of run T8. The run started from
@@ -126,4 +129,4 @@ the clean layout, and the clock tree check's was too weak for T8's tree and
 has been made stronger since. Release 1.0 left open the transitions over
 120 ps (35 pins at SS), the static drop on ``VSS`` (2.11%), three DRC
 markers, the clock layers, two surviving mutants and the integration items
-that release 1.1 still lists.
+that release 1.2 still lists.

@@ -9,30 +9,35 @@ in OpenROAD-flow-scripts on ASAP7 at 909 ps (1.1 GHz) at SS, 0.63 V, 100 C,
 with the grade's aging derates. `LANES` = 4 masked S-box lanes give 40 cycles
 a block, or 3.5 Gb/s.
 
-![Routed layout, run T10](runs/final_layout.png)
+![Routed layout, run T10, which T11 rebuilt unchanged](runs/final_layout.png)
 
-**Release 1.1, run T10.** T10 built the design from an empty build folder
-with `make signoff` on eight threads: synthesis to global routing at
-`e156df5`, and detailed routing with the repair after routing, the
-routing-fix stage and the final stage at `e2b60e5`, whose inputs to the
-earlier stages are the same. `make views VIEW_RUN=T10` wrote the hand-off
-views, which are committed in `handoff/` with the recorded sign-off figures
-at `a8248e0`. At that commit, `signoff run signoff/aydin_gcm.toml` on T10
-ends **SIGNOFF PASS** (31 checks passed; frozen, antenna and levels not
-applicable), so exit criterion 1 is met by a run that `make` built from
-an empty build folder. The release run, `signoff run signoff/aydin_gcm.toml
---release` at the same commit, ends **SIGNOFF FAIL** (30 checks passed;
-`faults` failed), so release 1.1 is not signed off. Two of its six planted
-faults failed: the clock layer check's cannot be judged, since that check
-misses on the clean layout (exit criterion 2), and the clock tree check's
-weak root cell went unseen, since the check walks the tree through buffers,
-inverters and clock gates only and stopped at the planted delay cell.
+**Release 1.2, run T11.** T11 built the design from a clean checkout of
+`4decf61` with an empty build folder, by `make signoff` on eight threads,
+and `make views VIEW_RUN=T11` wrote the hand-off views, committed in
+`handoff/` at `ad27bc9`. The flow is release 1.1's, and T11 gave T10's
+layout again: the same netlist, tree, routing and recorded sign-off figures,
+and a GDS equal to T10's. The release run, `signoff run
+signoff/aydin_gcm.toml --release` at `ad27bc9`, ends **SIGNOFF FAIL**
+(30 checks passed; `faults` failed), so release 1.2 is not signed off. The clock layer check's planted fault
+cannot be judged while that check misses on the clean layout (exit
+criterion 2); every other planted fault, the clock tree check's included,
+is caught. Every other check of the release run passes, so exit criterion 1
+is met on T11 at the release commit, as it was on T10 at `a8248e0`, where
+`signoff run signoff/aydin_gcm.toml` ended SIGNOFF PASS with 31 checks
+passed.
 
-Release 1.0 (run T8, commit `530370d`) ended SIGNOFF FAIL on transitions,
-IR drop on `VSS`, three DRC markers and two planted faults; T10 closes the
-first three. The release notes are in `doc/release_notes.rst`. The figures
-of this README come from T8 and T10 as the tables say; the records were
-written at the commit that carries them.
+Release 1.1 (run T10, commit `a8248e0`) ended SIGNOFF FAIL on two planted
+faults, one of which the clock tree check missed because its walk stopped
+at a delay cell; the walk was corrected at `f0787ff`. Release 1.0 (run T8,
+commit `530370d`) ended SIGNOFF FAIL on transitions, IR drop on `VSS`,
+three DRC markers and two planted faults. The release notes are in
+`doc/release_notes.rst`. The figures of this README come from T8 and T11
+as the tables say; T10's are the same as T11's.
+
+The flow after release 1.2 counts the tree builder's balancing loads as
+loads and gives leaf nets across an SRAM a buffer copy on each side (review
+rows D21 and D22, `runs/README.rst` section 14). No full run has used these
+changes yet, so no figure below comes from them.
 
 The RTL was frozen at commit `734d7e2` and changed once since, at `48d30cb`,
 to register a copy of the block cipher's round select beside each share
@@ -42,10 +47,10 @@ bank (review row D1, from T5's setup miss). The outline is held at
 ## Targets
 
 The table gives each target of the specification against the figures of
-T8, release 1.0, and of T10, release 1.1. Runs are described in
-`runs/README.rst`.
+T8, release 1.0, and of T11, release 1.2. T10, release 1.1, gave T11's
+figures. Runs are described in `runs/README.rst`.
 
-| Target | Specification | Release 1.0 (T8) | Release 1.1 (T10) | Met (T10) |
+| Target | Specification | Release 1.0 (T8) | Release 1.2 (T11) | Met (T11) |
 |---|---|---|---|---|
 | Setup, every mode and corner, derates and 30 ps uncertainty | WNS >= 0 | +14.3 ps at SS in `func` | +30.1 ps at SS in `func` | yes |
 | Hold, every mode and corner, derates and 10 ps uncertainty | >= 0 | +6.1 ps at FF | +9.3 ps at FF in `func` and `shift` | yes |
@@ -81,12 +86,12 @@ estimates.
 
 The exit criteria stand as follows.
 
-| Exit criterion | Release 1.0 (T8) | Release 1.1 (T10) | Met |
+| Exit criterion | Release 1.0 (T8) | Release 1.2 (T11) | Met |
 |---|---|---|---|
-| 1. Sign-off at SS and FF with the derates and transition limits | transitions, IR drop on `VSS` and three DRC markers open | SIGNOFF PASS on T10 (31 checks): setup +30.1 ps, hold +9.3 ps, no transition over 120 ps, drop 1.28%, no DRC marker | yes |
+| 1. Sign-off at SS and FF with the derates and transition limits | transitions, IR drop on `VSS` and three DRC markers open | every check of the release run passes but `faults` (30 of 31), as on T10 (SIGNOFF PASS, 31 checks): setup +30.1 ps, hold +9.3 ps, no transition over 120 ps, drop 1.28%, no DRC marker | yes |
 | 2. Every clock net above the leaves on M6 and M7 apart from pin access | 86 nets off M6 and M7 for 172.8 um | 125 nets for 308.3 um | no |
 | 3. Sustained workload within 5% of 40 cycles a block | 40.47 cycles | 40.47 cycles | yes |
-| 4. Views delivered from a run that meets 1 to 3 | views of T8, from a run that misses 1 and 2 | views of T10 in `handoff/`, from a run that misses 2; the release run fails on two planted faults | no |
+| 4. Views delivered from a run that meets 1 to 3 | views of T8, from a run that misses 1 and 2 | views of T11 in `handoff/`, from a run that misses 2; the release run fails on the one planted fault that criterion 2 keeps from being judged | no |
 
 ## Status
 
@@ -112,35 +117,28 @@ A smaller RESEED written while a reseed is pending ends a longer interval at
 once.
 
 Open:
-- Clock layers: on T10, 125 nets above the last buffer level leave M6 and
-  M7 for 308.3 um in all, at most 8.6 um on one net, and 12 leaf nets leave
-  M2 to M5 for 51.0 um; the best trunk figure is T8's (86 nets, 172.8 um).
-  Of T9u's misses (the same layout before the repair), 301 um of 359 um lie
-  within 2 um of one of the net's pins, where the router runs the pin
-  access outside its guides. Exit criterion 2 is not met. Three attempts,
-  each aimed at a named cause, have missed (runs T6, T7 and T8 in
-  `runs/README.rst`), and the row stands in `signoff/pending`.
+- Clock layers: on T11, as on T10, 125 nets above the last buffer level
+  leave M6 and M7 for 308.3 um in all, at most 8.6 um on one net, and 12
+  leaf nets leave M2 to M5 for 51.0 um; the best trunk figure is T8's (86
+  nets, 172.8 um). Exit criterion 2 is not met. Three attempts, each aimed
+  at a named cause, have missed (runs T6, T7 and T8 in `runs/README.rst`),
+  and the row stands in `signoff/pending`. Routing the clock nets alone on
+  T10's global route (section 14 of `runs/README.rst`) showed that 84 of the 125 nets
+  count as nets above the leaves only for a balancing inverter beside their
+  gates, and that four leaf nets cross an SRAM on M6; the flow after
+  release 1.2 fixes both, and the same trials leave about 40 nets above the
+  leaves off M6 and M7 for 65 to 85 um, short pieces where the router
+  leaves its guides near the pins.
 - The planted fault of the clock layer check cannot be judged while that
   check fails on the clean layout, and the release run's `faults` check
   fails on it.
-- At release 1.1 the clock tree check found the tree's pins by walking
-  through buffers, inverters and clock gates only, so a cell of another
-  kind in the tree hid every pin behind it from the clock slew figure. In
-  the release run the planted fault that makes the root a delay cell (`HB1xp67`) read 345.8 ps
-  of insertion delay (limit 350) and 26.5 ps of clock slew, measured only
-  ahead of the delay cell, so the check passed with the fault in and the
-  `faults` check failed. The check now walks through every cell that is no
-  register, latch or SRAM. On T10's final database it then reads the same
-  22,206 pins on `clk` and passes (48.5 ps at SS), and with the fault
-  planted it fails (85.5 ps at SS, at the delay cell's output); no release
-  run has run it yet.
 - The strap pairs at the SRAMs' rail ends run the full height of the core,
   also below the SRAMs, where they are not needed; at global routing one
   clock leaf net went 222 um round the column west of the IV SRAM (review row
   D17), which the guide rule now catches. Limiting the pairs to the SRAMs'
   rows has not been done.
-- The repair after global routing takes 2,790 s of the 4,834 s
-  global-routing stage (T10), since it routes each buffered net again.
+- The repair after global routing takes 2,549 s of the 4,408 s
+  global-routing stage (T11), since it routes each buffered net again.
 - Two mutants survive sign-off's draw, since neither can reach a port. A
   Trivium state bit of generator 4 changes only mask values, which cancel in
   every output; the unit bench in `tests/unit/mask_gen` compares all nine
@@ -203,5 +201,5 @@ and Python 3.11 with its standard library.
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `tests/` | unit benches, scan and reset benches, test cases, fixtures and planted faults |
-| `handoff/` | the small hand-off views of release 1.1 (T10) |
+| `handoff/` | the small hand-off views of release 1.2 (T11) |
 | `runs/` | run table, records and the layout picture |
