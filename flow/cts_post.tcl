@@ -197,14 +197,29 @@ foreach port {clk ring_clk} {
       $input disconnect
       $buffer rename ${port}_register_buffer_$moved
     }
-    [$buffer findITerm A] connect [[[lindex $nearest 1] findITerm Y] getNet]
+
+    # A register buffer on a gates' net would make that net drive a buffer,
+    # so it would count as a net above the leaves and belong on M6 and M7
+    # with its gates' pins. The register buffer gets a driver of its own
+    # instead, a copy of the nearest last-level buffer fed from that
+    # buffer's input, so every net of the level holds gates or one buffer.
+    set leaf [lindex $nearest 1]
+    set driver [odb::dbInst_create $block [$leaf getMaster] ${port}_register_driver_$moved]
+    set feed [odb::dbNet_create $block ${port}_register_feed_$moved]
+    $feed setSigType CLOCK
+    [$driver findITerm A] connect [[$leaf findITerm A] getNet]
+    [$driver findITerm Y] connect $feed
+    [$buffer findITerm A] connect $feed
+    lassign [$buffer getLocation] x y
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
     incr moved
   }
 
   # What no longer reaches a register, gate or SRAM goes: the tree above
   # the moved buffers and its dummy loads. Dummy loads on live nets stay.
   set removed [remove_dead_branches $port]
-  utl::info FLW 919 "cts_post: $port, $moved register buffers moved to the gates' level, $removed buffers removed"
+  utl::info FLW 919 "cts_post: $port, $moved register buffers moved to the gates' level with drivers of their own, $removed buffers removed"
 }
 global_connect
 
