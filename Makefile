@@ -197,7 +197,7 @@ do-global_route:
 		CHECKS=$(BUILD)/checks_global_route CHECK_PARASITICS=global_routing
 
 route: global_route
-	$(call run_stage,route,cat flow/route_guides.tcl flow/route_post.tcl; $(LATE_SETTINGS),global_route,$(BUILD)/detail_route.odb)
+	$(call run_stage,route,cat flow/route_guides.tcl flow/clock_route.tcl flow/route_post.tcl; $(LATE_SETTINGS),global_route,$(BUILD)/detail_route.odb)
 
 # The routing session's own database lost the router's patches to the
 # extraction of the repair after routing (route_post.tcl), so the layouts
@@ -205,6 +205,11 @@ route: global_route
 # the repair was routed, else the one as first routed.
 do-route:
 	$(TREE_SDC) $(RESULTS)/5_1_grt.sdc
+	cp $(BUILD)/global_route.odb $(RESULTS)/5_1_grt.odb
+	$(ORFS) run RUN_LOG_NAME_STEM=5_2_route_clock RUN_SCRIPT=$(CURDIR)/flow/clock_route.tcl \
+		> $(BUILD)/clock_route.log 2>&1 || { tail -n 20 $(BUILD)/clock_route.log; exit 1; }
+	grep "FLW-09" $(BUILD)/clock_route.log
+	grep -q "FLW-0938" $(BUILD)/clock_route.log || { echo "clock_route: no end in $(BUILD)/clock_route.log"; exit 1; }
 	$(ORFS) do-5_2_route
 	if [ -f $(RESULTS)/5_2_route_repaired.odb ]; then \
 	  cp $(RESULTS)/5_2_route_repaired.odb $(BUILD)/detail_route.odb; \

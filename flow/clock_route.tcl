@@ -1,0 +1,310 @@
+# ============================================================================
+# clock_route.tcl
+# Clock nets above the leaves routed ahead of the signals
+# ============================================================================
+
+# Guides and the trunk rule left T10 with 125 nets above the leaves off M6
+# and M7: the detailed router leaves its guides near the pins and dips to
+# M5 to change tracks. These nets are routed first, alone, with every
+# other net held off its pins and M2 to M5 obstructed outside a window
+# round each of their pins. The signals and the leaves are then routed
+# around them, and the router leaves a routed net alone in its first
+# passes. This runs in a session of its own before the routing stage, so
+# that the stage's router reads the design with every net on its pins.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_1_grt.odb 5_1_grt.sdc
+set_thread_count $::env(NUM_CORES)
+source [file join [file dirname [info script]] route_guides.tcl]
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Inside the clock layer check's access window of 1.0 um
+set access_window [expr {round(0.8 * $dbu)}]
+set access_layers {M2 M3 M4 M5}
+
+# ----------------------------------------------------------------------------
+# Other nets held off their pins
+# ----------------------------------------------------------------------------
+
+set held {}
+set held_guides 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $nets $name] && ![lindex [dict get $nets $name] 1]} {
+    continue
+  }
+  set guides {}
+  foreach guide [$net getGuides] {
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+    odb::dbGuide_destroy $guide
+  }
+  set iterms [$net getITerms]
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  lappend held [list $net $iterms $guides]
+  incr held_guides [llength $guides]
+}
+set trunk_count 0
+dict for {name item} $nets {
+  if {![lindex $item 1]} {
+    incr trunk_count
+  }
+}
+utl::info FLW 936 "clock_route: $trunk_count nets above the leaves routed first, [llength $held] nets held"
+
+# ----------------------------------------------------------------------------
+# Access windows and obstructions
+# ----------------------------------------------------------------------------
+
+proc own_windows {net margin} {
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    lappend boxes [$iterm getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend boxes [$bterm getBBox]
+  }
+  set windows {}
+  foreach box $boxes {
+    lappend windows [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  return $windows
+}
+
+# The die outside the holes, as bands of rectangles
+proc outside_holes {die holes} {
+  lassign $die die_x0 die_y0 die_x1 die_y1
+  set edges [list $die_y0 $die_y1]
+  set clipped {}
+  foreach hole $holes {
+    lassign $hole x0 y0 x1 y1
+    set y0 [expr {max($die_y0, $y0)}]
+    set y1 [expr {min($die_y1, $y1)}]
+    if {$y0 < $y1} {
+      lappend clipped [list [expr {max($die_x0, $x0)}] $y0 [expr {min($die_x1, $x1)}] $y1]
+      lappend edges $y0 $y1
+    }
+  }
+  set edges [lsort -integer -unique $edges]
+  set pending [lsort -integer -index 1 $clipped]
+  set active {}
+  set boxes {}
+  foreach y0 [lrange $edges 0 end-1] y1 [lrange $edges 1 end] {
+    while {[llength $pending] && [lindex $pending 0 1] < $y1} {
+      set pending [lassign $pending hole]
+      lappend active $hole
+    }
+    set active [lmap hole $active {expr {[lindex $hole 3] > $y0 ? $hole : [continue]}}]
+    set x $die_x0
+    foreach hole [lsort -integer -index 0 $active] {
+      lassign $hole hx0 - hx1
+      if {$hx0 > $x} {
+        lappend boxes [list $x $y0 $hx0 $y1]
+      }
+      set x [expr {max($x, $hx1)}]
+    }
+    if {$x < $die_x1} {
+      lappend boxes [list $x $y0 $die_x1 $y1]
+    }
+  }
+  return $boxes
+}
+
+# Each layer's holes as a dict, one obstruction for each box outside them
+proc obstruct {holes} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set obstructions {}
+  dict for {layer_name layer_holes} $holes {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    foreach box [outside_holes [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] $layer_holes] {
+      lappend obstructions [odb::dbObstruction_create $block $layer {*}$box]
+    }
+  }
+  return $obstructions
+}
+
+# Boxes of a net's wires and vias on the given layers, each grown by twice
+# the layer's spacing, so that no other wire fits beside them
+proc wire_holes {net layer_names} {
+  set holes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $holes
+  }
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      set boxes {}
+      if {[$shape isVia]} {
+        # the via's own metal boxes, moved to where the via stands
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        set via_box [$via getBBox]
+        set dx [expr {[$shape xMin] - [$via_box xMin]}]
+        set dy [expr {[$shape yMin] - [$via_box yMin]}]
+        foreach box [$via getBoxes] {
+          set layer [$box getTechLayer]
+          if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+            lappend boxes [list $layer [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+              [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+          }
+        }
+      } else {
+        lappend boxes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+      foreach box $boxes {
+        lassign $box layer x0 y0 x1 y1
+        set name [$layer getName]
+        if {$name ni $layer_names} {
+          continue
+        }
+        set grow [expr {2 * [$layer getSpacing]}]
+        dict lappend holes $name [list [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}]]
+      }
+    }
+  }
+  return $holes
+}
+
+# Nets with a wire on M1 to M5 outside the check's window round their pins
+proc stray_nets {trunk} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set found {}
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net $trunk {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      lappend found $net
+      continue
+    }
+    set windows [own_windows $net [expr {round(1.0 * $dbu)}]]
+    set stray 0
+    $iterator begin $wire
+    while {!$stray && [$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia] || [[$shape getTechLayer] getName] in {M6 M7}} {
+          continue
+        }
+        set inside 0
+        foreach window $windows {
+          lassign $window x0 y0 x1 y1
+          if {[$shape xMin] >= $x0 && [$shape yMin] >= $y0 && [$shape xMax] <= $x1 && [$shape yMax] <= $y1} {
+            set inside 1
+            break
+          }
+        }
+        if {!$inside} {
+          set stray 1
+          break
+        }
+      }
+    }
+    if {$stray} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+proc route_pass {report} {
+  detailed_route -output_drc $report -verbose 1
+  set file [open $report]
+  set violations [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+  if {$violations} {
+    error "clock_route: $violations violations on the nets above the leaves, see $report"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+
+set trunk {}
+dict for {name item} $nets {
+  if {![lindex $item 1]} {
+    lappend trunk [lindex $item 0]
+  }
+}
+
+# every net's windows open
+set holes {}
+foreach net $trunk {
+  foreach layer_name $access_layers {
+    dict lappend holes $layer_name {*}[own_windows $net $access_window]
+  }
+}
+set obstructions [obstruct $holes]
+utl::info FLW 937 "clock_route: [llength $obstructions] obstructions on $access_layers outside the pins' windows"
+route_pass $::env(REPORTS_DIR)/5_route_clock_drc.rpt
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+
+# A net can run through another net's window. Such nets are routed again
+# with only their own windows open and the other nets' wires kept clear.
+for {set round 1} {1} {incr round} {
+  set strays [stray_nets $trunk]
+  utl::info FLW 939 "clock_route: after pass $round, [llength $strays] nets above the leaves off M6 and M7 beyond pin access"
+  if {![llength $strays] || $round > 3} {
+    break
+  }
+  foreach net $strays {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set holes {}
+  foreach layer_name $access_layers {
+    dict set holes $layer_name {}
+  }
+  foreach net $strays {
+    foreach layer_name $access_layers {
+      dict lappend holes $layer_name {*}[own_windows $net $access_window]
+    }
+  }
+  foreach net $trunk {
+    if {$net in $strays} {
+      continue
+    }
+    dict for {layer_name layer_holes} [wire_holes $net $access_layers] {
+      dict lappend holes $layer_name {*}$layer_holes
+    }
+  }
+  set obstructions [obstruct $holes]
+  route_pass $::env(REPORTS_DIR)/5_route_clock_drc_[expr {$round + 1}].rpt
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Held nets back
+# ----------------------------------------------------------------------------
+
+foreach item $held {
+  lassign $item net iterms guides
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  foreach guide $guides {
+    lassign $guide layer via box congested
+    odb::dbGuide_create $net $layer $via $box $congested
+  }
+}
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+utl::info FLW 938 "clock_route: [llength $held] nets and $held_guides guides back"
