@@ -206,10 +206,13 @@ route: global_route
 do-route:
 	$(TREE_SDC) $(RESULTS)/5_1_grt.sdc
 	cp $(BUILD)/global_route.odb $(RESULTS)/5_1_grt.odb
-	$(ORFS) run RUN_LOG_NAME_STEM=5_2_route_clock RUN_SCRIPT=$(CURDIR)/flow/clock_route.tcl \
-		> $(BUILD)/clock_route.log 2>&1 || { tail -n 20 $(BUILD)/clock_route.log; exit 1; }
-	grep "FLW-09" $(BUILD)/clock_route.log
-	grep -q "FLW-0938" $(BUILD)/clock_route.log || { echo "clock_route: no end in $(BUILD)/clock_route.log"; exit 1; }
+	for pass in first 1 2 3 last; do \
+	  log=$(BUILD)/clock_route_$$pass.log; \
+	  CLOCK_ROUTE_PASS=$$pass $(ORFS) run RUN_LOG_NAME_STEM=5_2_route_clock_$$pass \
+	    RUN_SCRIPT=$(CURDIR)/flow/clock_route.tcl > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	  grep "FLW-09" $$log; \
+	done
+	grep -q "FLW-0938" $(BUILD)/clock_route_last.log || { echo "clock_route: no end in $(BUILD)/clock_route_last.log"; exit 1; }
 	$(ORFS) do-5_2_route
 	if [ -f $(RESULTS)/5_2_route_repaired.odb ]; then \
 	  cp $(RESULTS)/5_2_route_repaired.odb $(BUILD)/detail_route.odb; \

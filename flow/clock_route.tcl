@@ -9,13 +9,21 @@
 # other net held off its pins and M2 to M5 obstructed outside a window
 # round each of their pins. The signals and the leaves are then routed
 # around them, and the router leaves a routed net alone in its first
-# passes. This runs in a session of its own before the routing stage, so
-# that the stage's router reads the design with every net on its pins.
+# passes.
+#
+# Each pass is a session of its own (CLOCK_ROUTE_PASS): a second router run
+# in one session kept the first run's obstructions. The first pass holds the
+# other nets and routes every net above the leaves; each repair pass routes
+# again the nets that ran through another net's window; the last puts the
+# held nets back, for the routing stage's own session.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_1_grt.odb 5_1_grt.sdc
+set pass $::env(CLOCK_ROUTE_PASS)
+set clock_db   5_1_grt_clock.odb
+set held_file  [file join $::env(RESULTS_DIR) 5_1_grt_clock_held.txt]
+set trunk_file [file join $::env(RESULTS_DIR) 5_1_grt_clock_trunk.txt]
+load_design [expr {$pass eq "first" ? "5_1_grt.odb" : $clock_db}] 5_1_grt.sdc
 set_thread_count $::env(NUM_CORES)
-source [file join [file dirname [info script]] route_guides.tcl]
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -23,40 +31,6 @@ set dbu   [$block getDbUnitsPerMicron]
 # Inside the clock layer check's access window of 1.0 um
 set access_window [expr {round(0.8 * $dbu)}]
 set access_layers {M2 M3 M4 M5}
-
-# ----------------------------------------------------------------------------
-# Other nets held off their pins
-# ----------------------------------------------------------------------------
-
-set held {}
-set held_guides 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {[dict exists $nets $name] && ![lindex [dict get $nets $name] 1]} {
-    continue
-  }
-  set guides {}
-  foreach guide [$net getGuides] {
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
-    odb::dbGuide_destroy $guide
-  }
-  set iterms [$net getITerms]
-  foreach iterm $iterms {
-    $iterm disconnect
-  }
-  lappend held [list $net $iterms $guides]
-  incr held_guides [llength $guides]
-}
-set trunk_count 0
-dict for {name item} $nets {
-  if {![lindex $item 1]} {
-    incr trunk_count
-  }
-}
-utl::info FLW 936 "clock_route: $trunk_count nets above the leaves routed first, [llength $held] nets held"
 
 # ----------------------------------------------------------------------------
 # Access windows and obstructions
@@ -231,80 +205,141 @@ proc route_pass {report} {
 }
 
 # ----------------------------------------------------------------------------
-# Route
+# First pass
 # ----------------------------------------------------------------------------
 
-set trunk {}
-dict for {name item} $nets {
-  if {![lindex $item 1]} {
-    lappend trunk [lindex $item 0]
-  }
-}
+if {$pass eq "first"} {
+  source [file join [file dirname [info script]] route_guides.tcl]
 
-# every net's windows open
-set holes {}
-foreach net $trunk {
-  foreach layer_name $access_layers {
-    dict lappend holes $layer_name {*}[own_windows $net $access_window]
+  # other nets held off their pins, their pins and guides kept in a file
+  set held [open $held_file w]
+  set held_count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {[dict exists $nets $name] && ![lindex [dict get $nets $name] 1]} {
+      continue
+    }
+    puts $held [list net $name]
+    foreach iterm [$net getITerms] {
+      puts $held [list pin [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      $iterm disconnect
+    }
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set via [expr {[$guide getViaLayer] eq "NULL" ? "" : [[$guide getViaLayer] getName]}]
+      puts $held [list guide [[$guide getLayer] getName] $via [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+      odb::dbGuide_destroy $guide
+    }
+    incr held_count
   }
-}
-set obstructions [obstruct $holes]
-utl::info FLW 937 "clock_route: [llength $obstructions] obstructions on $access_layers outside the pins' windows"
-route_pass $::env(REPORTS_DIR)/5_route_clock_drc.rpt
-foreach obstruction $obstructions {
-  odb::dbObstruction_destroy $obstruction
-}
+  close $held
 
-# A net can run through another net's window. Such nets are routed again
-# with only their own windows open and the other nets' wires kept clear.
-for {set round 1} {1} {incr round} {
-  set strays [stray_nets $trunk]
-  utl::info FLW 939 "clock_route: after pass $round, [llength $strays] nets above the leaves off M6 and M7 beyond pin access"
-  if {![llength $strays] || $round > 3} {
-    break
-  }
-  foreach net $strays {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  set trunk {}
+  dict for {name item} $nets {
+    if {![lindex $item 1]} {
+      lappend trunk [lindex $item 0]
     }
   }
+  set file [open $trunk_file w]
+  puts $file [join [lmap net $trunk {$net getName}] \n]
+  close $file
+  utl::info FLW 936 "clock_route: [llength $trunk] nets above the leaves routed first, $held_count nets held"
+
+  # every net's windows open
   set holes {}
-  foreach layer_name $access_layers {
-    dict set holes $layer_name {}
-  }
-  foreach net $strays {
+  foreach net $trunk {
     foreach layer_name $access_layers {
       dict lappend holes $layer_name {*}[own_windows $net $access_window]
     }
   }
-  foreach net $trunk {
-    if {$net in $strays} {
-      continue
-    }
-    dict for {layer_name layer_holes} [wire_holes $net $access_layers] {
-      dict lappend holes $layer_name {*}$layer_holes
-    }
-  }
   set obstructions [obstruct $holes]
-  route_pass $::env(REPORTS_DIR)/5_route_clock_drc_[expr {$round + 1}].rpt
+  utl::info FLW 937 "clock_route: [llength $obstructions] obstructions on $access_layers outside the pins' windows"
+  route_pass $::env(REPORTS_DIR)/5_route_clock_drc_first.rpt
   foreach obstruction $obstructions {
     odb::dbObstruction_destroy $obstruction
   }
+  orfs_write_db $::env(RESULTS_DIR)/$clock_db
+  utl::info FLW 940 "clock_route: first pass done"
+  exit
+}
+
+set file [open $trunk_file]
+set trunk [lmap name [split [string trim [read $file]] \n] {$block findNet $name}]
+close $file
+
+# ----------------------------------------------------------------------------
+# Repair passes
+# ----------------------------------------------------------------------------
+
+# A net can run through another net's window. Such nets are routed again
+# with only their own windows open and the other nets' wires kept clear.
+if {$pass ne "last"} {
+  set strays [stray_nets $trunk]
+  utl::info FLW 939 "clock_route: before repair pass $pass, [llength $strays] nets above the leaves off M6 and M7 beyond pin access"
+  if {[llength $strays]} {
+    foreach net $strays {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    set holes {}
+    foreach layer_name $access_layers {
+      dict set holes $layer_name {}
+    }
+    foreach net $strays {
+      foreach layer_name $access_layers {
+        dict lappend holes $layer_name {*}[own_windows $net $access_window]
+      }
+    }
+    foreach net $trunk {
+      if {$net in $strays} {
+        continue
+      }
+      dict for {layer_name layer_holes} [wire_holes $net $access_layers] {
+        dict lappend holes $layer_name {*}$layer_holes
+      }
+    }
+    set obstructions [obstruct $holes]
+    route_pass $::env(REPORTS_DIR)/5_route_clock_drc_$pass.rpt
+    foreach obstruction $obstructions {
+      odb::dbObstruction_destroy $obstruction
+    }
+    orfs_write_db $::env(RESULTS_DIR)/$clock_db
+  }
+  utl::info FLW 940 "clock_route: repair pass $pass done"
+  exit
 }
 
 # ----------------------------------------------------------------------------
 # Held nets back
 # ----------------------------------------------------------------------------
 
-foreach item $held {
-  lassign $item net iterms guides
-  foreach iterm $iterms {
-    $iterm connect $net
-  }
-  foreach guide $guides {
-    lassign $guide layer via box congested
-    odb::dbGuide_create $net $layer $via $box $congested
+set strays [stray_nets $trunk]
+utl::info FLW 939 "clock_route: after the repair passes, [llength $strays] nets above the leaves off M6 and M7 beyond pin access"
+set tech [ord::get_db_tech]
+set file [open $held_file]
+set count 0
+set guides 0
+while {[gets $file line] >= 0} {
+  switch [lindex $line 0] {
+    net {
+      set net [$block findNet [lindex $line 1]]
+      incr count
+    }
+    pin {
+      [[$block findInst [lindex $line 1]] findITerm [lindex $line 2]] connect $net
+    }
+    guide {
+      lassign $line - layer via x0 y0 x1 y1 congested
+      set via_layer [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}]
+      odb::dbGuide_create $net [$tech findLayer $layer] $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+      incr guides
+    }
   }
 }
+close $file
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
-utl::info FLW 938 "clock_route: [llength $held] nets and $held_guides guides back"
+utl::info FLW 938 "clock_route: $count nets and $guides guides back"
