@@ -105,8 +105,14 @@ proc obstruct {holes} {
   return $obstructions
 }
 
-# Boxes of a net's wires and vias on the given layers, each grown by twice
-# the layer's spacing, so that no other wire fits beside them
+# Boxes of a net's wires and vias on the given layers, each grown by the
+# spacing that the router keeps to an obstruction and no more, so that no
+# other wire fits beside them. An obstruction counts as wide metal: 0.072 um
+# on M4 and M5 by the spacing table, and on M2 and M3 up to 0.031 um at a
+# line end. Grown by twice the minimum spacing, the holes left 6,239
+# violations that the router could not clear.
+set ::hole_growth {M2 0.040 M3 0.040 M4 0.080 M5 0.080}
+
 proc wire_holes {net layer_names} {
   set holes {}
   set wire [$net getWire]
@@ -143,7 +149,7 @@ proc wire_holes {net layer_names} {
         if {$name ni $layer_names} {
           continue
         }
-        set grow [expr {2 * [$layer getSpacing]}]
+        set grow [expr {round([dict get $::hole_growth $name] * [[ord::get_db_block] getDbUnitsPerMicron])}]
         dict lappend holes $name [list [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}]]
       }
     }
