@@ -105,13 +105,14 @@ proc obstruct {holes} {
   return $obstructions
 }
 
-# Boxes of a net's wires and vias on the given layers, each grown by the
-# spacing that the router keeps to an obstruction and no more, so that no
-# other wire fits beside them. An obstruction counts as wide metal: 0.072 um
-# on M4 and M5 by the spacing table, and on M2 and M3 up to 0.031 um at a
-# line end. Grown by twice the minimum spacing, the holes left 6,239
-# violations that the router could not clear.
-set ::hole_growth {M2 0.040 M3 0.040 M4 0.080 M5 0.080}
+# Boxes of a net's wires and vias on the given layers, grown by the spacing
+# that the router keeps to an obstruction, which counts as wide metal
+# (0.072 um on M4 and M5 by the spacing table, up to 0.031 um at a line end
+# on M2 and M3), and by 0.06 um more for the router's patches, which the
+# path iterator leaves out. Grown by twice the minimum spacing, the holes
+# left 6,239 violations in T12's first repair pass, and grown by the spacing
+# alone, 980 (797 of them spacing to a patch or via on M4 and M5).
+set ::hole_growth {M2 0.100 M3 0.100 M4 0.140 M5 0.140}
 
 proc wire_holes {net layer_names} {
   set holes {}
