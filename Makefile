@@ -206,7 +206,7 @@ route: global_route
 do-route:
 	$(TREE_SDC) $(RESULTS)/5_1_grt.sdc
 	cp $(BUILD)/global_route.odb $(RESULTS)/5_1_grt.odb
-	for pass in first 1 2 3 last; do \
+	for pass in first 1 2 3 leaf last; do \
 	  log=$(BUILD)/clock_route_$$pass.log; \
 	  CLOCK_ROUTE_PASS=$$pass $(ORFS) run RUN_LOG_NAME_STEM=5_2_route_clock_$$pass \
 	    RUN_SCRIPT=$(CURDIR)/flow/clock_route.tcl > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \

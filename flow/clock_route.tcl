@@ -13,15 +13,19 @@
 #
 # Each pass is a session of its own (CLOCK_ROUTE_PASS): a second router run
 # in one session kept the first run's obstructions. The first pass holds the
-# other nets and routes every net above the leaves; each repair pass routes
-# again the nets that ran through another net's window; the last puts the
-# held nets back, for the routing stage's own session.
+# other nets and routes every net above the leaves. Each repair pass routes
+# again the nets that ran through another net's window. The leaf pass puts
+# the leaves back and routes them with M6 and M7 obstructed, since routed
+# with the signals they hopped onto M6 and M7 in the crowded middle of the
+# die (40 nets in a trial on T12's tree). The last pass puts the signals
+# back for the routing stage's own session.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set pass $::env(CLOCK_ROUTE_PASS)
 set clock_db   5_1_grt_clock.odb
 set held_file  [file join $::env(RESULTS_DIR) 5_1_grt_clock_held.txt]
 set trunk_file [file join $::env(RESULTS_DIR) 5_1_grt_clock_trunk.txt]
+set leaf_file  [file join $::env(RESULTS_DIR) 5_1_grt_clock_leaf.txt]
 load_design [expr {$pass eq "first" ? "5_1_grt.odb" : $clock_db}] 5_1_grt.sdc
 set_thread_count $::env(NUM_CORES)
 
@@ -107,12 +111,14 @@ proc obstruct {holes} {
 
 # Boxes of a net's wires and vias on the given layers, grown by the spacing
 # that the router keeps to an obstruction, which counts as wide metal
-# (0.072 um on M4 and M5 by the spacing table, up to 0.031 um at a line end
-# on M2 and M3), and by 0.06 um more for the router's patches, which the
-# path iterator leaves out. Grown by twice the minimum spacing, the holes
-# left 6,239 violations in T12's first repair pass, and grown by the spacing
-# alone, 980 (797 of them spacing to a patch or via on M4 and M5).
-set ::hole_growth {M2 0.100 M3 0.100 M4 0.140 M5 0.140}
+# (0.072 um on M4 to M7 by the spacing tables, up to 0.031 um at a line end
+# on M2 and M3), and on M4 to M7 by 0.06 um more for the router's patches,
+# which the path iterator leaves out. Grown by twice the minimum spacing,
+# the holes left 6,239 violations in T12's first repair pass, and grown by
+# the spacing alone, 980 (all on M4 and M5, 797 of them spacing). Growth
+# beyond that leaves room for another wire: at 0.1 um on M3, two nets of
+# T12 kept pieces beside another net's wire.
+set ::hole_growth {M2 0.040 M3 0.040 M4 0.140 M5 0.140 M6 0.130 M7 0.130}
 
 proc wire_holes {net layer_names} {
   set holes {}
@@ -158,8 +164,9 @@ proc wire_holes {net layer_names} {
   return $holes
 }
 
-# Nets with a wire on M1 to M5 outside the check's window round their pins
-proc stray_nets {trunk} {
+# Nets with a wire off their own layers outside the check's window round
+# their pins
+proc stray_nets {trunk {allowed {M6 M7}}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set found {}
   set iterator [odb::dbWirePathItr]
@@ -177,7 +184,7 @@ proc stray_nets {trunk} {
     while {!$stray && [$iterator getNextPath $path]} {
       while {[$iterator getNextShape $path_shape]} {
         set shape [$path_shape cget -shape]
-        if {[$shape isVia] || [[$shape getTechLayer] getName] in {M6 M7}} {
+        if {[$shape isVia] || [[$shape getTechLayer] getName] in $allowed} {
           continue
         }
         set inside 0
@@ -253,6 +260,13 @@ if {$pass eq "first"} {
   set file [open $trunk_file w]
   puts $file [join [lmap net $trunk {$net getName}] \n]
   close $file
+  set file [open $leaf_file w]
+  dict for {name item} $nets {
+    if {[lindex $item 1]} {
+      puts $file $name
+    }
+  }
+  close $file
   utl::info FLW 936 "clock_route: [llength $trunk] nets above the leaves routed first, $held_count nets held"
 
   # every net's windows open
@@ -283,7 +297,7 @@ close $file
 
 # A net can run through another net's window. Such nets are routed again
 # with only their own windows open and the other nets' wires kept clear.
-if {$pass ne "last"} {
+if {$pass ni {leaf last}} {
   set strays [stray_nets $trunk]
   utl::info FLW 939 "clock_route: before repair pass $pass, [llength $strays] nets above the leaves off M6 and M7 beyond pin access"
   if {[llength $strays]} {
@@ -324,29 +338,76 @@ if {$pass ne "last"} {
 # Held nets back
 # ----------------------------------------------------------------------------
 
-set strays [stray_nets $trunk]
-utl::info FLW 939 "clock_route: after the repair passes, [llength $strays] nets above the leaves off M6 and M7 beyond pin access"
-set tech [ord::get_db_tech]
-set file [open $held_file]
-set count 0
-set guides 0
-while {[gets $file line] >= 0} {
-  switch [lindex $line 0] {
-    net {
-      set net [$block findNet [lindex $line 1]]
-      incr count
-    }
-    pin {
-      [[$block findInst [lindex $line 1]] findITerm [lindex $line 2]] connect $net
-    }
-    guide {
-      lassign $line - layer via x0 y0 x1 y1 congested
-      set via_layer [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}]
-      odb::dbGuide_create $net [$tech findLayer $layer] $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
-      incr guides
-    }
-  }
+# The leaf pass puts the leaves back and routes them with M6 and M7
+# obstructed outside the routed nets' wires. The last pass puts the rest
+# back for the routing stage.
+set file [open $leaf_file]
+set ::leaves {}
+foreach name [split [string trim [read $file]] \n] {
+  dict set ::leaves $name 1
 }
 close $file
+
+# The held nets that are leaves (leaf) or not (rest), back on their pins
+proc put_back {held_file wanted} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set file [open $held_file]
+  set count 0
+  set guides 0
+  set net NULL
+  while {[gets $file line] >= 0} {
+    switch [lindex $line 0] {
+      net {
+        set name [lindex $line 1]
+        set leaf [dict exists $::leaves $name]
+        set net [expr {($wanted eq "leaf") == $leaf ? [$block findNet $name] : "NULL"}]
+        if {$net ne "NULL"} {
+          incr count
+        }
+      }
+      pin {
+        if {$net ne "NULL"} {
+          [[$block findInst [lindex $line 1]] findITerm [lindex $line 2]] connect $net
+        }
+      }
+      guide {
+        if {$net ne "NULL"} {
+          lassign $line - layer via x0 y0 x1 y1 congested
+          set via_layer [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}]
+          odb::dbGuide_create $net [$tech findLayer $layer] $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+          incr guides
+        }
+      }
+    }
+  }
+  close $file
+  return [list $count $guides]
+}
+
+set strays [stray_nets $trunk]
+if {$pass eq "leaf"} {
+  utl::info FLW 939 "clock_route: after the repair passes, [llength $strays] nets above the leaves off M6 and M7 beyond pin access"
+  lassign [put_back $held_file leaf] count guides
+  set holes {M6 {} M7 {}}
+  foreach net $trunk {
+    dict for {layer_name layer_holes} [wire_holes $net {M6 M7}] {
+      dict lappend holes $layer_name {*}$layer_holes
+    }
+  }
+  set obstructions [obstruct $holes]
+  utl::info FLW 941 "clock_route: $count leaf nets back, [llength $obstructions] obstructions on M6 and M7"
+  route_pass $::env(REPORTS_DIR)/5_route_clock_drc_leaf.rpt
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  set leaf_nets [lmap name [dict keys $::leaves] {$block findNet $name}]
+  utl::info FLW 942 "clock_route: [llength [stray_nets $leaf_nets {M2 M3 M4 M5}]] leaf nets off M2 to M5 beyond pin access"
+  orfs_write_db $::env(RESULTS_DIR)/$clock_db
+  utl::info FLW 940 "clock_route: leaf pass done"
+  exit
+}
+
+lassign [put_back $held_file rest] count guides
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 utl::info FLW 938 "clock_route: $count nets and $guides guides back"
