@@ -17,8 +17,8 @@
 # again the nets that ran through another net's window. The leaf pass puts
 # the leaves back and routes them with M6 and M7 obstructed, since routed
 # with the signals they hopped onto M6 and M7 in the crowded middle of the
-# die (40 nets in a trial on T12's tree). The last pass puts the signals
-# back for the routing stage's own session.
+# die (40 nets in a trial on T10's placement with the changed tree). The
+# last pass puts the signals back for the routing stage's own session.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set pass $::env(CLOCK_ROUTE_PASS)
