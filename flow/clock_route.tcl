@@ -56,6 +56,67 @@ proc own_windows {net margin} {
   return $windows
 }
 
+# A net's windows for the obstructions, cut apart where two of them overlap
+# with a strip of 0.1 um left obstructed between them. The clock layer check
+# takes a wire as pin access only inside one window, and in T12's first
+# repair pass three nets kept a piece that ran from one of their windows
+# into the next.
+proc access_holes {net margin} {
+  set strip [expr {round(0.1 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set windows [lmap pin $pins {
+    lassign $pin x0 y0 x1 y1
+    list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]
+  }]
+  set count [llength $pins]
+  for {set i 0} {$i < $count} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      lassign [lindex $windows $i] a0 b0 a1 b1
+      lassign [lindex $windows $j] c0 d0 c1 d1
+      if {$a0 >= $c1 || $c0 >= $a1 || $b0 >= $d1 || $d0 >= $b1} {
+        continue
+      }
+      lassign [lindex $pins $i] p0 q0 p1 q1
+      lassign [lindex $pins $j] r0 s0 r1 s1
+      set gap_x [expr {max($r0 - $p1, $p0 - $r1)}]
+      set gap_y [expr {max($s0 - $q1, $q0 - $s1)}]
+      # cut across the axis along which the pins lie further apart
+      if {$gap_x >= $gap_y} {
+        if {$p1 <= $r0} {
+          set middle [expr {($p1 + $r0) / 2}]
+          set a1 [expr {max($p1, min($a1, $middle - $strip / 2))}]
+          set c0 [expr {min($r0, max($c0, $middle + $strip / 2))}]
+        } else {
+          set middle [expr {($r1 + $p0) / 2}]
+          set c1 [expr {max($r1, min($c1, $middle - $strip / 2))}]
+          set a0 [expr {min($p0, max($a0, $middle + $strip / 2))}]
+        }
+      } else {
+        if {$q1 <= $s0} {
+          set middle [expr {($q1 + $s0) / 2}]
+          set b1 [expr {max($q1, min($b1, $middle - $strip / 2))}]
+          set d0 [expr {min($s0, max($d0, $middle + $strip / 2))}]
+        } else {
+          set middle [expr {($s1 + $q0) / 2}]
+          set d1 [expr {max($s1, min($d1, $middle - $strip / 2))}]
+          set b0 [expr {min($q0, max($b0, $middle + $strip / 2))}]
+        }
+      }
+      lset windows $i [list $a0 $b0 $a1 $b1]
+      lset windows $j [list $c0 $d0 $c1 $d1]
+    }
+  }
+  return $windows
+}
+
 # The die outside the holes, as bands of rectangles
 proc outside_holes {die holes} {
   lassign $die die_x0 die_y0 die_x1 die_y1
@@ -273,7 +334,7 @@ if {$pass eq "first"} {
   set holes {}
   foreach net $trunk {
     foreach layer_name $access_layers {
-      dict lappend holes $layer_name {*}[own_windows $net $access_window]
+      dict lappend holes $layer_name {*}[access_holes $net $access_window]
     }
   }
   set obstructions [obstruct $holes]
@@ -312,7 +373,7 @@ if {$pass ni {leaf last}} {
     }
     foreach net $strays {
       foreach layer_name $access_layers {
-        dict lappend holes $layer_name {*}[own_windows $net $access_window]
+        dict lappend holes $layer_name {*}[access_holes $net $access_window]
       }
     }
     foreach net $trunk {
