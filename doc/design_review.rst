@@ -12,7 +12,9 @@ the corrected plan and its unit contracts. Rows C1 to C6 come from the review
 of the clock tree as changed after the first routed trial (section 9.4 of the
 specification), with figures from run T4's clock-tree stage at SS. Rows D1
 to D10 come from the review of run T5's routed and extracted records, rows
-D11 to D13 from T8's, and rows D14 to D20 from T8's and T9's. Every fix below is in the plan, and
+D11 to D13 from T8's, rows D14 to D20 from T8's and T9's, rows D21 and D22
+from the clock nets of T10 routed alone, and rows D23 and D24 from the same
+trials with the changed tree stage. Every fix below is in the plan, and
 the table names the test or run that covers each row. Bench runs are named by
 their ``+test`` option.
 
@@ -427,7 +429,7 @@ their ``+test`` option.
        alike.
      - clock nets routed alone on T10's global route (run record, section 14):
        133 nets off M6 and M7 for 300.6 um before, 40 for 84.0 um after;
-       no full run yet
+       run T12, with rows D23 and D24: 2 nets for 3.7 um as first routed
    * - D22
      - A leaf net with loads on both sides of an SRAM column can cross it
        only on M6, since the SRAMs obstruct M1 to M4. Routed alone from
@@ -437,5 +439,34 @@ their ``+test`` option.
        buffer has loads gets a copy of the buffer at the centre of those
        loads.
      - tree stage rerun on T10's placement, 12 copies, skew 53.9 ps at SS;
-       clock nets routed alone after it: no leaf net across an SRAM; no
-       full run yet
+       clock nets routed alone after it: no leaf net across an SRAM; run
+       T12: 14 copies, no leaf piece off M2 to M5 longer than 4.2 um
+   * - D23
+     - The cluster buffers of the ungated registers hung on last-level
+       buffers' nets beside the gates, so each such net drove a buffer and
+       counted as a net above the leaves, with its gates' pins to be joined
+       on M6 and M7. Routed alone after rows D21 and D22, 22 of the 38 nets
+       above the leaves that left M6 and M7 were such nets.
+     - moderate
+     - Each cluster buffer has a driver of its own, a copy of the nearest
+       last-level buffer fed from that buffer's input, so every net of the
+       level drives gates or one buffer.
+     - tree stage rerun on T10's placement and run T12: 59 drivers, skew
+       52.7 ps and insertion delay 343.7 ps at SS
+   * - D24
+     - The detailed router leaves its guides next to the pins and drops to
+       M5 to change tracks, and its non-default rules carry no layer range,
+       so neither guides nor rules hold a net to M6 and M7. Routed with the
+       signals, leaf nets also hop onto M6 and M7 in the crowded middle of
+       the die (40 nets in a trial).
+     - moderate
+     - The nets above the leaves are routed first and alone, with M2 to M5
+       obstructed outside 0.8 um windows round their pins, and routed
+       again where a net ran through another net's window. The leaves
+       follow with M6 and M7 obstructed outside those nets' wires, and the
+       signals last. Each pass runs in a session of its own, since a
+       second router run in one session kept the first run's obstructions.
+     - trials on T10's placement and T12's first pass (run record, section
+       15); run T12: every clock net on its layers after the clock passes,
+       then 2 nets above the leaves and 31 leaf nets moved off them by the
+       signal router's later passes; open

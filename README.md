@@ -34,10 +34,18 @@ three DRC markers and two planted faults. The release notes are in
 `doc/release_notes.rst`. The figures of this README come from T8 and T11
 as the tables say; T10's are the same as T11's.
 
-The flow after release 1.2 counts the tree builder's balancing loads as
-loads and gives leaf nets across an SRAM a buffer copy on each side (review
-rows D21 and D22, `runs/README.rst` section 14). No full run has used these
-changes yet, so no figure below comes from them.
+After release 1.2 the clock tree and the clock routing changed (review
+rows D21 to D24, `runs/README.rst` sections 14 and 15). The tree builder's
+balancing loads count as loads, leaf nets across an SRAM get a buffer copy
+on each side, and each cluster buffer of the ungated registers has a driver
+of its own. The clock nets are routed ahead of the signals, with the layers
+that they must not use obstructed. Run T12 (`make global_route` at
+`1b6000e`, then `make signoff` at `770690a`, eight threads, empty build
+folder) had every clock net on its layers after those passes. The signal
+router's later passes then moved 2 nets above the leaves (3.7 um) and 31
+leaf nets (60.6 um) off their layers again, so exit criterion 2 is still
+missed. The tables below give T8's and T11's figures, and T12's stand in
+section 15 of the run record.
 
 The RTL was frozen at commit `734d7e2` and changed once since, at `48d30cb`,
 to register a copy of the block cipher's round select beside each share
@@ -89,7 +97,7 @@ The exit criteria stand as follows.
 | Exit criterion | Release 1.0 (T8) | Release 1.2 (T11) | Met |
 |---|---|---|---|
 | 1. Sign-off at SS and FF with the derates and transition limits | transitions, IR drop on `VSS` and three DRC markers open | every check of the release run passes but `faults` (30 of 31), as on T10 (SIGNOFF PASS, 31 checks): setup +30.1 ps, hold +9.3 ps, no transition over 120 ps, drop 1.28%, no DRC marker | yes |
-| 2. Every clock net above the leaves on M6 and M7 apart from pin access | 86 nets off M6 and M7 for 172.8 um | 125 nets for 308.3 um | no |
+| 2. Every clock net above the leaves on M6 and M7 apart from pin access | 86 nets off M6 and M7 for 172.8 um | 125 nets for 308.3 um (T12 as first routed: 2 nets for 3.7 um, and 31 leaf nets off M2 to M5) | no |
 | 3. Sustained workload within 5% of 40 cycles a block | 40.47 cycles | 40.47 cycles | yes |
 | 4. Views delivered from a run that meets 1 to 3 | views of T8, from a run that misses 1 and 2 | views of T11 in `handoff/`, from a run that misses 2; the release run fails on the one planted fault that criterion 2 keeps from being judged | no |
 
@@ -118,17 +126,15 @@ once.
 
 Open:
 - Clock layers: on T11, as on T10, 125 nets above the last buffer level
-  leave M6 and M7 for 308.3 um in all, at most 8.6 um on one net, and 12
-  leaf nets leave M2 to M5 for 51.0 um; the best trunk figure is T8's (86
-  nets, 172.8 um). Exit criterion 2 is not met. Three attempts, each aimed
-  at a named cause, have missed (runs T6, T7 and T8 in `runs/README.rst`),
-  and the row stands in `signoff/pending`. Routing the clock nets alone on
-  T10's global route (section 14 of `runs/README.rst`) showed that 84 of the 125 nets
-  count as nets above the leaves only for a balancing inverter beside their
-  gates, and that four leaf nets cross an SRAM on M6; the flow after
-  release 1.2 fixes both, and the same trials leave about 40 nets above the
-  leaves off M6 and M7 for 65 to 85 um, short pieces where the router
-  leaves its guides near the pins.
+  leave M6 and M7 for 308.3 um in all, and 12 leaf nets leave M2 to M5 for
+  51.0 um. On T12, as first routed, 2 of 149 nets above the leaves leave M6
+  and M7 for 3.7 um and 31 leaf nets leave M2 to M5 for 60.6 um, all of
+  them moved by the signal router after the clock passes had put every
+  clock net on its layers. Exit criterion 2 is not met. Four attempts,
+  each aimed at a named cause, have missed (runs T6, T7, T8 and T12 in
+  `runs/README.rst`), and the row stands in `signoff/pending`. Holding the
+  clock wiring fixed through the signal router's later passes has not been
+  done.
 - The planted fault of the clock layer check cannot be judged while that
   check fails on the clean layout, and the release run's `faults` check
   fails on it.
