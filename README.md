@@ -9,7 +9,7 @@ in OpenROAD-flow-scripts on ASAP7 at 909 ps (1.1 GHz) at SS, 0.63 V, 100 C,
 with the grade's aging derates. `LANES` = 4 masked S-box lanes give 40 cycles
 a block, or 3.5 Gb/s.
 
-![Routed layout, run T10, which T11 rebuilt unchanged](runs/final_layout.png)
+![Routed layout, run T12](runs/final_layout.png)
 
 **Release 1.2, run T11.** T11 built the design from a clean checkout of
 `4decf61` with an empty build folder, by `make signoff` on eight threads,
@@ -44,8 +44,13 @@ that they must not use obstructed. Run T12 (`make global_route` at
 folder) had every clock net on its layers after those passes. The signal
 router's later passes then moved 2 nets above the leaves (3.7 um) and 31
 leaf nets (60.6 um) off their layers again, so exit criterion 2 is still
-missed. The tables below give T8's and T11's figures, and T12's stand in
-section 15 of the run record.
+missed. On T12, `signoff run --record` passed 29 checks and failed
+`rebuilt` only, since no views were built for it, with setup +38.7 ps at
+SS, hold +7.8 ps at FF, no transition over its limit, 1.28% of IR drop
+(estimate) and no DRC marker. The own clock tree check passes (skew 44.9
+and 32.3 ps, insertion delay 313.2 and 210.0 ps at SS and FF). The tables
+below give T8's and T11's figures, and T12's stand in section 15 of the run
+record. The hand-off views remain T11's.
 
 The RTL was frozen at commit `734d7e2` and changed once since, at `48d30cb`,
 to register a copy of the block cipher's round select beside each share
