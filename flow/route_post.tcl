@@ -105,12 +105,37 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The clock wires are fixed, so the router cannot move them to clear a
+# violation beside a signal's pin. The nets of any violation that it left
+# are routed again with the repair's nets, clock nets among them.
+set leftover 0
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {![file exists $drc_report]} {
+  error "route_post: no violation report at $drc_report"
+}
+set file [open $drc_report]
+foreach line [split [read $file] \n] {
+  if {![regexp {^\s*srcs:} $line]} {
+    continue
+  }
+  foreach source [lrange [split [string trim $line]] 1 end] {
+    if {![regexp {^net:(.*)$} $source - name]} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched $name]} {
+      dict set touched $name $net
+      incr leftover
+    }
+  }
+}
+close $file
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 920 "route_post: $changed cells new or changed, [dict size $touched] nets to route again"
+utl::info FLW 920 "route_post: $changed cells new or changed, [dict size $touched] nets to route again, $leftover of them from the router's violations"
 
 global_route -end_incremental -allow_congestion -verbose
 
@@ -191,7 +216,7 @@ utl::info FLW 932 "route_post: [expr {[llength $strays] / 2}] clock nets off the
 # Routing
 # ----------------------------------------------------------------------------
 
-if {$changed} {
+if {[dict size $touched]} {
   # A router error here (such as DRT-1231, a pin without an access point)
   # leaves the layout unfinished. It is marked, and route_fix.tcl then takes
   # the layout saved before the repair.
