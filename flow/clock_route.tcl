@@ -396,6 +396,118 @@ if {$pass ni {leaf last}} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock wires fixed
+# ----------------------------------------------------------------------------
+
+# The router rips up routed nets at its violations, and in T12 the signal
+# router moved 2 nets above the leaves and 31 leaf nets off their layers
+# after the clock passes had left none. It never rips up a net whose wire
+# is FIXED (it takes the type of the wire's first path), so the nets above
+# the leaves are encoded again with FIXED paths before the leaf pass, and
+# the leaves before the signals are routed. In T13, with the trunk still
+# routed and not fixed, the leaf pass moved 43 nets above the leaves off M6
+# and M7. The wire decoder gives no rectangle in Tcl, so the router's
+# patches are read from the wire's own data (opcode 14 and three operands),
+# in the order in which the decoder meets them.
+proc wire_ops {wire} {
+  set name [[$wire getNet] getName]
+  set rects {}
+  set length [$wire length]
+  for {set i 0} {$i < $length} {incr i} {
+    set opcode [expr {[$wire getOpcode $i] & 0x1f}]
+    # mask colours, which the router writes as 0, are left out
+    if {$opcode in {12 16 17} && [$wire getData $i] != 0} {
+      error "clock_route: $name has opcode $opcode with value [$wire getData $i]"
+    }
+    if {$opcode == 14} {
+      lappend rects [lmap k {0 1 2 3} {$wire getData [expr {$i + $k}]}]
+    }
+  }
+  set ops {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != 12} {
+    switch $opcode {
+      0 { lappend ops [list path [$decoder getLayer] [$decoder getWireType]] }
+      1 { lappend ops [list junction [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType]] }
+      2 { lappend ops [list short [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType]] }
+      3 { lappend ops [list vwire [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType]] }
+      4 { lappend ops [list point [$decoder getJunctionId] {*}[$decoder getPoint]] }
+      5 { lappend ops [list point_ext [$decoder getJunctionId] {*}[$decoder getPoint_ext]] }
+      6 { lappend ops [list via [$decoder getJunctionId] [$decoder getVia]] }
+      7 { lappend ops [list tech_via [$decoder getJunctionId] [$decoder getTechVia]] }
+      8 {
+        if {![llength $rects]} {
+          error "clock_route: $name has more rectangles decoded than stored"
+        }
+        set rects [lassign $rects rect]
+        lappend ops [list rect {*}$rect]
+      }
+      9  { lappend ops [list iterm [$decoder getITerm]] }
+      10 { lappend ops [list bterm [$decoder getBTerm]] }
+      11 { lappend ops [list rule [$decoder getRule]] }
+      default { error "clock_route: $name has decoder opcode $opcode" }
+    }
+  }
+  if {[llength $rects]} {
+    error "clock_route: $name has [llength $rects] rectangles that the decoder did not meet"
+  }
+  return $ops
+}
+
+# The operations without wire types and junction numbers, for comparison
+proc wire_geometry {ops} {
+  return [lmap item $ops {
+    switch [lindex $item 0] {
+      path { lrange $item 0 1 }
+      junction - short - vwire { list [lindex $item 0] [lindex $item 2] }
+      point - point_ext - via - tech_via { lreplace $item 1 1 }
+      default { set item }
+    }
+  }]
+}
+
+proc fix_wire {net} {
+  set wire [$net getWire]
+  set ops [wire_ops $wire]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  set ids {}
+  set count [llength $ops]
+  for {set i 0} {$i < $count} {incr i} {
+    set item [lindex $ops $i]
+    set rule {}
+    if {$i + 1 < $count && [lindex $ops $i+1 0] eq "rule"} {
+      set rule [list [lindex $ops $i+1 1]]
+    }
+    switch [lindex $item 0] {
+      path     { $encoder newPath [lindex $item 1] FIXED {*}$rule }
+      junction { $encoder newPath [dict get $ids [lindex $item 1]] FIXED {*}$rule }
+      short    { $encoder newPathShort [dict get $ids [lindex $item 1]] [lindex $item 2] FIXED {*}$rule }
+      vwire    { $encoder newPathVirtualWire [dict get $ids [lindex $item 1]] [lindex $item 2] FIXED {*}$rule }
+      point    { dict set ids [lindex $item 1] [$encoder addPoint {*}[lrange $item 2 3]] }
+      point_ext { dict set ids [lindex $item 1] [$encoder addPoint {*}[lrange $item 2 4]] }
+      via      { dict set ids [lindex $item 1] [$encoder addVia [lindex $item 2]] }
+      tech_via { dict set ids [lindex $item 1] [$encoder addTechVia [lindex $item 2]] }
+      rect     { $encoder addRect {*}[lrange $item 1 4] }
+      iterm    { $encoder addITerm [lindex $item 1] }
+      bterm    { $encoder addBTerm [lindex $item 1] }
+    }
+  }
+  $encoder end
+
+  set fixed_ops [wire_ops $wire]
+  if {[wire_geometry $fixed_ops] ne [wire_geometry $ops]} {
+    error "clock_route: [$net getName] changed when encoded again"
+  }
+  foreach item $fixed_ops {
+    if {[lindex $item 0] in {path junction short vwire} && [lindex $item end] ne "FIXED"} {
+      error "clock_route: [$net getName] kept a [lindex $item end] path"
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Held nets back
 # ----------------------------------------------------------------------------
 
@@ -503,12 +615,16 @@ if {$pass eq "leaf"} {
   set pin_obstructions [pin_obstructions $held_file M1 M2 [expr {round(0.010 * $dbu)}]]
   utl::info FLW 944 "clock_route: [llength $pin_obstructions] obstructions on M2 over the held signals' pins"
   lappend obstructions {*}$pin_obstructions
+  foreach net $trunk {
+    fix_wire $net
+  }
   route_pass $::env(REPORTS_DIR)/5_route_clock_drc_leaf.rpt
   foreach obstruction $obstructions {
     odb::dbObstruction_destroy $obstruction
   }
   set leaf_nets [lmap name [dict keys $::leaves] {$block findNet $name}]
   utl::info FLW 942 "clock_route: [llength [stray_nets $leaf_nets {M2 M3 M4 M5}]] leaf nets off M2 to M5 beyond pin access"
+  utl::info FLW 945 "clock_route: after the leaf pass, [llength [stray_nets $trunk]] nets above the leaves off M6 and M7 beyond pin access"
   orfs_write_db $::env(RESULTS_DIR)/$clock_db
   utl::info FLW 940 "clock_route: leaf pass done"
   exit
@@ -516,116 +632,7 @@ if {$pass eq "leaf"} {
 
 lassign [put_back $held_file rest] count guides
 
-# ----------------------------------------------------------------------------
-# Clock wires fixed
-# ----------------------------------------------------------------------------
-
-# The signal router rips up routed nets at its violations, and in T12 it
-# moved 2 nets above the leaves and 31 leaf nets off their layers after the
-# clock passes had left none. It never rips up a net whose wire is FIXED
-# (it takes the type of the wire's first path), so every clock wire is
-# encoded again with FIXED paths. The wire decoder gives no rectangle in
-# Tcl, so the router's patches are read from the wire's own data (opcode 14
-# and three operands), in the order in which the decoder meets them.
-proc wire_ops {wire} {
-  set name [[$wire getNet] getName]
-  set rects {}
-  set length [$wire length]
-  for {set i 0} {$i < $length} {incr i} {
-    set opcode [expr {[$wire getOpcode $i] & 0x1f}]
-    # mask colours, which the router writes as 0, are left out
-    if {$opcode in {12 16 17} && [$wire getData $i] != 0} {
-      error "clock_route: $name has opcode $opcode with value [$wire getData $i]"
-    }
-    if {$opcode == 14} {
-      lappend rects [lmap k {0 1 2 3} {$wire getData [expr {$i + $k}]}]
-    }
-  }
-  set ops {}
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  while {[set opcode [$decoder next]] != 12} {
-    switch $opcode {
-      0 { lappend ops [list path [$decoder getLayer] [$decoder getWireType]] }
-      1 { lappend ops [list junction [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType]] }
-      2 { lappend ops [list short [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType]] }
-      3 { lappend ops [list vwire [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType]] }
-      4 { lappend ops [list point [$decoder getJunctionId] {*}[$decoder getPoint]] }
-      5 { lappend ops [list point_ext [$decoder getJunctionId] {*}[$decoder getPoint_ext]] }
-      6 { lappend ops [list via [$decoder getJunctionId] [$decoder getVia]] }
-      7 { lappend ops [list tech_via [$decoder getJunctionId] [$decoder getTechVia]] }
-      8 {
-        if {![llength $rects]} {
-          error "clock_route: $name has more rectangles decoded than stored"
-        }
-        set rects [lassign $rects rect]
-        lappend ops [list rect {*}$rect]
-      }
-      9  { lappend ops [list iterm [$decoder getITerm]] }
-      10 { lappend ops [list bterm [$decoder getBTerm]] }
-      11 { lappend ops [list rule [$decoder getRule]] }
-      default { error "clock_route: $name has decoder opcode $opcode" }
-    }
-  }
-  if {[llength $rects]} {
-    error "clock_route: $name has [llength $rects] rectangles that the decoder did not meet"
-  }
-  return $ops
-}
-
-# The operations without wire types and junction numbers, for comparison
-proc wire_geometry {ops} {
-  return [lmap item $ops {
-    switch [lindex $item 0] {
-      path { lrange $item 0 1 }
-      junction - short - vwire { list [lindex $item 0] [lindex $item 2] }
-      point - point_ext - via - tech_via { lreplace $item 1 1 }
-      default { set item }
-    }
-  }]
-}
-
-proc fix_wire {net} {
-  set wire [$net getWire]
-  set ops [wire_ops $wire]
-  set encoder [odb::dbWireEncoder]
-  $encoder begin $wire
-  set ids {}
-  set count [llength $ops]
-  for {set i 0} {$i < $count} {incr i} {
-    set item [lindex $ops $i]
-    set rule {}
-    if {$i + 1 < $count && [lindex $ops $i+1 0] eq "rule"} {
-      set rule [list [lindex $ops $i+1 1]]
-    }
-    switch [lindex $item 0] {
-      path     { $encoder newPath [lindex $item 1] FIXED {*}$rule }
-      junction { $encoder newPath [dict get $ids [lindex $item 1]] FIXED {*}$rule }
-      short    { $encoder newPathShort [dict get $ids [lindex $item 1]] [lindex $item 2] FIXED {*}$rule }
-      vwire    { $encoder newPathVirtualWire [dict get $ids [lindex $item 1]] [lindex $item 2] FIXED {*}$rule }
-      point    { dict set ids [lindex $item 1] [$encoder addPoint {*}[lrange $item 2 3]] }
-      point_ext { dict set ids [lindex $item 1] [$encoder addPoint {*}[lrange $item 2 4]] }
-      via      { dict set ids [lindex $item 1] [$encoder addVia [lindex $item 2]] }
-      tech_via { dict set ids [lindex $item 1] [$encoder addTechVia [lindex $item 2]] }
-      rect     { $encoder addRect {*}[lrange $item 1 4] }
-      iterm    { $encoder addITerm [lindex $item 1] }
-      bterm    { $encoder addBTerm [lindex $item 1] }
-    }
-  }
-  $encoder end
-
-  set fixed_ops [wire_ops $wire]
-  if {[wire_geometry $fixed_ops] ne [wire_geometry $ops]} {
-    error "clock_route: [$net getName] changed when encoded again"
-  }
-  foreach item $fixed_ops {
-    if {[lindex $item 0] in {path junction short vwire} && [lindex $item end] ne "FIXED"} {
-      error "clock_route: [$net getName] kept a [lindex $item end] path"
-    }
-  }
-}
-
-set clock_nets [concat $trunk [lmap name [dict keys $::leaves] {$block findNet $name}]]
+set clock_nets [lmap name [dict keys $::leaves] {$block findNet $name}]
 foreach net $clock_nets {
   if {[$net getWire] eq "NULL"} {
     error "clock_route: [$net getName] has no wire"
@@ -633,5 +640,5 @@ foreach net $clock_nets {
   fix_wire $net
 }
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
-utl::info FLW 943 "clock_route: [llength $clock_nets] clock wires fixed"
+utl::info FLW 943 "clock_route: [llength $clock_nets] leaf wires fixed"
 utl::info FLW 938 "clock_route: $count nets and $guides guides back"
