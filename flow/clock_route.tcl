@@ -269,14 +269,33 @@ proc stray_nets {trunk {allowed {M6 M7}}} {
   return $found
 }
 
-proc route_pass {report} {
+proc route_pass {report {strict 1}} {
   detailed_route -output_drc $report -verbose 1
   set file [open $report]
   set violations [regexp -all -line {^\s*violation type:} [read $file]]
   close $file
-  if {$violations} {
+  if {$violations && $strict} {
     error "clock_route: $violations violations on the nets above the leaves, see $report"
   }
+  return $violations
+}
+
+# Names of the nets in a router report's violations
+proc report_nets {report} {
+  set names {}
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {![regexp {^\s*srcs:} $line]} {
+      continue
+    }
+    foreach source [lrange [split [string trim $line]] 1 end] {
+      if {[regexp {^net:(.*)$} $source - name]} {
+        dict set names $name 1
+      }
+    }
+  }
+  close $file
+  return $names
 }
 
 # ----------------------------------------------------------------------------
@@ -618,7 +637,12 @@ if {$pass eq "leaf"} {
   foreach net $trunk {
     fix_wire $net
   }
-  route_pass $::env(REPORTS_DIR)/5_route_clock_drc_leaf.rpt
+  # A violation left here is between fixed wires and leaves, and its leaf
+  # nets are left unfixed for the signal router to move.
+  set violations [route_pass $::env(REPORTS_DIR)/5_route_clock_drc_leaf.rpt 0]
+  if {$violations} {
+    utl::warn FLW 946 "clock_route: the leaf pass left $violations violations, whose leaf nets stay unfixed"
+  }
   foreach obstruction $obstructions {
     odb::dbObstruction_destroy $obstruction
   }
@@ -632,7 +656,13 @@ if {$pass eq "leaf"} {
 
 lassign [put_back $held_file rest] count guides
 
-set clock_nets [lmap name [dict keys $::leaves] {$block findNet $name}]
+set unfixed [report_nets $::env(REPORTS_DIR)/5_route_clock_drc_leaf.rpt]
+set clock_nets {}
+foreach name [dict keys $::leaves] {
+  if {![dict exists $unfixed $name]} {
+    lappend clock_nets [$block findNet $name]
+  }
+}
 foreach net $clock_nets {
   if {[$net getWire] eq "NULL"} {
     error "clock_route: [$net getName] has no wire"
