@@ -13,8 +13,9 @@ of the clock tree as changed after the first routed trial (section 9.4 of the
 specification), with figures from run T4's clock-tree stage at SS. Rows D1
 to D10 come from the review of run T5's routed and extracted records, rows
 D11 to D13 from T8's, rows D14 to D20 from T8's and T9's, rows D21 and D22
-from the clock nets of T10 routed alone, and rows D23 and D24 from the same
-trials with the changed tree stage. Every fix below is in the plan, and
+from the clock nets of T10 routed alone, rows D23 and D24 from the same
+trials with the changed tree stage, and row D25 from T12's and T13's
+routing. Every fix below is in the plan, and
 the table names the test or run that covers each row. Bench runs are named by
 their ``+test`` option.
 
@@ -469,4 +470,21 @@ their ``+test`` option.
      - trials on T10's placement and T12's first pass (run record, section
        15); run T12: every clock net on its layers after the clock passes,
        then 2 nets above the leaves and 31 leaf nets moved off them by the
-       signal router's later passes; open
+       signal router's later passes; closed with row D25 where that run
+       passes
+   * - D25
+     - Every router pass rips up routed nets at its violations. In T12 the
+       signal router moved 2 nets above the leaves and 31 leaf nets off
+       their layers after the clock passes had left none. With the clock
+       wires fixed, leaf wires that had crossed signal pins on M2 while the
+       signals were held stalled the signal router at 125 violations, and
+       in T13 the leaf pass moved 43 nets above the leaves, which were not
+       yet fixed.
+     - moderate
+     - The nets above the leaves are encoded again with FIXED wires before
+       the leaf pass, and the leaf nets before the signals are routed,
+       since the router never rips up a fixed net. The leaf pass obstructs
+       M2 over the held signals' pins, and the repair after routing routes
+       the nets of any violation that the router left again.
+     - trial on T12's clock passes and run T13 (run record, section 16):
+       no leaf net off M2 to M5 through the signal router; run T14, open
