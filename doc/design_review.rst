@@ -487,4 +487,6 @@ their ``+test`` option.
        M2 over the held signals' pins, and the repair after routing routes
        the nets of any violation that the router left again.
      - trial on T12's clock passes and run T13 (run record, section 16):
-       no leaf net off M2 to M5 through the signal router; run T14, open
+       no leaf net off M2 to M5 through the signal router; run T14
+       (section 17): every clock net on its layers as first routed, final
+       database not yet checked

@@ -59,7 +59,13 @@ rips up a fixed net, and obstructed M2 over the signals' pins while the
 leaves were routed. No leaf net left M2 to M5 through the signal router,
 which ended with no violation, but the leaf pass had moved 43 nets above
 the leaves off M6 and M7 (122.3 um) before they were fixed (run record,
-section 16). Run T14 fixes those nets before the leaf pass (section 17).
+section 16). Run T14 (`make signoff` at `4ca9d2a` in T13's build folder)
+fixes those nets before the leaf pass, and its layout as first routed
+passes the clock layer check: every net above the leaves on M6 and M7 and
+every leaf net on M2 to M5 apart from pin access, with the signal router
+ending clean at +36.7 ps of setup and +7.4 ps of hold on the flow's
+extraction (section 17). T14's final database, sign-off and views have not
+been run yet.
 
 The RTL was frozen at commit `734d7e2` and changed once since, at `48d30cb`,
 to register a copy of the block cipher's round select beside each share
@@ -111,7 +117,7 @@ The exit criteria stand as follows.
 | Exit criterion | Release 1.0 (T8) | Release 1.2 (T11) | Met |
 |---|---|---|---|
 | 1. Sign-off at SS and FF with the derates and transition limits | transitions, IR drop on `VSS` and three DRC markers open | every check of the release run passes but `faults` (30 of 31), as on T10 (SIGNOFF PASS, 31 checks): setup +30.1 ps, hold +9.3 ps, no transition over 120 ps, drop 1.28%, no DRC marker | yes |
-| 2. Every clock net above the leaves on M6 and M7 apart from pin access | 86 nets off M6 and M7 for 172.8 um | 125 nets for 308.3 um (T12 as first routed: 2 nets for 3.7 um, and 31 leaf nets off M2 to M5; T13: 43 nets for 122.3 um, and no leaf net off M2 to M5) | no |
+| 2. Every clock net above the leaves on M6 and M7 apart from pin access | 86 nets off M6 and M7 for 172.8 um | 125 nets for 308.3 um (T12 as first routed: 2 nets for 3.7 um, and 31 leaf nets off M2 to M5; T13: 43 nets for 122.3 um, and no leaf net off M2 to M5; T14 as first routed: none, and no leaf net off M2 to M5) | no |
 | 3. Sustained workload within 5% of 40 cycles a block | 40.47 cycles | 40.47 cycles | yes |
 | 4. Views delivered from a run that meets 1 to 3 | views of T8, from a run that misses 1 and 2 | views of T11 in `handoff/`, from a run that misses 2; the release run fails on the one planted fault that criterion 2 keeps from being judged | no |
 
@@ -147,10 +153,12 @@ Open:
   clock net on its layers. On T13, with every clock wire fixed before the
   signals, no leaf net leaves M2 to M5, and 43 nets above the leaves,
   moved by the leaf pass before they were fixed, leave M6 and M7 for
-  122.3 um. Exit criterion 2 is not met. Five attempts, each aimed at a
-  named cause, have missed (runs T6, T7, T8, T12 and T13 in
-  `runs/README.rst`), and the row stands in `signoff/pending`. T14, with
-  the nets above the leaves fixed before the leaf pass, has not finished.
+  122.3 um. Five attempts, each aimed at a named cause, have missed (runs
+  T6, T7, T8, T12 and T13 in `runs/README.rst`). On T14, with the nets
+  above the leaves fixed before the leaf pass, the layout as first routed
+  passes the check, but the final database has not been built or checked,
+  so exit criterion 2 is not yet met and the row stands in
+  `signoff/pending`.
 - The planted fault of the clock layer check cannot be judged while that
   check fails on the clean layout, and the release run's `faults` check
   fails on it.
