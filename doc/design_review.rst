@@ -488,5 +488,5 @@ their ``+test`` option.
        the nets of any violation that the router left again.
      - trial on T12's clock passes and run T13 (run record, section 16):
        no leaf net off M2 to M5 through the signal router; run T14
-       (section 17): every clock net on its layers as first routed, final
-       database not yet checked
+       (section 17): every clock net on its layers as first routed; the
+       repair's router pass dropped the fixed wires, so open

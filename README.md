@@ -64,8 +64,9 @@ fixes those nets before the leaf pass, and its layout as first routed
 passes the clock layer check: every net above the leaves on M6 and M7 and
 every leaf net on M2 to M5 apart from pin access, with the signal router
 ending clean at +36.7 ps of setup and +7.4 ps of hold on the flow's
-extraction (section 17). T14's final database, sign-off and views have not
-been run yet.
+extraction (section 17). The router pass of the repair after routing then
+wrote the layout back without the fixed clock wires, and the routing stage
+stopped on unrouted nets, so T14 has no final database, sign-off or views.
 
 The RTL was frozen at commit `734d7e2` and changed once since, at `48d30cb`,
 to register a copy of the block cipher's round select beside each share
@@ -156,8 +157,9 @@ Open:
   122.3 um. Five attempts, each aimed at a named cause, have missed (runs
   T6, T7, T8, T12 and T13 in `runs/README.rst`). On T14, with the nets
   above the leaves fixed before the leaf pass, the layout as first routed
-  passes the check, but the final database has not been built or checked,
-  so exit criterion 2 is not yet met and the row stands in
+  passes the check, but the repair's router pass dropped the fixed clock
+  wires and the routing stage stopped, so no final database was built or
+  checked. Exit criterion 2 is not yet met and the row stands in
   `signoff/pending`.
 - The planted fault of the clock layer check cannot be judged while that
   check fails on the clean layout, and the release run's `faults` check
