@@ -197,7 +197,7 @@ do-global_route:
 		CHECKS=$(BUILD)/checks_global_route CHECK_PARASITICS=global_routing
 
 route: global_route
-	$(call run_stage,route,cat flow/route_guides.tcl flow/clock_route.tcl flow/route_post.tcl; $(LATE_SETTINGS),global_route,$(BUILD)/detail_route.odb)
+	$(call run_stage,route,cat flow/route_guides.tcl flow/fixed_wires.tcl flow/clock_route.tcl flow/route_post.tcl; $(LATE_SETTINGS),global_route,$(BUILD)/detail_route.odb)
 
 # The routing session's own database lost the router's patches to the
 # extraction of the repair after routing (route_post.tcl), so the layouts

@@ -216,6 +216,19 @@ utl::info FLW 932 "route_post: [expr {[llength $strays] / 2}] clock nets off the
 # Routing
 # ----------------------------------------------------------------------------
 
+# In T14 the router's second pass wrote the block back with no wire on any
+# of the 2,827 clock nets, whose fixed wires the first pass had kept. Each
+# clock net that is not routed again is saved here and encoded again from
+# its operations afterwards.
+source [file join [file dirname [info script]] fixed_wires.tcl]
+set clock_ops {}
+dict for {name item} [clock_tree_nets] {
+  set net [lindex $item 0]
+  if {![dict exists $touched $name] && [$net getWire] ne "NULL"} {
+    dict set clock_ops $name [wire_ops [$net getWire]]
+  }
+}
+
 if {[dict size $touched]} {
   # A router error here (such as DRT-1231, a pin without an access point)
   # leaves the layout unfinished. It is marked, and route_fix.tcl then takes
@@ -244,6 +257,21 @@ if {[dict size $touched]} {
     close $mark
     utl::warn FLW 933 "route_post: the repaired layout is not clean: $verdict"
     return
+  }
+  set restored 0
+  set moved 0
+  dict for {name ops} $clock_ops {
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL"} {
+      encode_wire $net $ops FIXED
+      incr restored
+    } elseif {[wire_geometry [wire_ops [$net getWire]]] ne [wire_geometry $ops]} {
+      incr moved
+    }
+  }
+  utl::info FLW 947 "route_post: [dict size $clock_ops] clock wires saved, $restored encoded again, $moved changed by the second pass"
+  if {$moved} {
+    utl::warn FLW 948 "route_post: the second pass changed $moved fixed clock wires"
   }
   global_connect
   orfs_write_db $repaired_db
