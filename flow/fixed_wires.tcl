@@ -14,8 +14,9 @@ proc wire_ops {wire} {
   set length [$wire length]
   for {set i 0} {$i < $length} {incr i} {
     set opcode [expr {[$wire getOpcode $i] & 0x1f}]
-    # mask colours, which the router writes as 0, are left out
-    if {$opcode in {12 16 17} && [$wire getData $i] != 0} {
+    # Mask colours, which the router writes as 0, are left out, and so are
+    # the properties (opcode 12) that extraction sets on each shape.
+    if {$opcode in {16 17} && [$wire getData $i] != 0} {
       error "fixed_wires: $name has opcode $opcode with value [$wire getData $i]"
     }
     if {$opcode == 14} {

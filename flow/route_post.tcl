@@ -18,6 +18,19 @@
 set block [ord::get_db_block]
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_drt.odb
 set repaired_db [file join $::env(RESULTS_DIR) 5_2_route_repaired.odb]
+
+# In T14 the router's second pass wrote the block back with no wire on any
+# of the 2,827 clock nets, whose fixed wires the first pass had kept. Every
+# clock wire is therefore read here, before extraction drops its patches,
+# and each one that the second pass leaves missing is encoded again.
+source [file join [file dirname [info script]] fixed_wires.tcl]
+set clock_ops {}
+dict for {name item} [clock_tree_nets] {
+  set net [lindex $item 0]
+  if {[$net getWire] ne "NULL"} {
+    dict set clock_ops $name [wire_ops [$net getWire]]
+  }
+}
 file delete $repaired_db
 set failed_mark [file join $::env(RESULTS_DIR) 5_2_route_eco_failed.txt]
 file delete $failed_mark
@@ -216,19 +229,6 @@ utl::info FLW 932 "route_post: [expr {[llength $strays] / 2}] clock nets off the
 # Routing
 # ----------------------------------------------------------------------------
 
-# In T14 the router's second pass wrote the block back with no wire on any
-# of the 2,827 clock nets, whose fixed wires the first pass had kept. Each
-# clock net that is not routed again is saved here and encoded again from
-# its operations afterwards.
-source [file join [file dirname [info script]] fixed_wires.tcl]
-set clock_ops {}
-dict for {name item} [clock_tree_nets] {
-  set net [lindex $item 0]
-  if {![dict exists $touched $name] && [$net getWire] ne "NULL"} {
-    dict set clock_ops $name [wire_ops [$net getWire]]
-  }
-}
-
 if {[dict size $touched]} {
   # A router error here (such as DRT-1231, a pin without an access point)
   # leaves the layout unfinished. It is marked, and route_fix.tcl then takes
@@ -262,6 +262,9 @@ if {[dict size $touched]} {
   set moved 0
   dict for {name ops} $clock_ops {
     set net [$block findNet $name]
+    if {[dict exists $touched $name]} {
+      continue
+    }
     if {[$net getWire] eq "NULL"} {
       encode_wire $net $ops FIXED
       incr restored
