@@ -146,11 +146,12 @@ A smaller RESEED written while a reseed is pending ends a longer interval at
 once.
 
 Open:
-- `make signoff` at this commit stops in the routing stage ("Design has
-  unrouted nets"), since the router pass of the repair after routing drops
-  the fixed clock wires (run T14). The last flow that built a final
-  database and passed sign-off's routing and timing checks is T12's, at
-  `770690a`.
+- The router pass of the repair after routing drops the fixed clock wires
+  (run T14), so the repair now reads every clock wire before its
+  extraction and encodes again each one that the pass leaves missing (run
+  record, sections 18 and 19). No `make signoff` of this flow has yet built
+  a final database. The last flow that did, and passed sign-off's routing
+  and timing checks, is T12's, at `770690a`.
 - Clock layers: on T11, as on T10, 125 nets above the last buffer level
   leave M6 and M7 for 308.3 um in all, and 12 leaf nets leave M2 to M5 for
   51.0 um. On T12, as first routed, 2 of 149 nets above the leaves leave M6
