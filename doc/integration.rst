@@ -189,7 +189,7 @@ so the top draws its M9 over a mirrored instance in the mirrored pattern,
 or joins that instance on M8 alone and keeps its M9 off it.
 
 Below the mesh, rails that end beside an SRAM are fed from one side only.
-T8's worst drop lay at such a rail end, 5.3 um past the last strap west of
+T8's worst drop lay at such a rail end, 5.1 um past the last strap west of
 the IV SRAM. T10's grid therefore adds an M5 strap pair just inside four
 such rail ends, east of the ``h0`` hash-subkey SRAM and west of the IV SRAM
 and of both key SRAMs. These pairs run the full height of the core, also
@@ -308,10 +308,10 @@ each is given in section 8 of the Aydin-GCM Interface Specification.
 
 After ``rst_n`` rises, the ingress, key-load and seed ports are ready
 within 8 ``clk`` cycles, and the seed port asks for eight words. The masks
-are ready at most 64 ``clk`` cycles after the eighth word is accepted, and
-no packet is processed before then, so the chip's entropy source must
-answer after every core reset. After ``ring_rst_n`` rises,
-``ring_in_ready`` rises within 8 ``ring_clk`` cycles. A ring reset drops
+are ready from the 20th ``clk`` edge after the edge that accepts the eighth
+word, and no packet is processed before then, so the chip's entropy source
+must answer after every core reset. After ``ring_rst_n`` rises,
+``ring_in_ready`` rises at the third rising edge of ``ring_clk``. A ring reset drops
 the frames that the node holds, so the ring's other nodes and its master
 must be reset with it.
 
