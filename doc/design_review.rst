@@ -14,8 +14,8 @@ specification), with figures from run T4's clock-tree stage at SS. Rows D1
 to D10 come from the review of run T5's routed and extracted records, rows
 D11 to D13 from T8's, rows D14 to D20 from T8's and T9's, rows D21 and D22
 from the clock nets of T10 routed alone, rows D23 and D24 from the same
-trials with the changed tree stage, and row D25 from T12's and T13's
-routing. Every fix below is in the plan, and
+trials with the changed tree stage, and row D25 from the routing of T12 to
+T16. Every fix below is in the plan, and
 the table names the test or run that covers each row. Bench runs are named by
 their ``+test`` option.
 
@@ -489,4 +489,6 @@ their ``+test`` option.
      - trial on T12's clock passes and run T13 (run record, section 16):
        no leaf net off M2 to M5 through the signal router; run T14
        (section 17): every clock net on its layers as first routed; the
-       repair's router pass dropped the fixed wires, so open
+       repair's router pass dropped the fixed wires, which the repair now
+       restores; run T16 (section 19): every clock net on its layers on
+       the final database, clock layer check passing
