@@ -77,8 +77,8 @@ set_case_analysis 0 [get_ports scan_enable]  ;# flops take D, clock gates follow
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-set core_clock [list -clock clk -reference_pin [get_pins {u_mask_gen/generator\[8\].u_generator/c_q\[13\]$_SDFF_PP0_/CLK}]]
-set ring_clock [list -clock ring_clk -reference_pin [get_pins {u_ring/frame_data\[24\]$_DFFE_PP_/CLK}]]
+set core_clock [list -clock clk -reference_pin [get_pins {u_mask_gen/generator\[5\].u_generator/b_q\[15\]$_SDFF_PP0_/CLK}]]
+set ring_clock [list -clock ring_clk -reference_pin [get_pins {u_ring/frame_header\[3\]$_DFFE_PP_/CLK}]]
 
 proc inputs_of {patterns} {
   set ports [get_ports $patterns -filter "direction == input"]

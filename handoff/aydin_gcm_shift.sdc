@@ -78,8 +78,8 @@ set_case_analysis 1 [get_ports scan_enable]  ;# flops take SI, clock gates open
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-set core_clock [list -clock clk -reference_pin [get_pins {u_context/iv_flow\[4\]$_DFFE_PP_/CLK}]]
-set ring_clock [list -clock ring_clk -reference_pin [get_pins {u_ring/out_second$_SDFFE_PP0P_/CLK}]]
+set core_clock [list -clock clk -reference_pin [get_pins {u_aes/rcon\[17\]$_SDFFE_PP0P_/CLK}]]
+set ring_clock [list -clock ring_clk -reference_pin [get_pins {u_ring_reset/core_stage2_n$_DFF_P_/CLK}]]
 
 proc inputs_of {patterns} {
   set ports [get_ports $patterns -filter "direction == input"]
