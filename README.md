@@ -20,8 +20,9 @@ signoff/aydin_gcm.toml --record` on T16 passed 28 checks and failed
 `rebuilt` only, because the committed hand-off views were still release
 1.2's, with setup +40.1 ps at SS, hold +8.1 ps at FF, 1.28% of static drop
 (estimate) and no DRC marker. Every own check passed apart from the model
-check, which compares the committed views with the layout and fails until
-T16's views are committed. The run record is section 19 of
+check, which compared the older committed views with the layout. With
+T16's views committed at `0df9738`, the model check passes at SS and FF
+(212 figures on 67 ports each, largest difference 0.0 ps). The run record is section 19 of
 `runs/README.rst`.
 
 **Release 1.2, run T11** (commit `ad27bc9`) is the last release. Its
@@ -62,11 +63,11 @@ T11's figures. Runs are described in `runs/README.rst`.
 | Static IR drop | <= 2% per rail | 1.27% VDD, 1.28% VSS (estimate, SRAM power as specified) | 1.27% VDD, 1.28% VSS (estimate) | yes |
 | Starting utilization | 52% | 52.11% on the fixed outline | 52.11% | yes |
 | Outline | 1.6:1, long edge south, at most 50,214 um2 | 283.500 x 177.120 um (1.601), 50,214 um2 | 283.500 x 177.120 um | yes |
-| South and north pins | 587 and 172, in interface order | 587 and 172, order checked in the floorplan, LEF, GDS, netlist and timing views | 587 and 172, order checked in the floorplan, LEF, GDS and netlist | yes |
+| South and north pins | 587 and 172, in interface order | 587 and 172, order checked in the floorplan, LEF, GDS, netlist and timing views | 587 and 172, order checked in the floorplan, LEF, GDS, netlist and timing views | yes |
 | Scan | 16 balanced chains | 16 chains of 1,053 or 1,054 flops, 2 lockup latches, flushed in 54 runs | 16 chains of 1,053 or 1,054 flops, 2 lockup latches, flushed | yes |
 | Share separation, single mask use | no fault | no fault on the final netlist (19,178 registers) | no fault on the final netlist | yes |
 | Routing and DRC | no violation | router 0, sign-off's routing check 0, deck 0 | router 0, sign-off's routing check and deck pass | yes |
-| Timing views against the block's own timing | within 2 ps | 0.0 ps at SS and FF on 68 and 67 ports | fails against the committed T11 views, until T16's are committed | no |
+| Timing views against the block's own timing | within 2 ps | 0.0 ps at SS and FF on 68 and 67 ports | 0.0 ps at SS and FF on 67 ports (212 figures each), T16's views at `0df9738` | yes |
 | Sustained 1 KB workload | <= 42 cycles a block | 40.47 | 40.47 | yes |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off's mutants check passes | yes |
 | Coverage | 90% of lines and of branches | 100% and 100% (three exclusions with written reasons) | sign-off's coverage check passes | yes |
@@ -87,7 +88,7 @@ The exit criteria stand as follows.
 | 1. Sign-off at SS and FF with the derates and transition limits | every check of the release run passes but `faults` (30 of 31): setup +30.1 ps, hold +9.3 ps, no transition over 120 ps, drop 1.28%, no DRC marker | 28 checks pass and `rebuilt` fails on the older committed views: setup +40.1 ps, hold +8.1 ps, no transition over 120 ps, drop 1.28%, no DRC marker | yes, apart from the views |
 | 2. Every clock net above the leaves on M6 and M7 apart from pin access | 125 nets for 308.3 um | every net above the leaves on M6 and M7 and every leaf net on M2 to M5, apart from pin access | yes |
 | 3. Sustained workload within 5% of 40 cycles a block | 40.47 cycles | 40.47 cycles | yes |
-| 4. Views delivered from a run that meets 1 to 3 | views of T11 in `handoff/`, from a run that misses 2 | T16's views are not yet committed | no |
+| 4. Views delivered from a run that meets 1 to 3 | views of T11 in `handoff/`, from a run that misses 2 | T16's views in `handoff/` at `0df9738`; the release run has not yet given its verdict | no |
 
 ## Status
 
@@ -113,11 +114,11 @@ A smaller RESEED written while a reseed is pending ends a longer interval at
 once.
 
 Open:
-- T16's hand-off views are not committed, so `handoff/` still holds
-  release 1.2's (T11's) views, and the model check and sign-off's
-  `rebuilt` check fail on T16 against them. No release run has been made
-  on T16, so release 1.3 has not been cut and the design is not signed
-  off.
+- T16's hand-off views were written by `make views VIEW_RUN=T16` and
+  committed in `handoff/` at `0df9738`, and on them the model check and
+  the pin check pass. The release run, `signoff run signoff/aydin_gcm.toml
+  --release` at `0df9738`, had not ended when these figures were written,
+  so release 1.3 has not been cut and the design is not signed off.
 - The planted fault of the clock layer check is judged only by the release
   run, which has not run on T16. On release 1.2 it could not be judged,
   since the check failed on the clean layout, and T16 is the first final
@@ -191,5 +192,5 @@ and Python 3.11 with its standard library.
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `tests/` | unit benches, scan and reset benches, test cases, fixtures and planted faults |
-| `handoff/` | the small hand-off views of release 1.2 (T11) |
+| `handoff/` | the small hand-off views of run T16 |
 | `runs/` | run table, records and the layout picture |
