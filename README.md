@@ -119,6 +119,8 @@ Open:
   the pin check pass. The release run, `signoff run signoff/aydin_gcm.toml
   --release` at `0df9738`, had not ended when these figures were written,
   so release 1.3 has not been cut and the design is not signed off.
+- The integration notes (`doc/integration.rst`) still quote the figures of
+  T10, release 1.1, and have not been brought to T16's.
 - The planted fault of the clock layer check is judged only by the release
   run, which has not run on T16. On release 1.2 it could not be judged,
   since the check failed on the clean layout, and T16 is the first final
