@@ -2,7 +2,25 @@
 Aydin-GCM Release Notes
 ==========================
 
-1 Release 1.2
+1 Release 1.3
+=============
+
+Release 1.3 of ``aydin_gcm`` is the layout of run T16. The run started
+from a clean checkout of commit ``d1b5648`` with an empty build folder and
+built every stage with ``make signoff`` on eight threads. ``make views
+VIEW_RUN=T16`` wrote the views, which were committed at ``0df9738``. The
+release run, ``signoff run signoff/aydin_gcm.toml --release`` at
+``0df9738``, ends SIGNOFF PASS with 30 checks passed. T16 is the
+first final layout on which the clock layer check passes: every clock net
+above the last buffer level routes on M6 and M7, and every leaf net on M2
+to M5, apart from pin access. Setup is +40.1 ps at SS and hold +8.1 ps at
+FF, skew 45.9 and 33.2 ps and insertion delay 314.0 and 210.8 ps at SS and
+FF, static drop 1.27% and 1.28% (estimate), and no DRC marker. The
+committed views match the block's own timing within 0.0 ps at SS and FF.
+The integration notes still quote T10's figures, and the open items of
+release 1.2 other than the clock layers and the planted faults stand.
+
+2 Release 1.2
 =============
 
 Release 1.2 of ``aydin_gcm`` is the layout of run T11. The run started
@@ -18,7 +36,7 @@ caught, the clock tree check's among them since its walk was corrected at
 ``f0787ff``. The clock layer check's cannot be judged while that check
 fails on the clean layout.
 
-2 Delivered Views
+3 Delivered Views
 =================
 
 The views below are written by ``make views`` from T11's final database.
@@ -45,7 +63,7 @@ The abstract is the same file as release 1.0's. The Aydin-GCM Integration
 Notes give the placement, supplies, clocks, resets, scan protocol, port
 budgets and margins from T10, which T11 equals.
 
-3 Exit Criteria
+4 Exit Criteria
 ===============
 
 The exit criteria of the requirements are judged on T11 in the table below.
@@ -70,7 +88,7 @@ the RTL and 24 of 24 on the two netlists, with 100% line and branch
 coverage and 28 of 30 mutants and 20 of 20 control mutants caught. Power on
 the sustained workload is 110.8 mW at TT (estimate).
 
-4 Open Items
+5 Open Items
 ============
 
 The open items of the release are given below. The first stands in
@@ -94,7 +112,7 @@ Item  Open                                        Figure and cause
                                                   built or checked at a top level.
 ====  ==========================================  ============================================================
 
-5 Release 1.1
+6 Release 1.1
 =============
 
 Release 1.1 is the layout of run T10, built from an empty build folder at
@@ -112,7 +130,7 @@ stand inside the rail ends beside the SRAMs (D14), the repair after global
 routing aims 35% under the transition limit (D13), and gates of 7 to 16
 registers are ``ICGx5`` (D15).
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 of ``aydin_gcm`` is the layout of run T8. The run started from
