@@ -337,7 +337,7 @@ IMAGE_DB ?= $(BUILD)/place.odb
 .PHONY: image
 image:
 	$(ORFS) run RUN_LOG_NAME_STEM=image RUN_SCRIPT=$(CURDIR)/flow/image.tcl \
-		IMAGE_DB=$(IMAGE_DB) IMAGE_FILE=$(basename $(IMAGE_DB)).png
+		IMAGE_DB=$(abspath $(IMAGE_DB)) IMAGE_FILE=$(abspath $(basename $(IMAGE_DB))).png
 
 # ----------------------------------------------------------------------------
 # CI flow and checks

@@ -9,7 +9,7 @@ in OpenROAD-flow-scripts on ASAP7 at 909 ps (1.1 GHz) at SS, 0.63 V, 100 C,
 with the grade's aging derates. `LANES` = 4 masked S-box lanes give 40 cycles
 a block, or 3.5 Gb/s.
 
-![Routed layout, run T12](runs/final_layout.png)
+![Routed layout, run T16](runs/final_layout.png)
 
 **Release 1.3, run T16.** The release run, `signoff run signoff/aydin_gcm.toml --release` at `0df9738`, where T16's views are committed, ends **SIGNOFF PASS** with 30 checks passed and every planted fault caught, so release 1.3 is signed off. The release notes are in `doc/release_notes.rst`. Run T16, commit `d1b5648`: T16 built the design from a clean checkout
 with an empty build folder, by `make signoff` on eight threads. Its final
@@ -161,7 +161,8 @@ views (`check-pins`). It fails where any of them fails.
 `make views VIEW_RUN=NAME` writes the hand-off views of run NAME into
 `build/views/`, and `make handoff` copies the small ones into `handoff/`.
 `make clock-histogram` writes the registers' clock arrivals at SS on the
-final database, as in `runs/t10_clock_arrivals.txt`. `make area-table` gives
+final database, as in `runs/t16_clock_arrivals.txt`, and `make image
+IMAGE_DB=build/final.odb` draws the layout picture. `make area-table` gives
 the cells, flops and area of each unit of
 `build/synth.v` (or of `AREA_NETLIST`) for the specification's section 2.
 Every stage keeps its database in `build/` and runs again only when the
