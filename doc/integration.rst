@@ -13,32 +13,24 @@ views are written by ``make views`` into ``build/views/`` from the final
 database of a run. The small views are committed in ``handoff/``, and the
 GDS, netlist and parasitics are named there by their checksums.
 
-The figures in these notes are those of run T10, release 1.1. T10 ran
-``make signoff`` from an empty build folder, with synthesis to global
-routing at commit ``e156df5`` and routing and the later stages at
-``e2b60e5``, whose inputs to the earlier stages are the same. Its views
-were written at ``e2b60e5`` by ``make views VIEW_RUN=T10`` and committed
-in ``handoff/`` at ``a8248e0``. Unlike T8, T10's layout keeps the repair after routing,
-which added or changed 28 cells and routed 56 nets again.
+The figures in these notes are those of run T16, release 1.3. T16 ran
+``make signoff`` on eight threads from a clean checkout of ``d1b5648`` with
+an empty build folder. Its views were written by ``make views
+VIEW_RUN=T16`` and committed in ``handoff/`` at ``0df9738``. The repair
+after routing changed 13 cells and routed 27 nets again, and the 2,827
+clock wires saved before its router pass were written back unchanged, so
+every clock net keeps its layers.
 
-``signoff run signoff/aydin_gcm.toml`` on T10 at ``a8248e0`` ends SIGNOFF
-PASS with 31 checks passed.
-
-Release 1.2 is run T11, which ran ``make signoff`` from a clean checkout of
-``4decf61`` with an empty build folder and gave T10's layout again. Its
-abstract, timing views, constraints and netlist equal T10's, and its GDS
-equals T10's in every shape, so every T10 figure below is also T11's. The
-views were committed in ``handoff/`` at ``ad27bc9``. The release run at that
-commit ends SIGNOFF FAIL on one planted fault, the clock layer check's,
-which cannot be judged while that check misses (release notes, section 1),
-so release 1.2 is not signed off.
+The release run, ``signoff run signoff/aydin_gcm.toml --release`` at
+``0df9738``, ends SIGNOFF PASS with 30 checks passed, and every planted
+fault of the project's own checks is caught (release notes, section 1).
 
 Every figure below names its run, and those that rest on the SRAMs'
-typical-only timing or on the specified SRAM power are estimates. T10's
-abstract is byte for byte the file of T5 and T8, so its outline, pins and
-supply pins are theirs. They were measured again on T10's abstract for
-these notes. Inside the block, T10's grid differs from T8's by four M5
-strap pairs beside SRAMs (section 4.1).
+typical-only timing or on the specified SRAM power are estimates. T16's
+abstract is byte for byte the file of every run since T5, so its outline,
+pins and supply pins are theirs. They were measured on T16's abstract for
+these notes. Inside the block the grid has four M5 strap pairs beside
+SRAMs that T5 and T8 did not have (section 4.1).
 
 2 Views
 =======
@@ -79,10 +71,10 @@ table keeps the writer's rise with load around that figure, scaled by the
 corner's cell derate. The clock-tree latency arcs and the output
 transitions stay as the writer gives them, without derates.
 
-The project's model check compares T10's committed views with OpenSTA's
-timing of T10's final database at their corners. At SS it compares 214
-figures on 68 ports, and at FF 214 figures on 67 ports, and the largest
-difference is 0.0 ps at both against an allowance of 2.0 ps. Its pin check
+The project's model check compares T16's committed views with OpenSTA's
+timing of T16's final database at their corners. It compares 212 figures
+on 67 ports at SS and the same at FF, and the largest difference is 0.0 ps
+at both against an allowance of 2.0 ps. Its pin check
 finds the same 759 signal pins and 2 supply pins in the abstract, the GDS,
 the netlist and both timing views, with the 587 south pins in the order of
 ``south_pin_order.txt``.
@@ -100,11 +92,11 @@ derate at both corners, and every figure that rests on it is an estimate.
 3.1 Outline and Orientation
 ---------------------------
 
-The outline is 283.500 by 177.120 um (T10, as in T5 and T8), with the long
-edge to the south. The abstract obstructs M1 to M7 over the whole outline,
-so the top routes no signal across the block. It reaches the signal pins
-at the south and north edges, and the supply pins on M8 and M9 (section
-4.1), whose straps it must keep clear of.
+The outline is 283.500 by 177.120 um (T16, as in every run since T5),
+with the long edge to the south. The abstract obstructs M1 to M7 over the
+whole outline, so the top routes no signal across the block. It reaches
+the signal pins at the south and north edges, and the supply pins on M8
+and M9 (section 4.1), whose straps it must keep clear of.
 
 The neighbour that drives the ingress port and reads the egress port abuts
 the south edge, so every instance is placed with its south edge toward its
@@ -119,12 +111,11 @@ level.
 3.2 South Edge and Abutment
 ---------------------------
 
-On T10's abstract the south pins are on M5, each 0.024 um wide and
+On T16's abstract the south pins are on M5, each 0.024 um wide and
 0.240 um deep from the edge, at a pitch of 0.288 um (six M5 tracks). In R0
 they run in the order of ``south_pin_order.txt``: ingress, key load and
-egress from west to east, each bus from bit 0 upward. The spans of T10,
-the same as T5's and T8's, are given below, measured from the instance's
-west edge.
+egress from west to east, each bus from bit 0 upward. The spans of T16
+are given below, measured from the instance's west edge.
 
 ==========  ====  ====================  ====================
 Interface   Pins  R0 (um)               MY (um)
@@ -170,8 +161,8 @@ Signals use M1 to M7 inside the block. M8 and M9 carry only the block's
 power mesh (``VDD`` and ``VSS``), whose straps are the block's supply pins
 and run from edge to edge. The straps are 1.600 um wide at a pitch of
 21.600 um, with the ``VSS`` strap of each pair 3.200 um before its ``VDD``
-strap. The positions of T10, the same as T5's and T8's, are given below,
-from the instance's west and south edges.
+strap. The positions of T16 are given below, from the instance's west and
+south edges.
 
 =====  ==========  =====  ==================================  ==================================
 Layer  Direction   Pairs  VSS strap starts (um)               VDD strap starts (um)
@@ -190,8 +181,8 @@ or joins that instance on M8 alone and keeps its M9 off it.
 
 Below the mesh, rails that end beside an SRAM are fed from one side only.
 T8's worst drop lay at such a rail end, 5.1 um past the last strap west of
-the IV SRAM. T10's grid therefore adds an M5 strap pair just inside four
-such rail ends, east of the ``h0`` hash-subkey SRAM and west of the IV SRAM
+the IV SRAM. The grid therefore has, from T10 on, an M5 strap pair just
+inside four such rail ends, east of the ``h0`` hash-subkey SRAM and west of the IV SRAM
 and of both key SRAMs. These pairs run the full height of the core, also
 below the SRAMs, where they are not needed (section 9). They lie under the
 abstract's obstruction, so the top sees no change.
@@ -203,16 +194,16 @@ Sign-off reads the block's static IR drop with the supply ideal at the 39
 M9 pin shapes of each net, and with each instance at its power from the
 sign-off power run of section 4.3, which includes the SRAM powers of the
 specification (3.5 mW for each 256x128 and 2 mW for each 256x64 SRAM, an
-estimate). The locked limit is 2% per rail. T10 gives the figures below.
+estimate). The locked limit is 2% per rail. T16 gives the figures below.
 
 =====  ============  =========================  =========================================
-Rail   Drop (T10)    Limit                      Worst point
+Rail   Drop (T16)    Limit                      Worst point
 =====  ============  =========================  =========================================
 VDD    1.27%         2%                         clkbuf_4_15_0_clk_trunk (230.8, 115.8)
 VSS    1.28%         2%                         u_egress/u_buffer_high/u_macro (270.8, 68.2)
 =====  ============  =========================  =========================================
 
-The report gives these as 8.92 mV and 8.99 mV, against a supply of 0.7 V.
+The report gives these as 8.92 mV and 8.98 mV, against a supply of 0.7 V.
 Both rails are within the limit. The worst point on ``VSS`` lies at an
 egress buffer SRAM, whose power is the specified estimate.
 
@@ -221,36 +212,36 @@ the top's drop from the supply to the block's pins adds to the block's own.
 The block's locked limit gives the block the whole 2%, so no share for the
 top is set yet. If the 2% holds from the supply to the cells, the top's
 share from the supply to the M8 and M9 pins is 2% of 0.7 V (14.0 mV) less
-the block's own drop. On T10 that leaves 5.08 mV (0.73%) on ``VDD`` and
-5.01 mV (0.72%) on ``VSS``. These rest on the estimated SRAM power, and no
+the block's own drop. On T16 that leaves 5.08 mV (0.73%) on ``VDD`` and
+5.02 mV (0.72%) on ``VSS``. These rest on the estimated SRAM power, and no
 drop has been measured at a top. The split is an open item (section 9). A
 smaller share for the block needs a new block grid and a new sign-off run.
 
 4.3 Power on the Workload
 -------------------------
 
-Sign-off's power on T10 is taken on the bench's sustained 1 KB workload
+Sign-off's power on T16 is taken on the bench's sustained 1 KB workload
 (``test=workload``, 41,722.7 ns with ``clk`` at 909 ps and ``ring_clk`` at
 5 ns), in func at TT, with the activity of every pin annotated. The figures
 are given below.
 
 ===========================================  ==========
-Part (T10, TT, workload)                     Power
+Part (T16, TT, workload)                     Power
 ===========================================  ==========
-clock tree                                   17.7 mW
+clock tree                                   19.1 mW
 sequential cells                             14.7 mW
 combinational cells                          25.1 mW
 SRAMs, from their Liberty                    27.8 mW
 SRAMs, as specified (added by sign-off)      25.5 mW
-total                                        110.8 mW
+total                                        112.2 mW
 leakage, included above                      1.4 mW
 ===========================================  ==========
 
 The total counts the SRAMs twice, once from their Liberty (about 3.09 mW
 each) and once at the specified 25.5 mW for the nine, so it is the upper
-figure and 85.3 mW is the lower. The activity comes from a simulation
+figure and 86.7 mW is the lower. The activity comes from a simulation
 without cell delays, so glitch power is left out, and the SRAM figures are
-estimates. The workload takes 4,624 nJ on T10. Two instances at this
+estimates. The workload takes 4,682 nJ on T16. Two instances at this
 activity take twice the figure.
 
 5 Clocks and Resets
@@ -263,7 +254,7 @@ The block has the two clocks below. They are asynchronous to each other in
 func, and both run at 10 ns in shift mode.
 
 ==============  ==========  ============  ==========================  ===================
-Clock           func        shift         Pin (R0, T10, west edge)    Registers
+Clock           func        shift         Pin (R0, T16, west edge)    Registers
 ==============  ==========  ============  ==========================  ===================
 ``clk``         909 ps      10 ns         141.744 um, north           all but the ring
 ``ring_clk``    5.0 ns      10 ns         259.488 um, north           ring node
@@ -272,32 +263,36 @@ Clock           func        shift         Pin (R0, T10, west edge)    Registers
 Each clock pin drives one strong buffer beside the pin. The port budgets
 count from the mean clock arrival at the block's registers, so a neighbour
 that meets the budgets at the pin needs no knowledge of the tree. The
-clock arrivals of T10 are given below. Sign-off's figure is the mean
-arrival at the registers, and the insertion delay and skew are the
-project's own clock check on the extracted layout.
+clock arrivals of T16 are given below. Sign-off's figure is the mean
+arrival at the registers that the budgets count from, taken between the
+early and the late arrival, so it lies below the late arrivals of the
+project's own clock check. The insertion delay and skew are that check's,
+on the extracted layout.
 
 =============================  ==========  ==========  ==========
-Figure (T10, func)             SS          TT          FF
+Figure (T16, func)             SS          TT          FF
 =============================  ==========  ==========  ==========
-``clk`` mean arrival           271.9 ps    212.8 ps    181.7 ps
-``clk`` insertion delay        312.1 ps                210.4 ps
-``clk`` skew                   38.6 ps                 28.5 ps
-``ring_clk`` mean arrival      181.2 ps    141.5 ps    120.5 ps
-``ring_clk`` insertion delay   205.2 ps                137.7 ps
-``ring_clk`` skew              27.0 ps                 20.2 ps
+``clk`` mean arrival           272.5 ps    213.1 ps    182.0 ps
+``clk`` insertion delay        314.0 ps                210.8 ps
+``clk`` skew                   45.9 ps                 33.2 ps
+``ring_clk`` mean arrival      181.1 ps    141.1 ps    119.9 ps
+``ring_clk`` insertion delay   206.2 ps                135.6 ps
+``ring_clk`` skew              26.5 ps                 17.3 ps
 =============================  ==========  ==========  ==========
 
-At SS the 16,580 ``clk`` registers of T10 are clocked from 273.4 to
-312.1 ps, and the 288 ``ring_clk`` registers from 178.3 to 205.2 ps. Every
-clock target is met on T10. The project's clock check reads a clock slew
-of at most 48.5 ps at SS and 38.7 ps at FF on every pin of the tree, in
-both modes, and sign-off reads at most 38.8 ps at TT.
+At SS the 16,580 ``clk`` registers of T16 are clocked from 268.0 to
+314.0 ps, and the 288 ``ring_clk`` registers from 179.8 to 206.2 ps
+(``runs/t16_clock_arrivals.txt``). Every clock target is met on T16. The
+project's clock check reads a clock slew of at most 44.4 ps at SS and
+33.3 ps at FF on every pin of the tree, in both modes, and sign-off reads
+at most 35.0 ps at TT. Every clock net above the last buffer level routes
+on M6 and M7, and every leaf net on M2 to M5, apart from pin access.
 
 5.2 Resets and Release
 ----------------------
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low, with their
-pins at 141.456 um and 259.200 um on the north edge (R0, T10). Each is
+pins at 141.456 um and 259.200 um on the north edge (R0, T16). Each is
 asserted at once into the port handshake flops and released through
 two-flop synchronizers in its own domain, so the top needs no timing for
 the release. Each reset must be held low for at least 16 ``clk`` cycles and at
@@ -315,7 +310,7 @@ must answer after every core reset. After ``ring_rst_n`` rises,
 the frames that the node holds, so the ring's other nodes and its master
 must be reset with it.
 
-The project's four-state reset simulation of T10's final netlist found
+The project's four-state reset simulation of T16's final netlist found
 each of the nine outputs that it checks known for 400 ``clk`` cycles after
 release (9 passed, 0 failed). These are ``s_axis_tready``,
 ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``, ``m_axis_tkeep``,
@@ -337,7 +332,7 @@ effect, and both must be applied after shift before func.
 Shift mode is ``scan_mode`` and ``scan_enable`` high, with both clocks at
 100 MHz. Chain i runs from ``scan_in[i]`` to ``scan_out[i]`` and shifts one
 flop at every rising clock edge. Every clock gate passes the clock, and
-both resets are held inactive. The chains of T10 (``scan_chains.txt`` of
+both resets are held inactive. The chains of T16 (``scan_chains.txt`` of
 the run) are given below.
 
 ==========  ======  =====================  ==========================================
@@ -349,8 +344,8 @@ Chains      Flops   ``scan_out``           Lockup latches
 12 to 15    1,053   inverted               none
 ==========  ======  =====================  ==========================================
 
-The 16 chains of T10 hold 16,852 flops, and the project's scan check on
-T10's final database found them with their 2 lockup latches. Chain 11
+The 16 chains of T16 hold 16,852 flops, and the project's scan check on
+T16's final database found them with their 2 lockup latches. Chain 11
 passes from ``clk`` into the 281 ``ring_clk`` flops of the ring node at its
 positions 1 to 281, through a lockup latch on ``clk``
 (``scan_lockup_11_1``), and back through one on ``ring_clk``
@@ -359,10 +354,10 @@ the eight flops of the two reset synchronizers and the six port handshake
 flops with asynchronous clear, for which the kit has no scan flop.
 
 In shift the constraints give every data and scan port 2.0 ns of input and
-output delay against its clock. Sign-off on T10 gives +343.8 ps of setup
-slack at SS and +9.3 ps of hold slack at FF in shift, and 7.31 ns of slack
+output delay against its clock. Sign-off on T16 gives +335.5 ps of setup
+slack at SS and +8.1 ps of hold slack at FF in shift, and 7.25 ns of slack
 from the last flop to ``scan_out`` at SS. The project's scan flush
-simulation on T10's final netlist passed every chain in length, order and
+simulation on T16's final netlist passed every chain in length, order and
 inversion, with ``ring_clk`` at 0, 2 and -2 ns from ``clk`` (54 passed,
 0 failed). Capture is not a specified mode. The data ports carry no
 transfers in shift, and the SRAM contents are undefined afterwards.
@@ -378,7 +373,7 @@ is transparent while its launching clock is low, so the bit it passes
 changes half a period after the launching edge, and the capturing flop on
 the other clock has about 5 ns of hold margin whatever the two trees'
 latencies. The one exception is hold across the clocks into the D pins of
-scan flops, which are not captured while ``scan_enable`` is high. On T10
+scan flops, which are not captured while ``scan_enable`` is high. On T16
 the scan flush simulation also passed with ``ring_clk`` 2 ns before and
 after ``clk``, but only the in-phase clocks are timed.
 
@@ -411,89 +406,82 @@ difference from its own share.
 
 The block's own constraints take the mean clock arrival from the sign-off
 tool (``at_mean_arrival``). The hand-off SDCs name instead, with a
-``-clock`` and ``-reference_pin`` pair, the register that it chose on T10
+``-clock`` and ``-reference_pin`` pair, the register that it chose on T16
 (section 2), so a top-level flow reads them without that tool. Port
 registers are to be clocked within 30 ps of the mean. Sign-off's port check
-allows 45.5 ps, and on T10 every ``clk`` port register lies within 20.8 ps
-of the mean at SS, 16.7 ps at TT and 14.6 ps at FF.
+allows 45.5 ps, and on T16 every ``clk`` port register lies within 20.4 ps
+of the mean at SS, 16.2 ps at TT and 14.0 ps at FF.
 
 8 Timing Margins
 ================
 
 The block is timed with 30 ps of setup and 10 ps of hold uncertainty, 5%
 OCV, the grade's aging derates (+4% late at SS, -4% early at FF) and the
-10% derate on the SRAMs' typical view. The worst slacks of T10 under these
+10% derate on the SRAMs' typical view. The worst slacks of T16 under these
 are given below, from sign-off on extracted parasitics.
 
 =======================  ==========  ==========  ==========
-Check (T10)              SS          TT          FF
+Check (T16)              SS          TT          FF
 =======================  ==========  ==========  ==========
-setup, func              +30.1 ps    +214.6 ps   +285.4 ps
-hold, func               +36.0 ps    +20.5 ps    +9.3 ps
-output hold, func        +82.5 ps    +53.9 ps    +35.3 ps
-removal, func            +52.9 ps    +30.7 ps    +16.7 ps
-setup, shift             +343.8 ps   +377.7 ps   +394.9 ps
-hold, shift              +36.0 ps    +20.5 ps    +9.3 ps
+setup, func              +40.1 ps    +209.8 ps   +279.4 ps
+hold, func               +35.4 ps    +20.3 ps    +8.1 ps
+output hold, func        +81.9 ps    +53.4 ps    +34.5 ps
+removal, func            +50.1 ps    +29.0 ps    +15.4 ps
+setup, shift             +335.5 ps   +372.2 ps   +389.8 ps
+hold, shift              +35.4 ps    +20.3 ps    +8.1 ps
 =======================  ==========  ==========  ==========
 
 The worst setup path at SS runs from the key schedule's round-select copy
-for share 0 (``u_aes/u_key_schedule/u_key_select0/select[0]``) to a state
-register of the block cipher's share 0
-(``u_aes/u_share0/bank[0].entry[14].state[6]``). The worst hold path at SS
-and FF is a scan hop between two of the sequencer's egress write-data
-registers, from ``u_sequencer/eg_wr_data[41]`` to the scan input of
-``u_sequencer/eg_wr_data[11]``, in both modes.
+for share 2 (``u_aes/u_key_schedule/u_key_select2/select[2]``) to a state
+register of the block cipher's share 2
+(``u_aes/u_share2/bank[3].entry[11].state[0]``). The worst hold path at FF
+runs from the sequencer's egress write-data register
+``u_sequencer/eg_wr_data[41]`` to the write-data pin of the low egress
+buffer SRAM (``u_egress/u_buffer_low/u_macro``), whose timing is typical
+only, so this figure is an estimate. At SS and TT the worst hold path is
+the core reset synchronizer's first to second stage. Each is the same in
+both modes.
 
 Flat timing at a top level is expected to read hold inside a block 4 to
 6 ps worse than the block timed alone, so the block aims at +5 ps of hold
-slack at FF. T10 keeps +9.3 ps at FF in both modes. A flat run at the top
-therefore keeps at least 3.3 ps of hold inside the block (9.3 ps less
-6 ps) if the loss stays within 6 ps, and 5.3 ps if it is 4 ps. The block
-keeps +30.1 ps of setup at SS.
+slack at FF. T16 keeps +8.1 ps at FF in both modes. A flat run at the top
+therefore keeps at least 2.1 ps of hold inside the block (8.1 ps less
+6 ps) if the loss stays within 6 ps, and 4.1 ps if it is 4 ps. The block
+keeps +40.1 ps of setup at SS.
 
 9 Open Items
 ============
 
-The items below are open at T10, release 1.1. Item 1 stands in the
-block's pending list, and the rest are open for integration. On T10, setup
-and hold are met in both modes at SS, TT and FF, every clock target is
-met, and the ``clk`` port registers lie within 20.8 ps of the mean clock
-arrival. T10 closes three items that were open at T8. No data pin is over
-120 ps (the worst is 108.5 ps at SS, on a clock gate's enable pin), the
-static drop is 1.27% on ``VDD`` and 1.28% on ``VSS``, and the DRC deck
-finds no marker beyond the rules that stock blocks also break, in the 105
-of the die's 522 windows that it ran on.
+The items below are open at T16, release 1.3. None stands in the block's
+pending list, and each is open for integration. On T16, setup and hold are
+met in both modes at SS, TT and FF, every clock target is met, and the
+``clk`` port registers lie within 20.4 ps of the mean clock arrival. No
+data pin is over 120 ps (the worst is 99.4 ps at SS, on an inverter's input
+in the block cipher), the static drop is 1.27% on ``VDD`` and 1.28% on
+``VSS``, and the DRC deck finds no marker beyond the rules that stock
+blocks also break, in the 105 of the die's 522 windows that it ran on.
+T16 closes two items that were open at release 1.2. Every clock net now
+keeps its layers (section 5.1), and the release run catches every planted
+fault of the project's own checks, the clock layer check's included.
 
 ====  ==========================================  ============================================================
-Item  Open at T10                                 Figure and effect at the top
+Item  Open at T16                                 Figure and effect at the top
 ====  ==========================================  ============================================================
-1     clock layers                                125 nets above the last buffer level leave M6 and M7 for
-                                                  308.3 um in all (at most 8.6 um on one net), and 12 leaf
-                                                  nets leave M2 to M5 for 51.0 um. The layer rule of the
-                                                  requirements is missed after three attempts (T6 to T8).
-                                                  The routes lie under the abstract's obstruction, and the
-                                                  views are timed with them.
-2     mutants                                     sign-off catches 28 of its 30 mutants on T10, and the two
+1     mutants                                     sign-off catches 28 of its 30 mutants on T16, and the two
                                                   survivors reach no port. The mask generator's is caught by
                                                   its unit bench. The ring reset's first port stage left
                                                   unreset is hidden by the ring node's internal reset for
                                                   every reset that spans a ring clock edge.
-3     timing views                                the clock-tree latency arcs and output transitions carry no
+2     timing views                                the clock-tree latency arcs and output transitions carry no
                                                   derate, and each output table is timed at 4 fF only
                                                   (section 2). Away from 4 fF, and for the latency and the
                                                   transitions, the top reads the writer's figures, not
                                                   figures timed again with the derates.
-4     IR-drop share between the levels            no share for the top is set, and none is measured at a
-                                                  top. T10 leaves 0.73% on ``VDD`` and 0.72% on ``VSS``
+3     IR-drop share between the levels            no share for the top is set, and none is measured at a
+                                                  top. T16 leaves 0.73% on ``VDD`` and 0.72% on ``VSS``
                                                   (section 4.2).
-5     mirrored instance                           not built or checked at a top level (sections 3.3 and 4.1).
-6     strap pairs at the SRAMs' rail ends         the four M5 pairs run the full core height, also below the
+4     mirrored instance                           not built or checked at a top level (sections 3.3 and 4.1).
+5     strap pairs at the SRAMs' rail ends         the four M5 pairs run the full core height, also below the
                                                   SRAMs (section 4.1). They lie under the abstract's
                                                   obstruction.
-7     planted faults of the release run           the clock layer check's cannot be judged while the check
-                                                  fails on the clean layout, and the clock tree check passed
-                                                  with a delay cell planted at the root, since it stopped
-                                                  at such a cell (changed since). The release run's faults
-                                                  check fails on both. Neither touches the delivered
-                                                  layout.
 ====  ==========================================  ============================================================

@@ -114,8 +114,6 @@ A smaller RESEED written while a reseed is pending ends a longer interval at
 once.
 
 Open:
-- The integration notes (`doc/integration.rst`) still quote the figures of
-  T10, release 1.1, and have not been brought to T16's.
 - The repair after global routing takes most of the 4,395 s global-routing
   stage (T16), since it routes each buffered net again.
 - The strap pairs at the SRAMs' rail ends run the full height of the core,
