@@ -74,9 +74,9 @@ transitions stay as the writer gives them, without derates.
 The project's model check compares T16's committed views with OpenSTA's
 timing of T16's final database at their corners. It compares 212 figures
 on 67 ports at SS and the same at FF, and the largest difference is 0.0 ps
-at both against an allowance of 2.0 ps. Its pin check
-finds the same 759 signal pins and 2 supply pins in the abstract, the GDS,
-the netlist and both timing views, with the 587 south pins in the order of
+at both against an allowance of 2.0 ps. Its pin check finds the same 759
+signal pins and 2 supply pins in the abstract, the GDS, the netlist and
+both timing views, with the 587 south pins in the order of
 ``south_pin_order.txt``.
 
 The two SDCs count each port budget from one named register, the one
@@ -182,10 +182,10 @@ or joins that instance on M8 alone and keeps its M9 off it.
 Below the mesh, rails that end beside an SRAM are fed from one side only.
 T8's worst drop lay at such a rail end, 5.1 um past the last strap west of
 the IV SRAM. The grid therefore has, from T10 on, an M5 strap pair just
-inside four such rail ends, east of the ``h0`` hash-subkey SRAM and west of the IV SRAM
-and of both key SRAMs. These pairs run the full height of the core, also
-below the SRAMs, where they are not needed (section 9). They lie under the
-abstract's obstruction, so the top sees no change.
+inside four such rail ends, east of the ``h0`` hash-subkey SRAM and west
+of the IV SRAM and of both key SRAMs. These pairs run the full height of
+the core, also below the SRAMs, where they are not needed (section 9).
+They lie under the abstract's obstruction, so the top sees no change.
 
 4.2 IR Drop and Its Share
 -------------------------
@@ -295,9 +295,9 @@ on M6 and M7, and every leaf net on M2 to M5, apart from pin access.
 pins at 141.456 um and 259.200 um on the north edge (R0, T16). Each is
 asserted at once into the port handshake flops and released through
 two-flop synchronizers in its own domain, so the top needs no timing for
-the release. Each reset must be held low for at least 16 ``clk`` cycles and at
-least 4 ``ring_clk`` cycles with both clocks running, which is 20 ns at the
-nominal clocks. The two resets may be asserted and released in any order,
+the release. Each reset must be held low for at least 16 ``clk`` cycles
+and at least 4 ``ring_clk`` cycles with both clocks running, which is
+20 ns at the nominal clocks. The two resets may be asserted and released in any order,
 alone or together, and both must be asserted at power-up. The effect of
 each is given in section 8 of the Aydin-GCM Interface Specification.
 
