@@ -41,16 +41,11 @@ source $::env(LAYER_PARASITICS_FILE)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef [file join $views $design.spef]
-if {$corner eq "slow" && $mode eq "func"} {
-  write_spef $spef
-} else {
+if {$corner ne "slow" || $mode ne "func"} {
   set spef [file join $views ${design}_$corner.spef.tmp]
-  write_spef $spef
 }
+write_spef $spef
 read_spef -corner $corner $spef
-if {[string match *.tmp $spef]} {
-  file delete $spef
-}
 
 # ----------------------------------------------------------------------------
 # Constraints without drivers
@@ -95,21 +90,26 @@ if {$mode eq "func"} {
 # ----------------------------------------------------------------------------
 
 # write_timing_model sets the SDC's derates aside while it times the block,
-# so its figures carry none. Each setup, hold and clock-to-output figure is
-# timed again here with the corner's derates and no uncertainty, and written
-# over the model writer's. The SS view's outputs take the latest arrival,
-# with the late derates, and the FF view's the earliest, with the early ones.
+# so its figures carry none. Each setup, hold, clock tree and clock to output
+# figure is timed again here with the corner's derates and no uncertainty,
+# and written over the model writer's. The SS view's outputs take the latest
+# arrival, with the late derates, and the FF view's the earliest, with the
+# early ones.
 if {$mode eq "func"} {
   set lines [split [read_text $liberty] "\n"]
   set figures {}
   set clocks  {}
   set type ""
+  set sense ""
   set table ""
   set number 0
   foreach line $lines {
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> port]} {
       set type ""
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+      set sense ""
     } elseif {[regexp {related_pin\s*:\s*"([^"]+)"} $line -> related]} {
+    } elseif {[regexp {timing_sense\s*:\s*(\w+)} $line -> sense]} {
     } elseif {[regexp {timing_type\s*:\s*(\w+)} $line -> type]} {
     } elseif {[regexp {^\s*(?:cell_|)(rise|fall)(?:_constraint|)\(} $line -> edge]} {
       set table $edge
@@ -117,31 +117,22 @@ if {$mode eq "func"} {
       set table ""
     } elseif {[regexp {^\s*index_1\("([^"]*)"\)} $line -> text]} {
       set loads [regexp -all -inline {[-+0-9.eE]+} $text]
-    } elseif {$table ne "" && [string match "*values(*" $line] \
-                && $type in {setup_rising hold_rising rising_edge}} {
-      lappend figures [list $number $port $type $table [expr {$type eq "rising_edge" ? $loads : {}}]]
-      dict set clocks $port $related
+    } elseif {$table ne "" && [string match "*values(*" $line]} {
+      if {$type in {setup_rising hold_rising rising_edge}} {
+        lappend figures [list $number $port $type $table [expr {$type eq "rising_edge" ? $loads : {}}]]
+        dict set clocks $port $related
+      } elseif {$type in {min_clock_tree_path max_clock_tree_path}} {
+        if {$sense ne "positive_unate"} {
+          error "views: $sense $type arc at $port, only positive unate clock trees are timed"
+        }
+        lappend figures [list $number $port $type $table {}]
+      }
       set table ""
     }
     incr number
   }
 
-  set reference_load 4.0
-  regexp {set grade_derates \{(.*?)\n\}} [read_text $::env(GRADE_SDC)] -> grade_derates
-  set cell_derate [lindex [dict get $grade_derates $corner cell] [expr {$corner eq "slow" ? 1 : 0}]]
-
-  proc at_load {index values load} {
-    set last [expr {[llength $index] - 1}]
-    for {set i 0} {$i < $last - 1 && $load > [lindex $index [expr {$i + 1}]]} {incr i} {}
-    set x0 [lindex $index $i]
-    set x1 [lindex $index [expr {$i + 1}]]
-    set y0 [lindex $values $i]
-    set y1 [lindex $values [expr {$i + 1}]]
-    return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
-  }
-
   set_clock_uncertainty 0 [all_clocks]
-  set_load $reference_load [all_outputs]
   dict for {port clock} $clocks {
     if {[get_property [get_ports $port] direction] eq "input"} {
       set_input_delay 0 -clock $clock [get_ports $port]
@@ -158,54 +149,122 @@ if {$mode eq "func"} {
     return $slack
   }
 
-  set output_side [dict get {slow max fast min} $corner]
+  # Clock tree latency. The writer's arcs hold the earliest and the latest
+  # arrival of each edge, less the edge's time, over every register clock
+  # pin of the clock, SRAMs included. The same arrivals are read here with
+  # the derates, the earliest on the early side and the latest on the late
+  # side.
+  set sinks {}
+  foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
+    set reaching [get_property $pin clocks]
+    if {[llength $reaching] > 1} {
+      error "views: more than one clock reaches [get_full_name $pin]"
+    }
+    if {[llength $reaching]} {
+      dict lappend sinks [get_full_name [lindex $reaching 0]] $pin
+    }
+  }
+
+  set latencies {}
+  foreach clock [all_clocks] {
+    set name [get_full_name $clock]
+    if {![dict exists $sinks $name]} {
+      continue
+    }
+    set port [get_full_name [lindex [get_property $clock sources] 0]]
+    foreach edge {rise fall} time [$clock waveform] {
+      set time [sta::time_sta_ui $time]
+      set earliest ""
+      set latest ""
+      foreach pin [dict get $sinks $name] {
+        set early [get_property $pin arrival_min_$edge]
+        set late  [get_property $pin arrival_max_$edge]
+        if {![string is double -strict $early] || abs($early) > 1e6} {
+          continue
+        }
+        if {$earliest eq "" || $early < $earliest} {
+          set earliest $early
+        }
+        if {$latest eq "" || $late > $latest} {
+          set latest $late
+        }
+      }
+      if {$earliest eq ""} {
+        error "views: no $edge edge of $name reaches a register"
+      }
+      dict set latencies [list $port min_clock_tree_path $edge] [expr {$earliest - $time}]
+      dict set latencies [list $port max_clock_tree_path $edge] [expr {$latest - $time}]
+    }
+  }
+
   foreach figure $figures {
     lassign $figure number port type edge loads
-    set period [get_property [get_clocks [dict get $clocks $port]] period]
     switch $type {
       setup_rising {
-        set value [format "%.5f" [expr {$period - [port_slack $port max $edge]}]]
+        set period [get_property [get_clocks [dict get $clocks $port]] period]
+        set value [expr {$period - [port_slack $port max $edge]}]
       }
       hold_rising {
-        set value [format "%.5f" [expr {-[port_slack $port min $edge]}]]
+        set value [expr {-[port_slack $port min $edge]}]
+      }
+      min_clock_tree_path -
+      max_clock_tree_path {
+        if {![dict exists $latencies [list $port $type $edge]]} {
+          error "views: no clock tree latency for $port"
+        }
+        set value [dict get $latencies [list $port $type $edge]]
       }
       rising_edge {
         continue
       }
     }
-    lset lines $number [regsub {values\("[^"]*"\)} [lindex $lines $number] "values(\"$value\")"]
+    lset lines $number [regsub {values\("[^"]*"\)} [lindex $lines $number] "values(\"[format %.5f $value]\")"]
   }
 
-  # Outputs. The arrival is timed at the SDC's load of 4 fF, and the
-  # writer's table keeps its shape around it, its rise with the load scaled
-  # by the side's cell derate. Arrivals read after set_load changed a port's
-  # load here did not follow the load, so the table is not timed load by
-  # load.
-  set arrivals {}
+  # Outputs at every load of their tables. OpenSTA reduces a net's
+  # parasitics once, with the pin loads of the first delay calculation after
+  # read_spef, and set_load does not redo it, so the SPEF is read again after
+  # each set_load. Transitions stay as the writer gives them, since the
+  # grade's derates apply to delays and not to slews, as in sign-off.
+  set output_side [dict get {slow max fast min} $corner]
+  set table_loads {}
   foreach figure $figures {
     lassign $figure number port type edge loads
-    if {$type ne "rising_edge"} {
-      continue
+    if {$type eq "rising_edge"} {
+      foreach load $loads {
+        dict set table_loads $load 1
+      }
     }
-    set path_ends [find_timing_paths -${edge}_to [get_ports $port] -path_delay $output_side \
-                     -group_path_count 1]
-    if {![llength $path_ends]} {
-      error "views: no $output_side path to a $edge edge at $port"
+  }
+
+  set arrivals {}
+  foreach load [lsort -real [dict keys $table_loads]] {
+    set_load $load [all_outputs]
+    read_spef -corner $corner $spef
+    foreach figure $figures {
+      lassign $figure number port type edge loads
+      set position [lsearch -exact $loads $load]
+      if {$type ne "rising_edge" || $position < 0} {
+        continue
+      }
+      set path_ends [find_timing_paths -${edge}_to [get_ports $port] -path_delay $output_side \
+                       -group_path_count 1]
+      if {![llength $path_ends]} {
+        error "views: no $output_side path to a $edge edge at $port"
+      }
+      set arrival [sta::time_sta_ui [[lindex $path_ends 0] data_arrival_time]]
+      dict set arrivals $number $position [format "%.5f" $arrival]
     }
-    set arrival [sta::time_sta_ui [[lindex $path_ends 0] data_arrival_time]]
-    regexp {values\("([^"]*)"\)} [lindex $lines $number] -> text
-    set written [regexp -all -inline {[-+0-9.eE]+} $text]
-    set base [at_load $loads $written $reference_load]
-    set values {}
-    foreach value $written {
-      lappend values [format "%.5f" [expr {$arrival + $cell_derate * ($value - $base)}]]
-    }
-    dict set arrivals $number $values
   }
   dict for {number values} $arrivals {
+    set values [lmap position [lsort -integer [dict keys $values]] {dict get $values $position}]
     lset lines $number [regsub {values\("[^"]*"\)} [lindex $lines $number] "values(\"[join $values ,]\")"]
   }
   write_text $liberty [join $lines "\n"]
+}
+
+if {[string match *.tmp $spef]} {
+  file delete $spef
 }
 
 # ----------------------------------------------------------------------------

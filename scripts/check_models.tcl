@@ -9,11 +9,13 @@
 # here. Figures go to CHECK_REPORT, and the exit status is 1 on any miss.
 #
 # For sampled ports of every interface, the view's input setup and hold and
-# its clock to output at the load below are compared with OpenSTA's path
-# ends on the block, with the grade's derates for the corner and no clock
-# uncertainty: setup is the period less the worst setup slack from the
-# port, hold the negated worst hold slack, and clock to output the data
-# arrival at the port. A port with a figure on one side only is a miss.
+# its clock to output at the load below and at every load of its tables are
+# compared with OpenSTA's path ends on the block, with the grade's derates
+# for the corner and no clock uncertainty: setup is the period less the
+# worst setup slack from the port, hold the negated worst hold slack, and
+# clock to output the data arrival at the port. The clock tree latencies of
+# every clock are compared with OpenSTA's clock latency report. A figure on
+# one side only is a miss.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -22,13 +24,14 @@ read_db $::env(CHECK_DB)
 set corner $::env(CORNERS)
 set model_file $::env(CHECK_MODEL)
 
-# The view's setup and hold are scalars, and its output tables are read by
-# linear interpolation at the budgets' load of 4 fF, where the views were
-# timed, so the two sides agree to the printed digits when the view is
-# right (within 0.05 ps on run T5). A tolerance of 2 ps is a fifth of the
-# hold uncertainty: a view off by the aging step of a derate (4% of a
-# 250 ps latency is 10 ps), another corner's view or one timed on ideal
-# wires fails it.
+# The view's setup, hold and clock tree latencies are scalars, and its
+# output tables are compared at each of their loads and, by linear
+# interpolation, at the budgets' load of 4 fF. When the view is right, the
+# two sides agree to the printed digits at the tables' loads, and within
+# 0.1 ps at 4 fF on run T16. A tolerance of 2 ps is a fifth of the hold
+# uncertainty: a view off by the aging step of a derate (4% of a 250 ps
+# latency is 10 ps), another corner's view or one timed on ideal wires
+# fails it.
 set tolerance_ps 2.0
 set load_ff      4.0
 
@@ -46,7 +49,8 @@ set interfaces {
 # ----------------------------------------------------------------------------
 
 # Each timing group of the view becomes {port kind edge} -> value, where the
-# kind is setup, hold or output and an output's value is its load table.
+# kind is setup, hold, output, or early and late for the clock tree arcs,
+# and an output's value is its load table.
 proc numbers {text} {
   return [regexp -all -inline {[-+0-9.eE]+} $text]
 }
@@ -80,6 +84,8 @@ foreach line [split [read $channel] "\n"] {
       setup_rising { dict set model [list $port setup $table] [lindex $values 0] }
       hold_rising  { dict set model [list $port hold $table] [lindex $values 0] }
       rising_edge  { dict set model [list $port output $table] [list $index $values] }
+      min_clock_tree_path { dict set model [list $port early $table] [lindex $values 0] }
+      max_clock_tree_path { dict set model [list $port late $table] [lindex $values 0] }
     }
     if {$type in {setup_rising hold_rising rising_edge}} {
       dict set clocks $port $related
@@ -170,16 +176,14 @@ foreach {interface clock patterns} $interfaces {
 # ----------------------------------------------------------------------------
 
 source $::env(LAYER_PARASITICS_FILE)
-if {$::env(CHECK_SPEF) ne ""} {
-  read_spef -corner $corner $::env(CHECK_SPEF)
-} else {
+set spef $::env(CHECK_SPEF)
+if {$spef eq ""} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef [file join [file dirname $::env(CHECK_REPORT)] check_models_$corner.spef]
   write_spef $spef
-  read_spef -corner $corner $spef
-  file delete $spef
 }
+read_spef -corner $corner $spef
 
 # The functional SDC without its drivers, as the view was written, and
 # without the port budgets, which count from a register's clock pin. Each
@@ -258,6 +262,34 @@ set report [open $::env(CHECK_REPORT) a]
 set misses 0
 set compared 0
 set largest 0.0
+set checked {}
+
+proc compare {interface name kind edge load model_value block_value} {
+  global report corner tolerance_ps misses compared largest checked
+  if {$block_value eq "" && $model_value eq ""} {
+    return
+  }
+  incr compared
+  dict set checked $name 1
+  if {$block_value eq "" || $model_value eq ""} {
+    incr misses
+    set verdict [expr {$block_value eq "" ? "MISS no path in the block" : "MISS no arc in the view"}]
+    puts $report [format "%-5s %-9s %-24s %-6s %-4s %6s %9s %9s %8s  %s" $corner $interface \
+      $name $kind $edge $load $model_value $block_value "" $verdict]
+    return
+  }
+  set difference [expr {$model_value - $block_value}]
+  set largest [expr {max($largest, abs($difference))}]
+  set verdict ok
+  if {abs($difference) > $tolerance_ps} {
+    incr misses
+    set verdict MISS
+  }
+  puts $report [format "%-5s %-9s %-24s %-6s %-4s %6s %9.1f %9.1f %8.1f  %s" $corner $interface \
+    $name $kind $edge $load $model_value $block_value $difference $verdict]
+}
+
+# Ports at the budgets' load
 foreach name [lsort -dictionary [dict keys $sample]] {
   lassign [dict get $sample $name] interface clock
   set period [get_property [get_clocks $clock] period]
@@ -289,32 +321,85 @@ foreach name [lsort -dictionary [dict keys $sample]] {
           set model_value ""
         }
       }
-      if {$block_value eq "" && $model_value eq ""} {
+      compare $interface $name $kind $edge [expr {$kind eq "output" ? $load_ff : ""}] \
+        $model_value $block_value
+    }
+  }
+}
+
+# Clock tree latency. The report gives the earliest and the latest network
+# latency of each edge over the register clock pins, the figures that the
+# model writer puts in its clock tree arcs, here with the derates.
+foreach clock [all_clocks] {
+  set port [get_full_name [lindex [get_property $clock sources] 0]]
+  sta::redirect_string_begin
+  report_clock_latency -clocks $clock -include_internal_latency -digits 5
+  set text [sta::redirect_string_end]
+  set latencies {}
+  set source ""
+  set end ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^(rise|fall) -> (rise|fall)$} $line -> source end]} {
+      set kind early
+    } elseif {$source eq $end && [regexp {^\s*([-+0-9.eE]+)\s+network latency} $line -> value]} {
+      dict set latencies [list $kind $source] $value
+      set kind late
+    }
+  }
+  foreach kind {early late} {
+    foreach edge {rise fall} {
+      set block_value ""
+      if {[dict exists $latencies [list $kind $edge]]} {
+        set block_value [dict get $latencies [list $kind $edge]]
+      }
+      set model_value ""
+      if {[dict exists $model [list $port $kind $edge]]} {
+        set model_value [dict get $model [list $port $kind $edge]]
+      }
+      compare clock $port $kind $edge "" $model_value $block_value
+    }
+  }
+}
+
+# Output tables at each of their loads. OpenSTA reduces a net's parasitics
+# once, with the pin loads of the first delay calculation after read_spef,
+# and set_load does not redo it, so the SPEF is read again after each load
+# is set.
+set table_loads {}
+foreach key [dict keys $model] {
+  lassign $key name kind edge
+  if {$kind eq "output" && [dict exists $sample $name]} {
+    foreach load [lindex [dict get $model $key] 0] {
+      dict set table_loads $load 1
+    }
+  }
+}
+foreach load [lsort -real [dict keys $table_loads]] {
+  set_load $load [all_outputs]
+  read_spef -corner $corner $spef
+  foreach name [lsort -dictionary [dict keys $sample]] {
+    lassign [dict get $sample $name] interface clock
+    foreach edge {rise fall} {
+      set key [list $name output $edge]
+      if {![dict exists $model $key] || [dict get $clocks $name] ne $clock} {
         continue
       }
-      incr compared
-      if {$block_value eq "" || $model_value eq ""} {
-        incr misses
-        set verdict [expr {$block_value eq "" ? "MISS no path in the block" : "MISS no arc in the view"}]
-        puts $report [format "%-5s %-9s %-24s %-6s %-4s %9s %9s %8s  %s" $corner $interface \
-          $name $kind $edge $model_value $block_value "" $verdict]
+      lassign [dict get $model $key] index values
+      set position [lsearch -exact $index $load]
+      if {$position < 0} {
         continue
       }
-      set difference [expr {$model_value - $block_value}]
-      set largest [expr {max($largest, abs($difference))}]
-      set verdict ok
-      if {abs($difference) > $tolerance_ps} {
-        incr misses
-        set verdict MISS
-      }
-      puts $report [format "%-5s %-9s %-24s %-6s %-4s %9.1f %9.1f %8.1f  %s" $corner $interface \
-        $name $kind $edge $model_value $block_value $difference $verdict]
+      compare $interface $name output $edge [format %.2f $load] [lindex $values $position] \
+        [arrival $name $edge $output_side]
     }
   }
 }
 close $report
+if {$::env(CHECK_SPEF) eq ""} {
+  file delete $spef
+}
 
-set ports [dict size $sample]
+set ports [dict size $checked]
 if {$compared == 0} {
   puts "check_models: FAIL at $corner, no figure compared"
   exit 1
