@@ -57,24 +57,45 @@ Each timing view is written in a session of its own, with only its corner
 loaded, because with both corners loaded the fast view takes the slow
 corner's clock to output and hides hold misses at the top. The views are
 timed without the SDC's driving cells, since the top level adds its own
-drivers. They include the clock tree's latency, so the top level must not
-add the block's insertion delay again.
+drivers, so every figure is timed with a sharp edge at the block's pins
+and setup, hold and latency are given as scalars. The views include the
+clock tree's latency, so the top level must not add the block's insertion
+delay again.
 
 OpenSTA's model writer sets the SDC's derates aside, so ``flow/views.tcl``
-times every setup, hold and clock-to-output figure again with the corner's
-derates and no clock uncertainty, and writes it over the writer's figure.
-The SS view's outputs carry the latest arrival with the late derate (+4%
-aging on the 5% OCV), which serves setup at the top. The FF view's outputs
-carry the earliest arrival with the early derate (-4% aging), which serves
-hold. Clock to output is timed at the budgets' load of 4 fF, and the
-table keeps the writer's rise with load around that figure, scaled by the
-corner's cell derate. The clock-tree latency arcs and the output
-transitions stay as the writer gives them, without derates.
+times every setup, hold, clock-tree latency and clock-to-output figure
+again with the corner's derates and no clock uncertainty, and writes it
+over the writer's figure. The SS view's outputs carry the latest arrival
+with the late derate (+4% aging on the 5% OCV), which serves setup at the
+top. The FF view's outputs carry the earliest arrival with the early
+derate (-4% aging), which serves hold. Each output table is timed at every
+load of its index, from 1.44 to 92.16 fF. The output transitions stay as
+the writer gives them, since the grade's derates apply to delays and not
+to transitions, as in sign-off.
+
+The latency arcs give, for each edge of each clock, the earliest arrival
+at the block's register clock pins (SRAMs included) with the early derate
+and the latest with the late one. A top-level clock tree balances to them.
+The arcs of T16's views are given below, for the rising and falling edge.
+The project's clock check (section 5.1) times the same tree behind the
+SDC's driving cell on the clock pin, so its insertion delay is larger by
+that cell's delay and the effect of its slower edge.
+
+==============================  ====================  ====================
+Arc (T16)                       SS                    FF
+==============================  ====================  ====================
+``clk``, earliest               210.4 / 231.4 ps      143.8 / 147.6 ps
+``clk``, latest                 296.5 / 321.8 ps      203.0 / 209.7 ps
+``ring_clk``, earliest          136.7 / 151.5 ps      93.0 / 95.6 ps
+``ring_clk``, latest            188.7 / 204.1 ps      127.8 / 131.0 ps
+==============================  ====================  ====================
 
 The project's model check compares T16's committed views with OpenSTA's
-timing of T16's final database at their corners. It compares 212 figures
-on 67 ports at SS and the same at FF, and the largest difference is 0.0 ps
-at both against an allowance of 2.0 ps. Its pin check finds the same 759
+timing of T16's final database at their corners: setup and hold of
+sampled inputs, clock to output of sampled outputs at every load of their
+tables, and the eight latency arcs. It compares 556 figures on 67 ports
+at SS and the same at FF, and the largest difference is 0.1 ps at both
+against an allowance of 2.0 ps. Its pin check finds the same 759
 signal pins and 2 supply pins in the abstract, the GDS, the netlist and
 both timing views, with the 587 south pins in the order of
 ``south_pin_order.txt``.
@@ -472,16 +493,11 @@ Item  Open at T16                                 Figure and effect at the top
                                                   its unit bench. The ring reset's first port stage left
                                                   unreset is hidden by the ring node's internal reset for
                                                   every reset that spans a ring clock edge.
-2     timing views                                the clock-tree latency arcs and output transitions carry no
-                                                  derate, and each output table is timed at 4 fF only
-                                                  (section 2). Away from 4 fF, and for the latency and the
-                                                  transitions, the top reads the writer's figures, not
-                                                  figures timed again with the derates.
-3     IR-drop share between the levels            no share for the top is set, and none is measured at a
+2     IR-drop share between the levels            no share for the top is set, and none is measured at a
                                                   top. T16 leaves 0.73% on ``VDD`` and 0.72% on ``VSS``
                                                   (section 4.2).
-4     mirrored instance                           not built or checked at a top level (sections 3.3 and 4.1).
-5     strap pairs at the SRAMs' rail ends         the four M5 pairs run the full core height, also below the
+3     mirrored instance                           not built or checked at a top level (sections 3.3 and 4.1).
+4     strap pairs at the SRAMs' rail ends         the four M5 pairs run the full core height, also below the
                                                   SRAMs (section 4.1). They lie under the abstract's
                                                   obstruction.
 ====  ==========================================  ============================================================
