@@ -13,16 +13,17 @@ views are written by ``make views`` into ``build/views/`` from the final
 database of a run. The small views are committed in ``handoff/``, and the
 GDS, netlist and parasitics are named there by their checksums.
 
-The figures in these notes are those of run T16, release 1.3. T16 ran
+The figures in these notes are those of run T16, release 1.4. T16 ran
 ``make signoff`` on eight threads from a clean checkout of ``d1b5648`` with
 an empty build folder. Its views were written by ``make views
-VIEW_RUN=T16`` and committed in ``handoff/`` at ``0df9738``. The repair
+VIEW_RUN=T16`` at ``853c08d`` and committed in ``handoff/`` at
+``4a12bf7``. The repair
 after routing changed 13 cells and routed 27 nets again, and the 2,827
 clock wires saved before its router pass were written back unchanged, so
 every clock net keeps its layers.
 
 The release run, ``signoff run signoff/aydin_gcm.toml --release`` at
-``0df9738``, ends SIGNOFF PASS with 30 checks passed, and every planted
+``4a12bf7``, ends SIGNOFF PASS with 30 checks passed, and every planted
 fault of the project's own checks is caught (release notes, section 1).
 
 Every figure below names its run, and those that rest on the SRAMs'
@@ -473,7 +474,7 @@ keeps +40.1 ps of setup at SS.
 9 Open Items
 ============
 
-The items below are open at T16, release 1.3. None stands in the block's
+The items below are open at T16, release 1.4. None stands in the block's
 pending list, and each is open for integration. On T16, setup and hold are
 met in both modes at SS, TT and FF, every clock target is met, and the
 ``clk`` port registers lie within 20.4 ps of the mean clock arrival. No
@@ -484,6 +485,8 @@ blocks also break, in the 105 of the die's 522 windows that it ran on.
 T16 closes two items that were open at release 1.2. Every clock net now
 keeps its layers (section 5.1), and the release run catches every planted
 fault of the project's own checks, the clock layer check's included.
+Release 1.4 closes a third, since the timing views' latency arcs and every
+point of their output tables are now timed with the derates (section 2).
 
 ====  ==========================================  ============================================================
 Item  Open at T16                                 Figure and effect at the top

@@ -2,7 +2,51 @@
 Aydin-GCM Release Notes
 ==========================
 
-1 Release 1.3
+1 Release 1.4
+=============
+
+Release 1.4 of ``aydin_gcm`` is the layout of run T16, the layout of
+release 1.3, with its timing views written again. The views' clock-tree
+latency arcs and every point of their output tables are now timed with the
+corner's derates (run record, section 20). ``make views VIEW_RUN=T16`` at
+``853c08d`` wrote the views on T16's final database, and they were
+committed at ``4a12bf7``. The abstract, constraints, pin order, GDS and
+netlist are release 1.3's. The release run, ``signoff run
+signoff/aydin_gcm.toml --release`` at ``4a12bf7``, ends SIGNOFF PASS with
+30 checks passed, ``faults`` with its six planted faults included, and
+every figure equal to release 1.3's. The integration notes give T16's
+figures.
+
+The exit criteria stand as below.
+
+====  ==========================================  =================================================  ======
+Item  Exit criterion                              Release 1.4 (T16)                                  Met
+====  ==========================================  =================================================  ======
+1     sign-off at SS and FF with the derates      setup +40.1 ps at SS, hold +8.1 ps at FF, no       yes
+      and transition limits                       transition over 120 ps, drop 1.28% (estimate),
+                                                  no DRC marker
+2     clock nets above the leaves on M6 and M7    every net, and every leaf net on M2 to M5, apart   yes
+                                                  from pin access
+3     sustained workload within 5% of 40 cycles   40.47 cycles a block                               yes
+4     views from a run that meets 1 to 3          T16's views at ``4a12bf7``, model check within     yes
+                                                  0.1 ps at SS and FF (556 figures on 67 ports)
+====  ==========================================  =================================================  ======
+
+The items below stay open.
+
+====  ==========================================  ============================================================
+Item  Open                                        Figure and cause
+====  ==========================================  ============================================================
+1     mutants                                     two survivors of sign-off's draw reach no port. The mask
+                                                  generator's is caught by its unit bench, and the ring
+                                                  reset's first port stage is hidden by the node's internal
+                                                  reset for every reset that spans a ring clock edge.
+2     strap pairs at the SRAMs' rail ends         they run the full core height, also where no SRAM is.
+3     integration                                 no IR-drop share for the top, and no mirrored instance
+                                                  built or checked at a top level.
+====  ==========================================  ============================================================
+
+2 Release 1.3
 =============
 
 Release 1.3 of ``aydin_gcm`` is the layout of run T16. The run started
@@ -20,7 +64,7 @@ committed views match the block's own timing within 0.0 ps at SS and FF.
 The integration notes still quote T10's figures, and the open items of
 release 1.2 other than the clock layers and the planted faults stand.
 
-2 Release 1.2
+3 Release 1.2
 =============
 
 Release 1.2 of ``aydin_gcm`` is the layout of run T11. The run started
@@ -36,7 +80,7 @@ caught, the clock tree check's among them since its walk was corrected at
 ``f0787ff``. The clock layer check's cannot be judged while that check
 fails on the clean layout.
 
-3 Delivered Views
+4 Delivered Views
 =================
 
 The views below are written by ``make views`` from T11's final database.
@@ -63,7 +107,7 @@ The abstract is the same file as release 1.0's. The Aydin-GCM Integration
 Notes give the placement, supplies, clocks, resets, scan protocol, port
 budgets and margins from T10, which T11 equals.
 
-4 Exit Criteria
+5 Exit Criteria
 ===============
 
 The exit criteria of the requirements are judged on T11 in the table below.
@@ -88,7 +132,7 @@ the RTL and 24 of 24 on the two netlists, with 100% line and branch
 coverage and 28 of 30 mutants and 20 of 20 control mutants caught. Power on
 the sustained workload is 110.8 mW at TT (estimate).
 
-5 Open Items
+6 Open Items
 ============
 
 The open items of the release are given below. The first stands in
@@ -112,7 +156,7 @@ Item  Open                                        Figure and cause
                                                   built or checked at a top level.
 ====  ==========================================  ============================================================
 
-6 Release 1.1
+7 Release 1.1
 =============
 
 Release 1.1 is the layout of run T10, built from an empty build folder at
@@ -130,7 +174,7 @@ stand inside the rail ends beside the SRAMs (D14), the repair after global
 routing aims 35% under the transition limit (D13), and gates of 7 to 16
 registers are ``ICGx5`` (D15).
 
-7 Release 1.0
+8 Release 1.0
 =============
 
 Release 1.0 of ``aydin_gcm`` is the layout of run T8. The run started from

@@ -11,19 +11,26 @@ a block, or 3.5 Gb/s.
 
 ![Routed layout, run T16](runs/final_layout.png)
 
-**Release 1.3, run T16.** The release run, `signoff run signoff/aydin_gcm.toml --release` at `0df9738`, where T16's views are committed, ends **SIGNOFF PASS** with 30 checks passed and every planted fault caught, so release 1.3 is signed off. The release notes are in `doc/release_notes.rst`. Run T16, commit `d1b5648`: T16 built the design from a clean checkout
-with an empty build folder, by `make signoff` on eight threads. Its final
-database meets every clock target and exit criterion 2: every clock net
-above the last buffer level routes on M6 and M7, and every leaf net on M2
-to M5, apart from pin access (`check_clock_layers: PASS`). `signoff run
-signoff/aydin_gcm.toml --record` on T16 passed 28 checks and failed
-`rebuilt` only, because the committed hand-off views were still release
-1.2's, with setup +40.1 ps at SS, hold +8.1 ps at FF, 1.28% of static drop
-(estimate) and no DRC marker. Every own check passed apart from the model
-check, which compared the older committed views with the layout. With
-T16's views committed at `0df9738`, the model check passes at SS and FF
-(212 figures on 67 ports each, largest difference 0.0 ps). The run record is section 19 of
+**Release 1.4, run T16.** The release run, `signoff run
+signoff/aydin_gcm.toml --release` at `4a12bf7`, ends **SIGNOFF PASS**
+with 30 checks passed and all six planted faults caught, so release 1.4
+is signed off.
+Release 1.4 is T16's layout, the layout of release 1.3, with its timing
+views written again at `853c08d`: their clock-tree latency arcs and every
+point of their output tables are now timed with the corner's derates, and
+the model check compares them at SS and FF (556 figures on 67 ports each,
+largest difference 0.1 ps). The release notes are in
+`doc/release_notes.rst`, and the run record of the views is section 20 of
 `runs/README.rst`.
+
+**Release 1.3, run T16** (commit `0df9738`) ended SIGNOFF PASS with 30
+checks. T16 built the design from a clean checkout of `d1b5648` with an
+empty build folder, by `make signoff` on eight threads. Its final database
+meets every clock target and exit criterion 2: every clock net above the
+last buffer level routes on M6 and M7, and every leaf net on M2 to M5,
+apart from pin access (`check_clock_layers: PASS`). Sign-off on T16 gives
+setup +40.1 ps at SS, hold +8.1 ps at FF, 1.28% of static drop (estimate)
+and no DRC marker. The run record is section 19 of `runs/README.rst`.
 
 **Release 1.2, run T11** (commit `ad27bc9`) was the previous release. Its
 release run ended SIGNOFF FAIL on the planted fault of the clock layer
@@ -67,7 +74,7 @@ T11's figures. Runs are described in `runs/README.rst`.
 | Scan | 16 balanced chains | 16 chains of 1,053 or 1,054 flops, 2 lockup latches, flushed in 54 runs | 16 chains of 1,053 or 1,054 flops, 2 lockup latches, flushed | yes |
 | Share separation, single mask use | no fault | no fault on the final netlist (19,178 registers) | no fault on the final netlist | yes |
 | Routing and DRC | no violation | router 0, sign-off's routing check 0, deck 0 | router 0, sign-off's routing check and deck pass | yes |
-| Timing views against the block's own timing | within 2 ps | 0.0 ps at SS and FF on 68 and 67 ports | 0.0 ps at SS and FF on 67 ports (212 figures each), T16's views at `0df9738` | yes |
+| Timing views against the block's own timing | within 2 ps | 0.0 ps at SS and FF on 68 and 67 ports | 0.1 ps at SS and FF on 67 ports (556 figures each, latency arcs and every output load included), T16's views at `4a12bf7` | yes |
 | Sustained 1 KB workload | <= 42 cycles a block | 40.47 | 40.47 | yes |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off's mutants check passes | yes |
 | Coverage | 90% of lines and of branches | 100% and 100% (three exclusions with written reasons) | sign-off's coverage check passes | yes |
@@ -88,7 +95,7 @@ The exit criteria stand as follows.
 | 1. Sign-off at SS and FF with the derates and transition limits | every check of the release run passes but `faults` (30 of 31): setup +30.1 ps, hold +9.3 ps, no transition over 120 ps, drop 1.28%, no DRC marker | release run SIGNOFF PASS, 30 checks: setup +40.1 ps, hold +8.1 ps, no transition over 120 ps, drop 1.28%, no DRC marker | yes |
 | 2. Every clock net above the leaves on M6 and M7 apart from pin access | 125 nets for 308.3 um | every net above the leaves on M6 and M7 and every leaf net on M2 to M5, apart from pin access | yes |
 | 3. Sustained workload within 5% of 40 cycles a block | 40.47 cycles | 40.47 cycles | yes |
-| 4. Views delivered from a run that meets 1 to 3 | views of T11 in `handoff/`, from a run that misses 2 | T16's views in `handoff/` at `0df9738`; the release run ends SIGNOFF PASS (30 checks) | yes |
+| 4. Views delivered from a run that meets 1 to 3 | views of T11 in `handoff/`, from a run that misses 2 | T16's views in `handoff/` at `4a12bf7`; the release run ends SIGNOFF PASS (30 checks) | yes |
 
 ## Status
 
@@ -128,9 +135,6 @@ Open:
   node's first port-reset stage never reset is hidden by the node's internal
   reset for every reset that spans a ring clock edge, which section 8.3 of
   the interface requires.
-- The hand-off views' clock-tree latency arcs and output transitions carry
-  no derate, and each output table is timed at 4 fF only, its rise with
-  load taken from OpenSTA's model writer and scaled by the cell derate.
 - No IR-drop share has been measured at a top level, and no mirrored
   instance has been built or checked there.
 
