@@ -15,7 +15,9 @@ to D10 come from the review of run T5's routed and extracted records, rows
 D11 to D13 from T8's, rows D14 to D20 from T8's and T9's, rows D21 and D22
 from the clock nets of T10 routed alone, rows D23 and D24 from the same
 trials with the changed tree stage, and row D25 from the routing of T12 to
-T16. Every fix below is in the plan, and
+T16. Rows K1 to K4 come from the review of the key revocation plan of
+release 1.5 against the interface and the RTL that it touches. Every fix
+below is in the plan, and
 the table names the test or run that covers each row. Bench runs are named by
 their ``+test`` option.
 
@@ -492,3 +494,59 @@ their ``+test`` option.
        repair's router pass dropped the fixed wires, which the repair now
        restores; run T16 (section 19): every clock net on its layers on
        the final database, clock layer check passing
+   * - K1
+     - Crossing code 011 was not free in the core. The flow context unit
+       raised its ring request for every code with bit 2 clear and decoded
+       only 10 as a write, so a revoke ran as an IV read, was answered in
+       about 5 clk without the error bit, and was never captured. Packets
+       of the flow after the answer kept the withdrawn key with status 000.
+     - high
+     - The core decodes 011 explicitly. The context unit takes its ring
+       request only for 001 and 010, and the key-load unit alone answers
+       011.
+     - ``+test=revoke``: every packet of the flow whose first beat follows
+       the answer gets status 010, and STATUS bit 3 reads 0 once bit 2 is
+       clear; the three revoke runs fail on the frozen RTL
+   * - K2
+     - The answer waited for the erase, which waits behind a 2,047-byte
+       packet of the flow (about 5,160 clk) or, with ``m_axis_tready`` low
+       or the masks not ready, without bound. ``ring_in_ready`` stayed low
+       meanwhile, which held every frame on the ring and the STATUS read
+       that would show the cause. The core operation bound (64 clk plus 16
+       ring_clk) failed.
+     - high
+     - The answer leaves once the key-load unit has registered the revoke.
+       A revoke that finds a load or revoke in progress gets the error bit,
+       and ``key_ready`` stays low with STATUS bit 2 set until the erase
+       ends. The erase's completion bound joins section 9 of the interface.
+     - ``+test=revoke_stall``: answers within the bound behind a long
+       packet, under egress back-pressure and before the masks are ready,
+       with STATUS reads answered meanwhile; ``+test=revoke``: a revoke
+       during a load gets the error bit
+   * - K3
+     - Zero selects on the SRAM write data would sit between unchanged
+       staging registers and macro inputs, outside the cones of the changed
+       registers, so the ECO would not copy them. The staging registers
+       also kept both shares of the last load's subkey after a revoke,
+       readable on a scan chain.
+     - medium
+     - The staging registers load the flow and zeros when the revoke is
+       registered, and the existing key and subkey writes carry them. The
+       ECO copies the cones of changed registers, clock-gate enables, macro
+       inputs and output ports.
+     - ``tests/unit/revoke``: both shares of the key and subkey words and
+       the staging registers read zero after a revoke; sign-off's
+       ``equiv`` on the ECO's netlist
+   * - K4
+     - The ECO's extraction and router pass can undo T16's clock wiring.
+       Extraction drops the router's patches on the fixed clock wires, a
+       router pass wrote the layout back without the 2,827 clock nets (T14),
+       and new leaf connections routed as signals may leave M2 to M5.
+     - high
+     - The ECO reads every clock wire before any extraction, repairs and
+       routes in one session, encodes again as fixed every clock wire that
+       a router pass dropped or changed, and routes new leaf connections on
+       guides over M2 to M5. The clock layer check runs on the ECO's
+       database.
+     - run E1 (run record, section 21): clock layer check and sign-off on
+       the ECO's database, nets rerouted within the ECO's goal

@@ -11,7 +11,7 @@ engine derives from it, an IV word and a flow-valid bit. Packets enter and
 leave on 128-bit AXI4-Stream ports, keys are loaded in two shares on the
 key-load port, the mask generator takes its seed on the seed port, and a
 register-ring node on ``ring_clk`` gives access to status, the reseed interval
-and the IV words.
+and the IV words and can revoke the key of a flow.
 
 A transfer on any valid/ready port takes place at a rising edge of the port's
 clock at which valid and ready are both high. The sender holds valid and the
@@ -188,7 +188,7 @@ applies to it.
 Status  Name                      Given when
 ======  ========================  ============================================================
 100     malformed                 a fault of section 3.3
-010     flow has no key           the flow has no key for this packet (section 4.3)
+010     flow has no key           the flow has no key for this packet (sections 4.3 and 6.5)
 011     packet counter exhausted  the counter read at fetch is all ones
 001     tag mismatch              decryption, and the computed tag differs from the received
 000     pass                      otherwise
@@ -246,10 +246,11 @@ words, and their content is undefined until written after power-up.
 A key load carries the key in two shares, key = ``key_share0`` ^
 ``key_share1``, each in the byte order of ``s_axis_tdata``, and the flow in
 ``key_flow``. ``key_ready`` is high while the core is out of reset and no load
-is in progress. It goes low at the edge that accepts a load and rises again
-once the flow has the new key, its hash subkey E_K(0^128) and its flow-valid
-bit, so one load is in progress at a time. A load replaces any key the flow
-held. A load accepted before the masks are ready completes after them.
+or revoke (section 6.5) is in progress. It goes low at the edge that accepts a
+load and rises again once the flow has the new key, its hash subkey
+E_K(0^128) and its flow-valid bit, so one load is in progress at a time. A
+load replaces any key the flow held. A load accepted before the masks are
+ready completes after them.
 
 4.3 Key-Load Ordering
 ---------------------
@@ -343,8 +344,9 @@ that waits for the core holds the frames behind it.
 
 The registers are 32-bit words at the word addresses below. Bits outside a
 field read as zero and are ignored on a write, and a value below 8 written to
-RESEED sets 8. STATUS, RESEED and IV_COMMAND are core operations, which the
-node passes to the core and answers once the core has done them. RESEED is held
+RESEED sets 8. STATUS, RESEED, IV_COMMAND and KEY_COMMAND are core operations,
+which the node passes to the core and answers once the core has done them, or
+for KEY_COMMAND once the core has taken or refused the revoke. RESEED is held
 in the core, so the core reset sets it to 20 and the ring reset leaves it. The
 ring reset resets the other registers.
 
@@ -353,22 +355,28 @@ Address  Name          Access  Reset       Content
 =======  ============  ======  ==========  ===============================================
 0x0000   ID            RO      0x47434D01  block identifier
 0x0001   STATUS        RO                  core status (section 6.3)
-0x0002   FLOW_SELECT   RW      0x00        [7:0] flow for STATUS[3] and IV commands
+0x0002   FLOW_SELECT   RW      0x00        [7:0] flow for STATUS[3] and the commands
 0x0003   RESEED        RW      0x14        [4:0] reseed exponent, 8 to 31 (in the core)
 0x0004   IV_DATA0      RW      0           IV word bits [31:0] (the counter)
 0x0005   IV_DATA1      RW      0           IV word bits [63:32]
 0x0006   IV_DATA2      RW      0           IV word bits [95:64]
 0x0007   IV_DATA3      RW      0           IV word bits [127:96]
 0x0008   IV_COMMAND    WO                  1 read the IV word, 2 write the IV word
+0x0009   KEY_COMMAND   WO                  1 revoke the key of the flow
 =======  ============  ======  ==========  ===============================================
+
+KEY_COMMAND exists from release 1.5. Release 1.4 answers an access to 0x0009
+with the error bit, as an address that is not in the map.
 
 The access has no effect and the response carries the error bit in these
 cases:
 
 - an address that is not in the map,
-- a write to ID or STATUS, or a read of IV_COMMAND,
+- a write to ID or STATUS, or a read of IV_COMMAND or KEY_COMMAND,
 - a write to IV_COMMAND of a value other than 1 or 2,
-- an access to RESEED or IV_COMMAND while the core is in reset.
+- a write to KEY_COMMAND of a value other than 1,
+- an access to RESEED, IV_COMMAND or KEY_COMMAND while the core is in reset,
+- a revoke that the core refuses (section 6.5).
 
 6.3 Status Bits
 ---------------
@@ -383,7 +391,7 @@ Bit    Meaning
 =====  ==============================================================
 0      masks ready
 1      reseed overdue
-2      key load in progress (``key_ready`` low after acceptance)
+2      key load or revoke in progress (``key_ready`` low after acceptance)
 3      the flow in FLOW_SELECT has a key
 4      core in reset
 =====  ==============================================================
@@ -396,6 +404,42 @@ IV_DATA0 to IV_DATA3. Writing 2 writes IV_DATA0 to IV_DATA3 into that word,
 as one 128-bit write. The command uses FLOW_SELECT and IV_DATA as they are when
 its frame is executed, after every earlier frame. Its response leaves once the
 core has done the access.
+
+6.5 Key Revocation
+------------------
+
+Writing 1 to KEY_COMMAND revokes the key of the flow in FLOW_SELECT. The flow
+loses its key, and both shares of its key word and of its hash-subkey word are
+overwritten with zeros. The flow's IV word is not changed, and a later key load
+gives the flow a key again in the usual way. The command uses FLOW_SELECT as it
+is when its frame is executed.
+
+The core registers the revoke at the clk edge t at which it takes it, provided
+that no key load or earlier revoke is then in progress and that the key-load
+port accepts no load at t. Otherwise the revoke is refused. A refused revoke
+gets the error bit and has no effect, and the ring master can read STATUS and
+write the command again. A registered revoke gets no error bit, also when the
+flow had no key. The response leaves once the revoke is registered or refused,
+and it does not wait for the erase.
+
+From t, ``key_ready`` is low and STATUS bit 2 reads 1. Once every packet of
+the flow whose first beat was accepted at t or earlier has fetched its key and
+subkey, zeros are written into the flow's key and subkey words and its
+flow-valid bit is cleared, which ends the erase. The erase derives no subkey and uses neither the block cipher nor the
+masks. ``key_ready`` rises and STATUS bit 2 falls at the edge after the erase
+ends, and STATUS bit 3 reads 0 for the flow no later than bit 2 reads 0.
+
+A revoke registered at clk edge t applies to the packets of its flow whose
+first beat is accepted at edge t+1 or later. Packets of the flow whose first
+beat is accepted at edge t or earlier are processed with the key and subkey
+that the flow held, or with status 010 if it held none, even if their later
+beats arrive after the revoke. A packet of the flow whose first beat follows
+the revoke waits until the erase ends and then gets status 010, and the packets
+behind it wait with it, because packets leave in arrival order. Packets that
+arrived earlier, of any flow, do not wait for the revoke. Seen from the ring,
+every packet of the flow whose first beat is accepted after the revoke's
+response has left ``ring_out`` gets status 010, until a later key load of the
+flow.
 
 7 Requests That Meet
 ====================
@@ -413,6 +457,19 @@ ingress, key-load ports      first beat and key load at one    The packet uses t
                              edge
 flow-valid bits              key load, core reset              The reset clears all 256 bits and abandons a load in
                                                                progress. After a core reset no flow has a key.
+key and subkey SRAMs         revoke, key and subkey reads of   Each packet uses the key and subkey that the flow held or
+                             packets                           gets status 010, as section 6.5 gives.
+key-load port                revoke and key load at one edge   The load is accepted. The revoke gets the error bit and has
+                                                               no effect.
+KEY_COMMAND                  revoke, key load or revoke in     The revoke gets the error bit and has no effect.
+                             progress
+key-load port                key load, revoke in progress      ``key_ready`` stays low until the erase ends.
+key and subkey SRAMs         revoke of a flow with no key      The revoke is executed as usual and gets no error bit. Zeros
+                                                               are written into the flow's key and subkey words.
+flow-valid bits              revoke, core reset                The reset abandons the erase and clears all 256 bits. Each
+                                                               share word of the flow's key and subkey then holds its old
+                                                               value or zero, whole. A revoke executed while the core is
+                                                               in reset gets the error bit and has no effect.
 IV word                      context fetch and write-back,     Each access takes the word whole, and no ring access comes
                              ring IV read or write             between a fetch and its write-back.
 IV word                      ring IV write, packets of the     In arrival order, the flow's packets use the old word up to
@@ -432,14 +489,19 @@ ring node                    core operation, core reset        An operation exec
                                                                bit. An operation is never executed twice.
 ring node                    core operation, ring reset        An operation already passed to the core completes there and
                                                                its response is lost. The next core operation waits for it.
+                                                               A revoke is registered or refused there as usual, and a
+                                                               registered one goes on to erase the flow's words.
+ring node                    revoke, IV command, STATUS read,  The node passes one core operation at a time, in ring order.
+                             RESEED access                     An operation behind a revoke waits for the revoke's response
+                                                               and not for its erase.
 ingress buffer               engine reads, AXI writes          The engine goes first and ``s_axis_tready`` drops. No beat is
                                                                lost or reordered.
 egress buffer                engine access, AXI reads          The engine goes first and ``m_axis_tvalid`` can drop between
                                                                beats. No beat is lost or reordered.
 seed port                    reseed, core reset                Words accepted before the reset are forgotten, and eight new
                                                                words are asked for.
-FLOW_SELECT                  write, IV command, STATUS read    Frames execute in ring order, so a command or read uses the
-                                                               value of the last earlier write.
+FLOW_SELECT                  write, IV command, revoke,        Frames execute in ring order, so a command or read uses the
+                             STATUS read                       value of the last earlier write.
 ===========================  ================================  ==============================================================
 
 8 Resets
@@ -452,8 +514,8 @@ When ``rst_n`` falls, ``s_axis_tready``, ``m_axis_tvalid``, ``key_ready`` and
 ``seed_ready`` fall at once, so no transfer is accepted while the core is in
 reset. Within three clk edges the core clears its state: the flow-valid bits,
 the packet being received, the buffered packets, the packets in flight, a key
-load in progress, the mask generator state and the reseed-overdue bit, and the
-sequence count. An egress packet in progress is cut without ``tlast``, and the
+load or revoke in progress, the mask generator state and the reseed-overdue
+bit, and the sequence count. An egress packet in progress is cut without ``tlast``, and the
 next egress beat carries the first flag. The key, subkey and IV SRAMs keep
 their contents. The IV words stay in use, but no flow has a key until its next
 key load.
@@ -509,10 +571,15 @@ hash rate                               1 block in 32       blocks waiting
 key load completion                     at most 1,000       after the later of its acceptance and the last
                                         clk cycles          egress beat of the flow's packets before it, with
                                                             the masks ready and ``m_axis_tready`` high
+revoke erase completion                 at most 1,000       after the later of its registration and the last
+                                        clk cycles          egress beat of the flow's packets before it, with
+                                                            the masks ready and ``m_axis_tready`` high
 masks ready after the eighth word       20 clk cycles
 core operation response                 at most 64 clk      after its data word is accepted, with
                                         plus 16 ring_clk    ``ring_out_ready`` high
                                         cycles
+KEY_COMMAND response                    as a core           whatever the packet traffic, the masks and
+                                        operation           ``m_axis_tready``
 ready after a reset ends                at most 8 cycles    of the port's own clock
 ======================================  ==================  ==================================================
 

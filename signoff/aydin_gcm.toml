@@ -143,22 +143,23 @@ reason = "RING_WAIT is entered at least eight ring_clk cycles after req_q last f
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# The committed small views equal the ones that make views just built. The
-# manifest is left out, since it names the commit that built the views.
+# Release 1.4's committed small views equal the ones that make views just
+# built. The manifest is left out, since it names the commit that built the
+# views.
 [[rebuilt]]
-committed = "handoff/aydin_gcm.lef"
+committed = "handoff/release_1.4/aydin_gcm.lef"
 built     = "build/views/aydin_gcm.lef"
 
 [[rebuilt]]
-committed = "handoff/aydin_gcm_*.lib"
+committed = "handoff/release_1.4/aydin_gcm_*.lib"
 built     = "build/views/aydin_gcm_*.lib"
 
 [[rebuilt]]
-committed = "handoff/aydin_gcm_*.sdc"
+committed = "handoff/release_1.4/aydin_gcm_*.sdc"
 built     = "build/views/aydin_gcm_*.sdc"
 
 [[rebuilt]]
-committed = "handoff/south_pin_order.txt"
+committed = "handoff/release_1.4/south_pin_order.txt"
 built     = "build/views/south_pin_order.txt"
 
 # ----------------------------------------------------------------------------
@@ -197,16 +198,16 @@ release = true
 
 [[fault]]
 name    = "ff_view_from_ss"
-build   = "cp handoff/aydin_gcm_ss.lib handoff/aydin_gcm_ff.lib"
-command = "make check-models"
+build   = "cp handoff/release_1.4/aydin_gcm_ss.lib handoff/release_1.4/aydin_gcm_ff.lib"
+command = "make check-models MODEL_DIR=handoff/release_1.4"
 says    = "check_models: FAIL at fast"
 needs   = ["build/final.odb"]
 release = true
 
 [[fault]]
 name    = "south_pins_swapped"
-build   = "python3.11 tests/faults/swap_south_pins.py handoff/aydin_gcm.lef"
-command = "make check-pins"
+build   = "python3.11 tests/faults/swap_south_pins.py handoff/release_1.4/aydin_gcm.lef"
+command = "make check-pins MODEL_DIR=handoff/release_1.4"
 says    = "south edge differs"
 needs   = ["build/final.gds", "build/final.v"]
 release = true

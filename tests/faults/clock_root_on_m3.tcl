@@ -8,7 +8,8 @@
 # port, which the clock layer check must report as a net above the leaves
 # off M6 and M7.
 
-read_db build/final.odb
+set database [expr {[info exists ::env(FAULT_DB)] ? $::env(FAULT_DB) : "build/final.odb"}]
+read_db $database
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set dbu   [$block getDbUnitsPerMicron]
@@ -30,5 +31,5 @@ $encoder addPoint $x $y
 $encoder addPoint $x [expr {$y - 30 * $dbu}]
 $encoder end
 
-write_db build/final.odb
+write_db $database
 puts "clock_root_on_m3: [$net getName] now one M3 segment of 30 um"

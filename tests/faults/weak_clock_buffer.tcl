@@ -11,7 +11,8 @@
 # loads was a 16-register cluster buffer, which a BUFx2 still drove at
 # 57.4 ps, and a BUFx2 at the root added only 9.7 ps.
 
-read_db build/final.odb
+set database [expr {[info exists ::env(FAULT_DB)] ? $::env(FAULT_DB) : "build/final.odb"}]
+read_db $database
 set block [ord::get_db_block]
 set weak  [[ord::get_db] findMaster HB1xp67_ASAP7_75t_L]
 
@@ -39,5 +40,5 @@ while {$root eq ""} {
 
 set old [[$root getMaster] getName]
 $root swapMaster $weak
-write_db build/final.odb
+write_db $database
 puts "weak_clock_buffer: [$root getName] from $old to HB1xp67_ASAP7_75t_L, driving [$net getName]"
