@@ -56,9 +56,50 @@ proc guide_touched {touched} {
   return $leaves
 }
 
+# Guides over a net's own box on the signal layers, with its pins' access
+proc box_guides {net} {
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
+    set layer [layer $layer_name]
+    set via [expr {$layer_name eq "M7" ? $layer : [layer_at [expr {[level $layer] + 1}]]}]
+    add_guide $net $layer $via {*}[snapped_box [$net getTermBBox] 1]
+  }
+}
+
+# The router can stop with DRT-1231 on a pin of a net that the patch did
+# not touch, beside a new cell. That net's wires go too, it gets guides over
+# its own box, and the router runs again.
 proc route_touched {label} {
-  file delete $::drc_report
-  detailed_route -output_drc $::drc_report -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+  upvar touched touched
+  set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+  for {set attempt 1} {1} {incr attempt} {
+    file delete $::drc_report
+    if {![catch {detailed_route -output_drc $::drc_report -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5} message]} {
+      break
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read [open $log]]]
+    set added 0
+    foreach {- pin} $pins {
+      regexp {^(.*)/([^/]+)$} $pin - inst_name pin_name
+      set inst [$::block findInst $inst_name]
+      set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm $pin_name] getNet]}]
+      if {$net eq "NULL" || [dict exists $touched [$net getName]]} {
+        continue
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      box_guides $net
+      dict set touched [$net getName] $net
+      incr added
+    }
+    utl::warn FLW 971 "eco_route: the router stopped in the $label pass ($message), $added nets without pin access routed again"
+    if {!$added || $attempt >= 4} {
+      error "eco_route: the router stopped in the $label pass: $message"
+    }
+  }
   set violations 0
   if {[file exists $::drc_report]} {
     set violations [regexp -all -line {^violation type:} [read [open $::drc_report]]]
@@ -142,7 +183,6 @@ annotate "routed"
 foreach inst [$block getInsts] {
   set repaired_before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
 }
-global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
@@ -181,9 +221,18 @@ if {[dict size $repaired]} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental -allow_congestion -verbose
+  # The repair's nets are short, so they take guides over their own boxes
+  # in place of a second global route of the whole design.
   guide_touched $repaired
+  set clock_nets [clock_tree_nets]
+  dict for {name net} $repaired {
+    if {![dict exists $clock_nets $name]} {
+      box_guides $net
+    }
+  }
+  set touched $repaired
   route_touched "repair"
+  set repaired $touched
   restore_clock_wires $repaired
   orfs_write_db $::env(ECO_ROUTED_DB)
 }
@@ -226,5 +275,4 @@ puts $file $returning
 close $file
 utl::info FLW 968 "eco_route: [llength $returning] of [llength $fillers] fill cells return"
 
-annotate "final"
 utl::info FLW 969 "eco: done ([elapsed])"

@@ -144,49 +144,65 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run signoff/aydin_gcm.toml --only lock,design,bench,coverage,mutants`,
-the share-separation check on the synthesized netlist, the four-state reset
-simulation, the flow through global placement with its checks for
-unconstrained endpoints, constraints that match nothing, illegal macros and
-unconnected supplies, `signoff run --early` on the placed database, the
-floorplan and scan-chain checks, and the unit benches.
+It runs `signoff run signoff/aydin_gcm.toml --only lock,design,bench,coverage,mutants`
+on release 1.4's RTL and the same checks with
+`signoff/aydin_gcm_revoke.toml` on release 1.5's patched copy, the unit
+benches and the model test on that copy, the share-separation check on the
+synthesized netlist, the four-state reset simulation, the flow through
+global placement with its checks for unconstrained endpoints, constraints
+that match nothing, illegal macros and unconnected supplies, `signoff run
+--early` on the placed database, the floorplan and scan-chain checks, and
+the unit benches of release 1.4.
 
-`make signoff` rebuilds every stage to GDS, runs `signoff run` in both modes
-and records its figures in `runs/signoff.csv`, then runs the project's own
-checks: clock layers, skew, insertion delay and clock slew at SS and FF in
-both modes, hold-buffer and SLVT shares, the floorplan and scan chains on
-the final database, share separation on the final netlist, the scan flush
-simulation and the four-state reset simulation on the final netlist, the
-committed timing views against the block's own timing at SS and FF
-(`check-models`), and the pins of the abstract, GDS, netlist and timing
-views (`check-pins`). It fails where any of them fails.
-`make views VIEW_RUN=NAME` writes the hand-off views of run NAME into
-`build/views/`, and `make handoff` copies the small ones into `handoff/`.
-`make clock-histogram` writes the registers' clock arrivals at SS on the
-final database, as in `runs/t16_clock_arrivals.txt`, and `make image
-IMAGE_DB=build/final.odb` draws the layout picture. `make area-table` gives
-the cells, flops and area of each unit of
+From a clean checkout, `make signoff` builds release 1.5: every stage of
+the frozen design to its final database and GDS, the patched RTL's
+synthesis and changed cones (`make eco-cones`), the ECO on the frozen
+final database (`make eco`, in `build/eco/`), and the ECO's hand-off views
+(`make eco-views`, in `build/eco/views/`). It then runs `signoff run
+signoff/aydin_gcm_revoke.toml`, which records its figures in
+`runs/signoff.csv`, and the project's own checks on the ECO's database and
+netlist against the views in `handoff/`. `make signoff-1.4` builds the
+frozen design and its views (`build/views/`) and runs `signoff run
+signoff/aydin_gcm.toml` and the same own checks against
+`handoff/release_1.4/`. Either fails where any of its checks fails. The own
+checks are the clock layers, skew, insertion delay and clock slew at SS and
+FF in both modes, hold-buffer and SLVT shares, the floorplan and scan
+chains on the final database, share separation on the final netlist, the
+scan flush simulation and the four-state reset simulation on the final
+netlist, the committed timing views against the block's own timing at SS
+and FF (`check-models`), and the pins of the abstract, GDS, netlist and
+timing views (`check-pins`).
+
+`make views VIEW_RUN=NAME` writes the frozen design's views into
+`build/views/`, and `make eco-views VIEW_RUN=NAME` the ECO's into
+`build/eco/views/`; `make handoff` copies the small ones of `VIEWS` into
+`HANDOFF`. `make eco-except` writes the frozen check's exceptions from the
+ECO's database. `make clock-histogram` writes the registers' clock arrivals
+at SS on the final database, as in `runs/t16_clock_arrivals.txt`, and
+`make image IMAGE_DB=build/final.odb` draws the layout picture. `make
+area-table` gives the cells, flops and area of each unit of
 `build/synth.v` (or of `AREA_NETLIST`) for the specification's section 2.
 Every stage keeps its database in `build/` and runs again only when the
 content of its inputs changes.
 
 The project needs the machine's `signoff` command (sign-off is its verdict,
 and only SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME`
-with the asap7 platform, OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout
-and Python 3.11 with its standard library.
+with the asap7 platform, OpenROAD, Yosys, z3, Verilator, Icarus Verilog,
+KLayout and Python 3.11 with its standard library.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | the design, one module per file |
+| `rtl/` | the design of release 1.4, one module per file, frozen |
+| `eco/key_revocation/` | release 1.5's change as patches to the RTL, benches, unit benches and model |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the Python reference model |
 | `doc/` | specification, interface, integration notes and design review |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | ORFS configuration and Tcl hooks |
+| `flow/` | ORFS configuration, Tcl hooks and the ECO's scripts (`eco*.tcl`) |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `tests/` | unit benches, scan and reset benches, test cases, fixtures and planted faults |
-| `handoff/` | the small hand-off views of run T16 |
+| `handoff/` | the small hand-off views of release 1.5, and of release 1.4 in `handoff/release_1.4/` |
 | `runs/` | run table, records and the layout picture |
