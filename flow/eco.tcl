@@ -131,6 +131,12 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 
+# One site of padding on each side leaves the new cells' pins room for
+# access, since E1's router left 895 shorts between new nets.
+foreach inst $new_cells {
+  dpl::set_padding_inst $inst 1 1
+}
+
 set locked {}
 foreach inst [$block getInsts] {
   if {![info exists ::is_new($inst)] && [$inst getPlacementStatus] in {PLACED FIRM}} {
@@ -141,6 +147,9 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach item $locked {
   [lindex $item 0] setPlacementStatus [lindex $item 1]
+}
+foreach inst $new_cells {
+  dpl::set_padding_inst $inst 0 0
 }
 utl::info FLW 962 "eco: [llength $new_cells] new cells placed ([elapsed])"
 

@@ -162,6 +162,73 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental -allow_congestion -verbose
+
+# In E1 the router stalled at about 2,800 violations, most of them between
+# a new net and a frozen wire on M2 to M4 over the sites that the new cells
+# took from the fill. Frozen signal nets whose wires on M1 to M3 lie over a
+# new cell are routed again with the patch, with guides over their own box.
+# Clock nets keep their fixed wires.
+set bloat [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+set new_boxes {}
+foreach inst $new_cells {
+  set box [$inst getBBox]
+  for {set bucket [expr {([$box xMin] - $bloat) / 1000}]} {$bucket <= ([$box xMax] + $bloat) / 1000} {incr bucket} {
+    dict lappend new_boxes "[$box yMin],$bucket" [list [expr {[$box xMin] - $bloat}] [expr {[$box xMax] + $bloat}]]
+  }
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set clock_nets [clock_tree_nets]
+set iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set covered_nets 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [dict exists $touched $name] || [dict exists $clock_nets $name] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set over 0
+  $iterator begin [$net getWire]
+  while {!$over && [$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set layer_name [[[$shape getTechVia] getBottomLayer] getName]
+      } else {
+        set layer_name [[$shape getTechLayer] getName]
+      }
+      if {$layer_name ni {M1 M2 M3}} {
+        continue
+      }
+      set x0 [$shape xMin]
+      set x1 [$shape xMax]
+      for {set row [expr {([$shape yMin] / $row_height - 1) * $row_height}]} {$row <= [$shape yMax] && !$over} {incr row $row_height} {
+        for {set bucket [expr {$x0 / 1000}]} {$bucket <= $x1 / 1000 && !$over} {incr bucket} {
+          if {![dict exists $new_boxes "$row,$bucket"]} {
+            continue
+          }
+          foreach span [dict get $new_boxes "$row,$bucket"] {
+            if {[lindex $span 0] < $x1 && [lindex $span 1] > $x0} {
+              set over 1
+              break
+            }
+          }
+        }
+      }
+      if {$over} {
+        break
+      }
+    }
+  }
+  if {$over} {
+    odb::dbWire_destroy [$net getWire]
+    box_guides $net
+    dict set touched $name $net
+    incr covered_nets
+  }
+}
+utl::info FLW 972 "eco_route: $covered_nets frozen nets over new cells routed again ([elapsed])"
+
 set leaves [guide_touched $touched]
 utl::info FLW 966 "eco_route: [dict size $touched] nets touched by the patch, $leaves of them clock nets ([elapsed])"
 set ::first_pass_nets [dict keys $touched]
