@@ -425,8 +425,8 @@ and it does not wait for the erase.
 From t, ``key_ready`` is low and STATUS bit 2 reads 1. Once every packet of
 the flow whose first beat was accepted at t or earlier has fetched its key and
 subkey, zeros are written into the flow's key and subkey words and its
-flow-valid bit is cleared, which ends the erase. The erase derives no subkey and uses neither the block cipher nor the
-masks. ``key_ready`` rises and STATUS bit 2 falls at the edge after the erase
+flow-valid bit is cleared, which ends the erase. The erase derives no
+subkey and uses neither the block cipher nor the masks. ``key_ready`` rises and STATUS bit 2 falls at the edge after the erase
 ends, and STATUS bit 3 reads 0 for the flow no later than bit 2 reads 0.
 
 A revoke registered at clk edge t applies to the packets of its flow whose

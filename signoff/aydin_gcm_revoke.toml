@@ -146,10 +146,15 @@ reason = "RING_WAIT is entered at least eight ring_clk cycles after req_q last f
 # Frozen layout
 # ----------------------------------------------------------------------------
 
+# The exceptions will be the cells of the frozen cones that the ECO sweeps
+# once their endpoints have moved to the copied cones, any cell that the
+# repair after routing moves, and the two new flops, which join leaf nets of
+# the clock tree. make eco-except writes them from a routed ECO into
+# signoff/aydin_gcm_revoke_except.toml, for this file's include list.
 [frozen]
 start  = "build/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the ECO adds the changed cones and two flops to release 1.4's routed layout and leaves every other cell where it was"
+reason = "the ECO adds the changed cones and two flops to release 1.4's routed layout, removes the frozen cones that they replace, and leaves every other cell where it was"
 
 # ----------------------------------------------------------------------------
 # Size of the change

@@ -11,10 +11,29 @@ a block, or 3.5 Gb/s.
 
 ![Routed layout, run T16](runs/final_layout.png)
 
+**Release 1.5, key revocation: not built, not signed off.** Release 1.5
+adds KEY_COMMAND (ring address 0x0009), which withdraws one flow's key and
+erases both shares of its key and subkey words (interface section 6.5). It
+is made as a functional ECO on T16's routed database: the RTL, bench, unit
+bench and model changes are patches in `eco/key_revocation/`, applied by
+make to a copy, and `rtl/`, `tb/` and the flow scripts of release 1.4 are
+unchanged. On the patched RTL, sign-off's design, bench, coverage and
+mutants checks pass (CI at `a090dc8`: 16 bench items, 100% of lines and
+branches, 28 of 30 and 20 of 20 mutants), and so do the unit benches, the
+model test and the share check on the patched synthesis. The ECO's layout
+does not route yet. In run E1 (`735b3f6`) the detailed router stalled at
+2,794 violations between the 4,152 touched nets and frozen wires over the
+sites that the new cells took, and run E2 (`348a0a7`) routes the 5,655
+frozen nets over the new cells again, which passes the goal of 6,650 nets
+rerouted (run record, section 21). No ECO database, view or sign-off
+verdict exists for release 1.5, and every check of
+`signoff/aydin_gcm_revoke.toml` beyond the function group stands open in
+`signoff/pending`.
+
 **Release 1.4, run T16.** The release run, `signoff run
 signoff/aydin_gcm.toml --release` at `4a12bf7`, ends **SIGNOFF PASS**
 with 30 checks passed and all six planted faults caught, so release 1.4
-is signed off.
+is signed off. Its views are in `handoff/release_1.4/`.
 Release 1.4 is T16's layout, the layout of release 1.3, with its timing
 views written again at `853c08d`: their clock-tree latency arcs and every
 point of their output tables are now timed with the corner's derates, and
@@ -121,6 +140,24 @@ A smaller RESEED written while a reseed is pending ends a longer interval at
 once.
 
 Open:
+- Release 1.5's ECO layout. The copied cones (2,583 cells for 551 moved
+  endpoints, proved by z3 against the frozen netlist) take the fill sites
+  under dense M2 routing, and E1's router stalled at 2,794 violations. Routing
+  the frozen nets over them again (E2) passes the goal on nets rerouted. The
+  next step is a smaller patch: copied nodes that z3 proves equal to a
+  frozen net reuse that net, so that far fewer cells are added. Until a
+  routed ECO exists, its views, `make signoff`'s verdict, the release run
+  with two further `--seed` draws of the deck, and the integration notes and
+  release notes for release 1.5 are open.
+- The bench's weaknesses on the revoke, from its own review: a revoke at
+  exactly the port load's acceptance edge is reached only by a sweep
+  within one edge; where `key_ready` is already low with the unit idle the
+  registering edge is not seen and the model falls back to the window rule;
+  the erase bound counts as met while an earlier packet of the flow is in
+  flight; after a core reset during an erase, the rule that each share
+  word holds its old value or zero is not checked at the SRAMs; and the
+  unit bench checks the staging registers after the erase, not at the
+  registering edge.
 - The repair after global routing takes most of the 4,395 s global-routing
   stage (T16), since it routes each buffered net again.
 - The strap pairs at the SRAMs' rail ends run the full height of the core,
