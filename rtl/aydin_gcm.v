@@ -205,6 +205,7 @@ module aydin_gcm #(
   wire [127:0] core_wdata;
   wire         core_done;
   wire [127:0] core_rdata;
+  wire         load_busy;
   wire [7:0]   core_status;
 
   // ==========================================================================
@@ -304,6 +305,7 @@ module aydin_gcm #(
     .key_flow       (key_flow),
     .key_valid      (key_valid),
     .key_ready      (key_ready),
+    .load_busy      (load_busy),
     .first_count    (first_count),
     .load_capture   (load_capture),
     .load_pending   (load_pending),
@@ -510,8 +512,7 @@ module aydin_gcm #(
   // Ring node
   // ==========================================================================
 
-  // key load busy reads as the port not ready
-  assign core_status = {4'd0, status_flow_valid, ~key_ready, reseed_overdue, masks_ready};
+  assign core_status = {4'd0, status_flow_valid, load_busy, reseed_overdue, masks_ready};
 
   ring_slave u_ring (
     .ring_clk        (ring_clk),

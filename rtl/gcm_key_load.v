@@ -14,6 +14,7 @@ module gcm_key_load (
   input  wire [7:0]   key_flow,
   input  wire         key_valid,
   output reg          key_ready,
+  output reg          load_busy,
 
   input  wire [8:0]   first_count,
 
@@ -80,6 +81,19 @@ module gcm_key_load (
       port_taken <= 1'b0;
     else
       port_taken <= key_valid & key_ready;
+  end
+
+  // STATUS bit 2 follows the port flop's value from a flop of its own,
+  // which only the internal reset sets, so that a status read in the
+  // cycles between the port reset and the internal reset samples no
+  // mix of the two
+  always @(posedge clk) begin
+    if (rst)
+      load_busy <= 1'b1;
+    else if (!load_busy)
+      load_busy <= key_valid & key_ready;
+    else
+      load_busy <= (state != LOAD_IDLE) | port_taken;
   end
 
   reg  [127:0] port_share0;

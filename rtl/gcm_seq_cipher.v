@@ -32,6 +32,7 @@ module gcm_seq_cipher (
   output wire [7:0]   ks_addr,
   output wire [127:0] ks_data,
   output wire [15:0]  text_written,
+  output wire [1:0]   text_fetched,
 
   output reg  [1:0]   ej0_valid,
   input  wire         ej0_select,
@@ -67,8 +68,9 @@ module gcm_seq_cipher (
                           (fetch_text_beats == 8'd0);
   wire       fetch_last = (fetch_index + 8'd1 == fetch_text_beats);
 
-  assign ing_req  = fetch_waiting & ~fetch_none & (reserved != 2'd2);
-  assign ing_addr = fetch_base + fetch_index;
+  assign ing_req      = fetch_waiting & ~fetch_none & (reserved != 2'd2);
+  assign ing_addr     = fetch_base + fetch_index;
+  assign text_fetched = fetch_done;
 
   always @(posedge clk) begin
     if (rst) begin

@@ -24,6 +24,7 @@ module gcm_seq_hash (
   input  wire [15:0]  slot_eg_text,
   input  wire [17:0]  slot_release,
   input  wire [15:0]  text_written,
+  input  wire [1:0]   slot_passed,
   input  wire [1:0]   ej0_valid,
   output reg          pointer,
   output wire [1:0]   slot_free,
@@ -116,6 +117,7 @@ module gcm_seq_hash (
   wire [7:0]  written    = pointer ? text_written[15:8] : text_written[7:0];
   wire        mask_ready = pointer ? ej0_valid[1] : ej0_valid[0];
   wire        packet     = pointer ? slot_valid[1] : slot_valid[0];
+  wire        passed     = pointer ? slot_passed[1] : slot_passed[0];
 
   wire        phase_last = text_phase ? (beat + 8'd1 == text_beats) : (beat + 8'd1 == ad_beats);
   wire [3:0]  phase_tail = text_phase ? text_bytes[3:0] : ad_bytes[3:0];
@@ -343,8 +345,11 @@ module gcm_seq_hash (
   // Commit and release
   // ==========================================================================
 
-  // the tag beat reaches the buffer one cycle before the commit
-  assign commit_valid      = (state == HASH_COMMIT) & ~tag_settle;
+  // The tag beat reaches the buffer one cycle before the commit. A short
+  // packet reaches the commit at once, so the commit also waits until the
+  // issue unit and the text prefetch have passed the slot: a slot freed
+  // under either of them would let it skip the next packet.
+  assign commit_valid      = (state == HASH_COMMIT) & ~tag_settle & passed;
   assign commit_flow       = flow;
   assign commit_decrypt    = decrypt;
   assign commit_status     = short ? status : {2'b00, mismatch};

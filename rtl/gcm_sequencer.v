@@ -140,6 +140,7 @@ module gcm_sequencer (
   wire [7:0]   ks_addr;
   wire [127:0] ks_data;
   wire [15:0]  text_written;
+  wire [1:0]   text_fetched;
   wire [1:0]   ej0_valid;
   wire         hash_pointer;
 
@@ -256,6 +257,7 @@ module gcm_sequencer (
     .ks_addr         (ks_addr),
     .ks_data         (ks_data),
     .text_written    (text_written),
+    .text_fetched    (text_fetched),
     .ej0_valid       (ej0_valid),
     .ej0_select      (hash_pointer),
     .ej0_share0      (ej0_share0),
@@ -283,6 +285,7 @@ module gcm_sequencer (
     .slot_eg_text      (slot_eg_text),
     .slot_release      (slot_release),
     .text_written      (text_written),
+    .slot_passed       (issue_done & text_fetched),
     .ej0_valid         (ej0_valid),
     .pointer           (hash_pointer),
     .slot_free         (slot_free),

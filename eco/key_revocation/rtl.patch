@@ -1,6 +1,6 @@
 diff -ruN a/rtl/aydin_gcm.v b/rtl/aydin_gcm.v
---- a/rtl/aydin_gcm.v	2026-12-29 03:39:38.786518773 +0000
-+++ b/rtl/aydin_gcm.v	2026-12-29 03:40:07.621390014 +0000
+--- a/rtl/aydin_gcm.v	2026-12-30 02:00:11.013690583 +0000
++++ b/rtl/aydin_gcm.v	2026-12-30 02:00:11.019067292 +0000
 @@ -173,6 +173,7 @@
    wire [127:0] h_wr_share0;
    wire [127:0] h_wr_share1;
@@ -9,8 +9,8 @@ diff -ruN a/rtl/aydin_gcm.v b/rtl/aydin_gcm.v
    wire [7:0]   valid_set_flow;
  
    wire         start_valid;
-@@ -207,6 +208,18 @@
-   wire [127:0] core_rdata;
+@@ -208,6 +209,18 @@
+   wire         load_busy;
    wire [7:0]   core_status;
  
 +  // Crossing code 011 is the revoke, which the key-load unit alone answers;
@@ -28,9 +28,9 @@ diff -ruN a/rtl/aydin_gcm.v b/rtl/aydin_gcm.v
    // ==========================================================================
    // Masks
    // ==========================================================================
-@@ -305,6 +318,10 @@
-     .key_valid      (key_valid),
+@@ -307,6 +320,10 @@
      .key_ready      (key_ready),
+     .load_busy      (load_busy),
      .first_count    (first_count),
 +    .revoke_req     (revoke_req),
 +    .revoke_flow    (core_flow),
@@ -39,7 +39,7 @@ diff -ruN a/rtl/aydin_gcm.v b/rtl/aydin_gcm.v
      .load_capture   (load_capture),
      .load_pending   (load_pending),
      .load_flow      (load_flow),
-@@ -327,6 +344,7 @@
+@@ -329,6 +346,7 @@
      .h_wr_share0    (h_wr_share0),
      .h_wr_share1    (h_wr_share1),
      .valid_set      (valid_set),
@@ -47,7 +47,7 @@ diff -ruN a/rtl/aydin_gcm.v b/rtl/aydin_gcm.v
      .valid_set_flow (valid_set_flow)
    );
  
-@@ -445,15 +463,16 @@
+@@ -447,15 +465,16 @@
      .h_wr_share0       (h_wr_share0),
      .h_wr_share1       (h_wr_share1),
      .valid_set         (valid_set),
@@ -67,18 +67,9 @@ diff -ruN a/rtl/aydin_gcm.v b/rtl/aydin_gcm.v
    );
  
    // ==========================================================================
-@@ -510,7 +529,7 @@
-   // Ring node
-   // ==========================================================================
- 
--  // key load busy reads as the port not ready
-+  // a key load or revoke in progress reads as the port not ready
-   assign core_status = {4'd0, status_flow_valid, ~key_ready, reseed_overdue, masks_ready};
- 
-   ring_slave u_ring (
 diff -ruN a/rtl/gcm_context.v b/rtl/gcm_context.v
---- a/rtl/gcm_context.v	2026-12-29 03:39:38.786756909 +0000
-+++ b/rtl/gcm_context.v	2026-12-29 03:39:42.520072026 +0000
+--- a/rtl/gcm_context.v	2026-12-30 02:00:11.013779740 +0000
++++ b/rtl/gcm_context.v	2026-12-30 02:00:11.018222059 +0000
 @@ -39,6 +39,7 @@
    input  wire [127:0] h_wr_share1,
  
@@ -108,8 +99,8 @@ diff -ruN a/rtl/gcm_context.v b/rtl/gcm_context.v
  
    always @(posedge clk) begin
 diff -ruN a/rtl/gcm_key_load.v b/rtl/gcm_key_load.v
---- a/rtl/gcm_key_load.v	2026-12-29 03:39:38.787100742 +0000
-+++ b/rtl/gcm_key_load.v	2026-12-29 03:39:51.157509521 +0000
+--- a/rtl/gcm_key_load.v	2026-12-30 02:00:11.014000113 +0000
++++ b/rtl/gcm_key_load.v	2026-12-30 02:00:11.018291740 +0000
 @@ -1,6 +1,6 @@
  // ============================================================================
  // gcm_key_load.v
@@ -118,7 +109,7 @@ diff -ruN a/rtl/gcm_key_load.v b/rtl/gcm_key_load.v
  // ============================================================================
  
  module gcm_key_load (
-@@ -17,6 +17,11 @@
+@@ -18,6 +18,11 @@
  
    input  wire [8:0]   first_count,
  
@@ -130,7 +121,7 @@ diff -ruN a/rtl/gcm_key_load.v b/rtl/gcm_key_load.v
    output wire         load_capture,
    output wire         load_pending,
    output wire [7:0]   load_flow,
-@@ -44,6 +49,7 @@
+@@ -45,6 +50,7 @@
    output wire [127:0] h_wr_share1,
  
    output wire         valid_set,
@@ -138,7 +129,7 @@ diff -ruN a/rtl/gcm_key_load.v b/rtl/gcm_key_load.v
    output wire [7:0]   valid_set_flow
  );
  
-@@ -58,6 +64,13 @@
+@@ -59,6 +65,13 @@
  
    reg [2:0] state;
    reg       port_taken;
@@ -152,7 +143,7 @@ diff -ruN a/rtl/gcm_key_load.v b/rtl/gcm_key_load.v
  
    // ==========================================================================
    // Port register
-@@ -70,9 +83,9 @@
+@@ -71,9 +84,9 @@
      else if (rst)
        key_ready <= 1'b0;
      else if (key_ready)
@@ -164,7 +155,27 @@ diff -ruN a/rtl/gcm_key_load.v b/rtl/gcm_key_load.v
    end
  
    always @(posedge clk) begin
-@@ -109,10 +122,12 @@
+@@ -83,19 +96,6 @@
+       port_taken <= key_valid & key_ready;
+   end
+ 
+-  // STATUS bit 2 follows the port flop's value from a flop of its own,
+-  // which only the internal reset sets, so that a status read in the
+-  // cycles between the port reset and the internal reset samples no
+-  // mix of the two
+-  always @(posedge clk) begin
+-    if (rst)
+-      load_busy <= 1'b1;
+-    else if (!load_busy)
+-      load_busy <= key_valid & key_ready;
+-    else
+-      load_busy <= (state != LOAD_IDLE) | port_taken;
+-  end
+-
+   reg  [127:0] port_share0;
+   reg  [127:0] port_share1;
+   reg  [7:0]   port_flow;
+@@ -123,10 +123,12 @@
        state <= LOAD_IDLE;
      end else begin
        case (state)
@@ -179,7 +190,7 @@ diff -ruN a/rtl/gcm_key_load.v b/rtl/gcm_key_load.v
          LOAD_JOB:     if (job_taken)    state <= LOAD_RESULT;
          LOAD_RESULT:  if (hres_valid)   state <= LOAD_SUBKEY;
          LOAD_SUBKEY:  if (h_wr_ready)   state <= LOAD_SET;
-@@ -121,6 +136,28 @@
+@@ -135,6 +137,41 @@
      end
    end
  
@@ -192,6 +203,19 @@ diff -ruN a/rtl/gcm_key_load.v b/rtl/gcm_key_load.v
 +      revoke <= 1'b1;
 +    else if (state == LOAD_SET)
 +      revoke <= 1'b0;
++  end
++
++  // STATUS bit 2 follows the port flop's value from a flop of its own,
++  // which only the internal reset sets, so that a status read in the
++  // cycles between the port reset and the internal reset samples no
++  // mix of the two
++  always @(posedge clk) begin
++    if (rst)
++      load_busy <= 1'b1;
++    else if (!load_busy)
++      load_busy <= port_accept | revoke_accept;
++    else
++      load_busy <= ~unit_idle | revoke_accept;
 +  end
 +
 +  // The ring is answered one edge after the request: revoke and state idle
@@ -208,7 +232,7 @@ diff -ruN a/rtl/gcm_key_load.v b/rtl/gcm_key_load.v
    // boundary taken two edges after acceptance, so it counts first beats of the same edge
    always @(posedge clk) begin
      if (state == LOAD_CAPTURE)
-@@ -131,7 +168,8 @@
+@@ -145,7 +182,8 @@
    // Staging register
    // ==========================================================================
  
@@ -218,7 +242,7 @@ diff -ruN a/rtl/gcm_key_load.v b/rtl/gcm_key_load.v
    reg  [127:0] stage_share0;
    reg  [127:0] stage_share1;
    reg  [7:0]   stage_flow;
-@@ -141,7 +179,7 @@
+@@ -155,7 +193,7 @@
  
    clock_gate u_stage_gate (
      .clk         (clk),
@@ -227,7 +251,7 @@ diff -ruN a/rtl/gcm_key_load.v b/rtl/gcm_key_load.v
      .test_enable (scan_enable),
      .gated_clk   (stage_clk)
    );
-@@ -150,6 +188,9 @@
+@@ -164,6 +202,9 @@
      if (subkey_load) begin
        stage_share0 <= hres_share0 ^ hres_share1;
        stage_share1 <= hres_share2;
@@ -237,7 +261,7 @@ diff -ruN a/rtl/gcm_key_load.v b/rtl/gcm_key_load.v
      end else begin
        stage_share0 <= port_share0;
        stage_share1 <= port_share1;
-@@ -159,6 +200,8 @@
+@@ -173,6 +214,8 @@
    always @(posedge clk) begin
      if (stage_load)
        stage_flow <= port_flow;
@@ -246,7 +270,7 @@ diff -ruN a/rtl/gcm_key_load.v b/rtl/gcm_key_load.v
    end
  
    // ==========================================================================
-@@ -181,7 +224,8 @@
+@@ -195,7 +238,8 @@
    assign h_wr_share0    = stage_share0;
    assign h_wr_share1    = stage_share1;
  
@@ -257,8 +281,8 @@ diff -ruN a/rtl/gcm_key_load.v b/rtl/gcm_key_load.v
  
  endmodule
 diff -ruN a/rtl/ring_slave.v b/rtl/ring_slave.v
---- a/rtl/ring_slave.v	2026-12-29 03:39:38.788272075 +0000
-+++ b/rtl/ring_slave.v	2026-12-29 03:39:58.737405926 +0000
+--- a/rtl/ring_slave.v	2026-12-30 02:00:11.014638288 +0000
++++ b/rtl/ring_slave.v	2026-12-30 02:00:11.018444155 +0000
 @@ -31,6 +31,7 @@
    // crossing operations
    localparam [2:0] CROSS_IV_READ     = 3'b001;
