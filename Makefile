@@ -430,9 +430,6 @@ unit-tests:
 
 ci:
 	signoff run signoff/aydin_gcm.toml --only lock,design,bench,coverage,mutants
-	$(MAKE) eco-src
-	signoff run signoff/aydin_gcm_revoke.toml --only lock,design,bench,coverage,mutants
-	$(MAKE) eco-unit-tests
 	$(MAKE) check-shares
 	$(MAKE) reset-sim
 	$(MAKE) ci-flow
@@ -518,162 +515,20 @@ check-shares-final:
 check-floorplan-final:
 	@$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FINAL_DB)
 
-# Release 1.4: rebuilds the frozen design to GDS, writes its views, then
-# runs the sign-off command, which records its figures in runs/signoff.csv,
-# and every own check against release 1.4's committed views.
+# Rebuilds the design to GDS, writes its views, then runs the sign-off
+# command, which records its figures in runs/signoff.csv, and every own
+# check against the committed views.
 OWN_CHECKS = check-clock-layers check-clock-tree check-cells check-scan-final \
 	check-floorplan-final check-shares-final scan-flush reset-sim-netlist \
 	check-models check-pins
 SIGNOFF_RUN ?= make signoff
 
-.PHONY: signoff-1.4
-signoff-1.4: final
+.PHONY: signoff
+signoff: final
 	@$(MAKE) --no-print-directory write-views VIEW_RUN="$(SIGNOFF_RUN)"
 	@status=0; \
 	signoff run signoff/aydin_gcm.toml --record || status=1; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check MODEL_DIR=$(HANDOFF)/release_1.4 || status=1; \
+	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
-
-# ============================================================================
-# Release 1.5: key revocation as a functional ECO on the frozen layout
-# ============================================================================
-
-# The frozen design's sources stay as they are. The patches of the change
-# are applied to a copy of the RTL, the benches and the model in the build
-# folder, which every later ECO step reads.
-ECO_NAME    = key_revocation
-ECO_PATCHES = $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
-ECO_RTL_PATCH = eco/$(ECO_NAME)/rtl.patch
-ECO         = $(BUILD)/eco
-ECO_SRC     = $(ECO)/src
-
-.PHONY: eco-src
-eco-src:
-	@rm -rf $(ECO_SRC); mkdir -p $(ECO_SRC)
-	@cp -r rtl tb tests model scripts $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do \
-	  patch -s -p1 -d $(ECO_SRC) < $$patch || { echo "eco-src: $$patch does not apply"; exit 1; }; \
-	done
-	@echo "eco-src: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
-
-# The unit benches and the model test on the patched copy
-.PHONY: eco-unit-tests
-eco-unit-tests: eco-src
-	@for test in $(ECO_SRC)/tests/unit/*/run.sh; do \
-	  echo "== $${test#$(ECO_SRC)/}"; bash $$test || exit 1; \
-	done
-	@cd $(ECO_SRC) && $(PYTHON) tests/model/test_model.py
-
-# ----------------------------------------------------------------------------
-# ECO synthesis
-# ----------------------------------------------------------------------------
-
-# The patched copy is synthesized with the frozen settings in a flow folder
-# of its own, so the frozen design's results stay as they are. The ECO's
-# netlist takes the changed modules from it and the others from the frozen
-# synthesis (eco_netlist.py).
-ECO_RTL  = $(ECO_SRC)/rtl/*.v
-ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(ECO)/orfs \
-	NUM_CORES=$(NUM_CORES) \
-	DONT_USE_CELLS="$(DONT_USE_CELLS)"
-ECO_RESULTS = $(ECO)/orfs/results/asap7/aydin_gcm/base
-
-.PHONY: eco-synth do-eco_synth
-eco-synth: synth eco-src
-	$(call run_stage,eco_synth,cat $(ECO_RTL_PATCH) $(ECO_RTL) scripts/eco_netlist.py; $(SYNTH_SETTINGS),synth,$(ECO)/synth.v)
-
-do-eco_synth:
-	rm -rf $(ECO_RESULTS)/1_*
-	$(ECO_ORFS) RTL_FILES="$$(echo $(ECO_RTL))" DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth
-	$(PYTHON) scripts/eco_netlist.py $(BUILD)/synth.v $(ECO_RESULTS)/1_2_yosys.v $(ECO_SRC) $(ECO)/synth.v $(ECO_RTL_PATCH)
-
-# ----------------------------------------------------------------------------
-# Changed cones
-# ----------------------------------------------------------------------------
-
-# Every register, clock-gate, macro and output endpoint whose fan-in cone
-# differs between the frozen and the patched netlist, with the cells to copy.
-.PHONY: eco-cones do-eco_cones
-eco-cones: eco-synth
-	$(call run_stage,eco_cones,cat scripts/eco_json.sh scripts/eco_cones.py,eco_synth,$(ECO)/cones.tcl)
-
-do-eco_cones:
-	bash scripts/eco_json.sh $(BUILD)/synth.v $(ECO)/frozen.json
-	bash scripts/eco_json.sh $(ECO)/synth.v $(ECO)/patched.json
-	$(PYTHON) scripts/eco_cones.py $(ECO)/frozen.json $(ECO)/patched.json \
-		$(FLOW_HOME)/platforms/asap7/lib/NLDM $(ECO)/cones.tcl $(ECO)/cones.txt
-
-# ----------------------------------------------------------------------------
-# ECO layout
-# ----------------------------------------------------------------------------
-
-# The changed cones go into a copy of the frozen final database, and are
-# placed, repaired and routed in one session (eco.tcl). Its database is the
-# ECO flow's 6_1_fill.odb, from which the flow's own steps write the final
-# database, netlist and GDS.
-ECO_INPUTS = flow/eco.tcl flow/eco_patch.tcl flow/eco_scan.tcl flow/eco_route.tcl \
-	flow/eco_fill.tcl flow/fixed_wires.tcl flow/route_guides.tcl flow/fastroute.tcl
-
-.PHONY: eco do-eco
-eco: final eco-cones
-	$(call run_stage,eco,cat $(ECO_INPUTS) $(ECO)/cones.tcl $(BUILD)/scan_chains.txt; $(LATE_SETTINGS),final,$(ECO)/final.gds)
-
-ECO_RUN = $(ECO_ORFS) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl \
-	ECO_START_DB=$(BUILD)/final.odb ECO_CONES=$(ECO)/cones.tcl \
-	ECO_CHAINS=$(BUILD)/scan_chains.txt ECO_CHAINS_OUT=$(ECO)/scan_chains.txt \
-	ECO_ROUTED_DB=$(ECO_RESULTS)/eco_routed.odb ECO_FILLERS=$(ECO)/fillers.txt \
-	ECO_DB=$(ECO_RESULTS)/6_1_fill.odb ECO_REPORT=$(ECO)/eco_report.txt \
-	> $(ECO)/$(1).log 2>&1 || { tail -n 30 $(ECO)/$(1).log; exit 1; }
-
-do-eco:
-	rm -rf $(ECO_RESULTS)/5_* $(ECO_RESULTS)/6_* $(ECO_RESULTS)/eco_*
-	mkdir -p $(ECO_RESULTS)
-	$(call ECO_RUN,eco)
-	grep "FLW-09[67]" $(ECO)/eco.log
-	grep -q "FLW-0969" $(ECO)/eco.log
-	$(call ECO_RUN,eco_fill)
-	grep "FLW-0970" $(ECO)/eco_fill.log
-	$(TREE_SDC) $(ECO_RESULTS)/6_1_fill.sdc
-	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds
-	cp $(ECO_RESULTS)/6_final.odb $(ECO)/final.odb
-	cp $(ECO_RESULTS)/6_final.gds $(ECO)/final.gds
-	cp $(ECO_RESULTS)/6_final.v $(ECO)/final.v
-
-# ----------------------------------------------------------------------------
-# Sign-off of release 1.5
-# ----------------------------------------------------------------------------
-
-# Rebuilds the frozen design and the ECO on it, writes the ECO's views, then
-# runs the sign-off command on the ECO and every own check on its database
-# against the committed views.
-ECO_CHECK_VARS = FINAL_DB=$(ECO)/final.odb NETLIST=$(ECO)/final.v CHAINS=$(ECO)/scan_chains.txt \
-	SCAN_NETLIST=$(ECO)/synth.v PINS_GDS=$(ECO)/final.gds PINS_NETLIST=$(ECO)/final.v \
-	CHECKS=$(ECO)/checks MODEL_DIR=$(HANDOFF)
-
-.PHONY: eco-views signoff
-eco-views: eco
-	@$(MAKE) --no-print-directory write-views VIEWS=$(ECO)/views VIEW_FROM=$(ECO)/final
-
-signoff: eco
-	@$(MAKE) --no-print-directory eco-views VIEW_RUN="$(SIGNOFF_RUN)"
-	@status=0; \
-	signoff run signoff/aydin_gcm_revoke.toml --record || status=1; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || status=1; \
-	done; \
-	exit $$status
-
-# The frozen check's exceptions: every cell that the ECO removed or moved,
-# committed in signoff/aydin_gcm_revoke_except.toml.
-.PHONY: eco-except
-eco-except: eco
-	$(ECO_ORFS) run RUN_LOG_NAME_STEM=eco_cells_frozen RUN_SCRIPT=$(CURDIR)/scripts/eco_cells.tcl \
-		CELLS_DB=$(BUILD)/final.odb CELLS_LIST=$(ECO)/cells_frozen.txt > $(ECO)/eco_cells.log 2>&1
-	$(ECO_ORFS) run RUN_LOG_NAME_STEM=eco_cells_final RUN_SCRIPT=$(CURDIR)/scripts/eco_cells.tcl \
-		CELLS_DB=$(ECO)/final.odb CELLS_LIST=$(ECO)/cells_final.txt >> $(ECO)/eco_cells.log 2>&1
-	$(PYTHON) scripts/eco_except.py $(ECO)/cells_frozen.txt $(ECO)/cells_final.txt \
-		signoff/aydin_gcm_revoke_except.toml

@@ -73,18 +73,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=kat",
+      "+test=kat,core_reset",
       "+test=workload",
       "+test=random",
       "+test=malformed",
       "+test=keyload",
       "+test=errors",
-      "+test=core_reset",
-      "+test=ring_reset",
+      "+test=ring_reset,seeds",
       "+test=both_resets",
       "+test=ring_iv",
       "+test=reseed",
-      "+test=seeds"
+      "+test=revoke",
+      "+test=revoke_stall,revoke_resets"
     ]
   },
   "spec": "doc/specification.rst",

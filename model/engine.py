@@ -168,6 +168,18 @@ class Engine:
         loads = [load for load in context.loads if load[0] != self.first_beats]
         context.loads = loads[-1:] + [(self.first_beats, keying)]
 
+    # Revoke registered now: the same boundary as a load, with no keying
+    # behind it, and both shares of the key and subkey erased.
+    def revoke(self, flow):
+        context = self.contexts[flow]
+        context.key_share0 = bytes(16)
+        context.key_share1 = bytes(16)
+        context.subkey_share0 = bytes(16)
+        context.subkey_share1 = bytes(16)
+        context.keyed = False
+        loads = [load for load in context.loads if load[0] != self.first_beats]
+        context.loads = loads[-1:] + [(self.first_beats, None)]
+
     def _keying(self, packet):
         # newest load whose boundary is not above the packet's sequence number
         for boundary, keying in reversed(self.contexts[packet.flow].loads):

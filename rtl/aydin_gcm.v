@@ -173,6 +173,7 @@ module aydin_gcm #(
   wire [127:0] h_wr_share0;
   wire [127:0] h_wr_share1;
   wire         valid_set;
+  wire         valid_clear;
   wire [7:0]   valid_set_flow;
 
   wire         start_valid;
@@ -207,6 +208,18 @@ module aydin_gcm #(
   wire [127:0] core_rdata;
   wire         load_busy;
   wire [7:0]   core_status;
+
+  // Crossing code 011 is the revoke, which the key-load unit alone answers;
+  // the flow context unit takes only the IV codes 001 and 010.
+  wire         iv_req     = core_req & (core_op[0] ^ core_op[1]);
+  wire         revoke_req = core_req & (core_op == 2'd3);
+  wire         iv_done;
+  wire [127:0] iv_rdata;
+  wire         revoke_done;
+  wire         revoke_error;
+
+  assign core_done  = iv_done | revoke_done;
+  assign core_rdata = {iv_rdata[127:1], (core_op == 2'd3) ? revoke_error : iv_rdata[0]};
 
   // ==========================================================================
   // Masks
@@ -307,6 +320,10 @@ module aydin_gcm #(
     .key_ready      (key_ready),
     .load_busy      (load_busy),
     .first_count    (first_count),
+    .revoke_req     (revoke_req),
+    .revoke_flow    (core_flow),
+    .revoke_done    (revoke_done),
+    .revoke_error   (revoke_error),
     .load_capture   (load_capture),
     .load_pending   (load_pending),
     .load_flow      (load_flow),
@@ -329,6 +346,7 @@ module aydin_gcm #(
     .h_wr_share0    (h_wr_share0),
     .h_wr_share1    (h_wr_share1),
     .valid_set      (valid_set),
+    .valid_clear    (valid_clear),
     .valid_set_flow (valid_set_flow)
   );
 
@@ -447,15 +465,16 @@ module aydin_gcm #(
     .h_wr_share0       (h_wr_share0),
     .h_wr_share1       (h_wr_share1),
     .valid_set         (valid_set),
+    .valid_clear       (valid_clear),
     .valid_set_flow    (valid_set_flow),
     .status_flow       (core_flow),
     .status_flow_valid (status_flow_valid),
-    .ring_req          (core_req),
+    .ring_req          (iv_req),
     .ring_write        (core_op == 2'd2),
     .ring_flow         (core_flow),
     .ring_wdata        (core_wdata),
-    .ring_done         (core_done),
-    .ring_rdata        (core_rdata)
+    .ring_done         (iv_done),
+    .ring_rdata        (iv_rdata)
   );
 
   // ==========================================================================

@@ -39,6 +39,7 @@ module gcm_context (
   input  wire [127:0] h_wr_share1,
 
   input  wire         valid_set,
+  input  wire         valid_clear,
   input  wire [7:0]   valid_set_flow,
 
   input  wire [7:0]   status_flow,
@@ -118,16 +119,17 @@ module gcm_context (
 
   clock_gate u_flow_valid_gate (
     .clk         (clk),
-    .enable      (valid_set | rst),
+    .enable      (valid_set | valid_clear | rst),
     .test_enable (scan_enable),
     .gated_clk   (flow_valid_clk)
   );
 
+  // a key load sets the flow's bit and a revoke clears it
   always @(posedge flow_valid_clk) begin
     if (rst)
       flow_valid <= 256'd0;
     else
-      flow_valid[valid_set_flow] <= 1'b1;
+      flow_valid[valid_set_flow] <= ~valid_clear;
   end
 
   always @(posedge clk) begin

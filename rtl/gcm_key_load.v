@@ -1,6 +1,6 @@
 // ============================================================================
 // gcm_key_load.v
-// Key-load port, staging and subkey derivation
+// Key-load port, revoke, staging and subkey derivation
 // ============================================================================
 
 module gcm_key_load (
@@ -17,6 +17,11 @@ module gcm_key_load (
   output reg          load_busy,
 
   input  wire [8:0]   first_count,
+
+  input  wire         revoke_req,
+  input  wire [7:0]   revoke_flow,
+  output reg          revoke_done,
+  output wire         revoke_error,
 
   output wire         load_capture,
   output wire         load_pending,
@@ -45,6 +50,7 @@ module gcm_key_load (
   output wire [127:0] h_wr_share1,
 
   output wire         valid_set,
+  output wire         valid_clear,
   output wire [7:0]   valid_set_flow
 );
 
@@ -59,6 +65,13 @@ module gcm_key_load (
 
   reg [2:0] state;
   reg       port_taken;
+  reg       revoke;
+
+  // A revoke is registered only while the unit is idle and no port load is
+  // accepted at the same edge; otherwise it is answered with the error bit.
+  wire port_accept   = key_valid & key_ready;
+  wire unit_idle     = (state == LOAD_IDLE) & ~port_taken & ~revoke;
+  wire revoke_accept = revoke_req & unit_idle & ~port_accept;
 
   // ==========================================================================
   // Port register
@@ -71,9 +84,9 @@ module gcm_key_load (
     else if (rst)
       key_ready <= 1'b0;
     else if (key_ready)
-      key_ready <= ~key_valid;
+      key_ready <= ~key_valid & ~revoke_accept;
     else
-      key_ready <= (state == LOAD_IDLE) & ~port_taken;
+      key_ready <= unit_idle & ~revoke_accept;
   end
 
   always @(posedge clk) begin
@@ -81,19 +94,6 @@ module gcm_key_load (
       port_taken <= 1'b0;
     else
       port_taken <= key_valid & key_ready;
-  end
-
-  // STATUS bit 2 follows the port flop's value from a flop of its own,
-  // which only the internal reset sets, so that a status read in the
-  // cycles between the port reset and the internal reset samples no
-  // mix of the two
-  always @(posedge clk) begin
-    if (rst)
-      load_busy <= 1'b1;
-    else if (!load_busy)
-      load_busy <= key_valid & key_ready;
-    else
-      load_busy <= (state != LOAD_IDLE) | port_taken;
   end
 
   reg  [127:0] port_share0;
@@ -123,10 +123,12 @@ module gcm_key_load (
       state <= LOAD_IDLE;
     end else begin
       case (state)
-        LOAD_IDLE:    if (port_taken)   state <= LOAD_CAPTURE;
+        LOAD_IDLE:    if (port_taken | revoke) state <= LOAD_CAPTURE;
         LOAD_CAPTURE:                   state <= LOAD_WAIT;
         LOAD_WAIT:    if (load_go)      state <= LOAD_KEY;
-        LOAD_KEY:     if (key_wr_ready) state <= LOAD_JOB;
+        // a revoke writes the zeros of the staging registers as both the
+        // key and the subkey, and derives no subkey
+        LOAD_KEY:     if (key_wr_ready) state <= revoke ? LOAD_SUBKEY : LOAD_JOB;
         LOAD_JOB:     if (job_taken)    state <= LOAD_RESULT;
         LOAD_RESULT:  if (hres_valid)   state <= LOAD_SUBKEY;
         LOAD_SUBKEY:  if (h_wr_ready)   state <= LOAD_SET;
@@ -134,6 +136,41 @@ module gcm_key_load (
       endcase
     end
   end
+
+  // The revoke flag marks the sequence in progress from the registering
+  // edge until its flow-valid bit is cleared.
+  always @(posedge clk) begin
+    if (rst)
+      revoke <= 1'b0;
+    else if (revoke_accept)
+      revoke <= 1'b1;
+    else if (state == LOAD_SET)
+      revoke <= 1'b0;
+  end
+
+  // STATUS bit 2 follows the port flop's value from a flop of its own,
+  // which only the internal reset sets, so that a status read in the
+  // cycles between the port reset and the internal reset samples no
+  // mix of the two
+  always @(posedge clk) begin
+    if (rst)
+      load_busy <= 1'b1;
+    else if (!load_busy)
+      load_busy <= port_accept | revoke_accept;
+    else
+      load_busy <= ~unit_idle | revoke_accept;
+  end
+
+  // The ring is answered one edge after the request: revoke and state idle
+  // together hold only in the cycle after a registering edge.
+  always @(posedge clk) begin
+    if (rst)
+      revoke_done <= 1'b0;
+    else
+      revoke_done <= revoke_req;
+  end
+
+  assign revoke_error = ~(revoke & (state == LOAD_IDLE));
 
   // boundary taken two edges after acceptance, so it counts first beats of the same edge
   always @(posedge clk) begin
@@ -145,7 +182,8 @@ module gcm_key_load (
   // Staging register
   // ==========================================================================
 
-  // holds the key shares until written, then the subkey reduced to two shares
+  // holds the key shares until written, then the subkey reduced to two
+  // shares; a revoke loads zeros in both shares and the revoked flow
   reg  [127:0] stage_share0;
   reg  [127:0] stage_share1;
   reg  [7:0]   stage_flow;
@@ -155,7 +193,7 @@ module gcm_key_load (
 
   clock_gate u_stage_gate (
     .clk         (clk),
-    .enable      (stage_load | subkey_load | rst),
+    .enable      (stage_load | subkey_load | revoke_accept | rst),
     .test_enable (scan_enable),
     .gated_clk   (stage_clk)
   );
@@ -164,6 +202,9 @@ module gcm_key_load (
     if (subkey_load) begin
       stage_share0 <= hres_share0 ^ hres_share1;
       stage_share1 <= hres_share2;
+    end else if (revoke_accept) begin
+      stage_share0 <= 128'd0;
+      stage_share1 <= 128'd0;
     end else begin
       stage_share0 <= port_share0;
       stage_share1 <= port_share1;
@@ -173,6 +214,8 @@ module gcm_key_load (
   always @(posedge clk) begin
     if (stage_load)
       stage_flow <= port_flow;
+    else if (revoke_accept)
+      stage_flow <= revoke_flow;
   end
 
   // ==========================================================================
@@ -195,7 +238,8 @@ module gcm_key_load (
   assign h_wr_share0    = stage_share0;
   assign h_wr_share1    = stage_share1;
 
-  assign valid_set      = (state == LOAD_SET);
+  assign valid_set      = (state == LOAD_SET) & ~revoke;
+  assign valid_clear    = (state == LOAD_SET) & revoke;
   assign valid_set_flow = stage_flow;
 
 endmodule

@@ -31,6 +31,7 @@ module ring_slave (
   // crossing operations
   localparam [2:0] CROSS_IV_READ     = 3'b001;
   localparam [2:0] CROSS_IV_WRITE    = 3'b010;
+  localparam [2:0] CROSS_REVOKE      = 3'b011;
   localparam [2:0] CROSS_STATUS      = 3'b100;
   localparam [2:0] CROSS_RESEED_READ = 3'b101;
   localparam [2:0] CROSS_RESEED_SET  = 3'b110;
@@ -135,23 +136,30 @@ module ring_slave (
   wire hit_reseed  = (addr == 16'h0003);
   wire hit_iv      = (addr[15:2] == 14'd1);
   wire hit_command = (addr == 16'h0008);
+  wire hit_key     = (addr == 16'h0009);
 
   wire command_read  = (frame_data == 32'd1);
   wire command_write = (frame_data == 32'd2);
 
+  // KEY_COMMAND takes 1 (revoke), with the code of an IV read as its value
+  wire key_revoke = hit_key & is_write & command_read;
+
   wire to_core = (hit_status & ~is_write)
                | hit_reseed
-               | (hit_command & is_write & (command_read | command_write));
+               | (hit_command & is_write & (command_read | command_write))
+               | key_revoke;
 
   wire [2:0] decode_op = hit_status   ? CROSS_STATUS :
                          hit_reseed   ? (is_write ? CROSS_RESEED_SET : CROSS_RESEED_READ) :
+                         hit_key      ? CROSS_REVOKE :
                          command_read ? CROSS_IV_READ :
                                         CROSS_IV_WRITE;
 
   // unmapped, read-only or write-only, or an unknown command
-  wire local_error = ~(hit_id | hit_status | hit_flow | hit_reseed | hit_iv | hit_command)
+  wire local_error = ~(hit_id | hit_status | hit_flow | hit_reseed | hit_iv | hit_command | hit_key)
                    | ((hit_id | hit_status) & is_write)
-                   | (hit_command & ~(is_write & (command_read | command_write)));
+                   | (hit_command & ~(is_write & (command_read | command_write)))
+                   | (hit_key & ~key_revoke);
 
   wire [31:0] local_read = hit_id   ? NODE_ID :
                            hit_flow ? {24'd0, flow_select} :
@@ -245,6 +253,9 @@ module ring_slave (
       frame_header <= is_local ? reply_header : forward_header;
     else if (abort & (cross_op != CROSS_STATUS))
       frame_header[23] <= 1'b1;
+    // a revoke that the core refused: its error flag is response bit 0
+    else if (complete & (cross_op == CROSS_REVOKE))
+      frame_header[23] <= response[0];
 
     if (word & have_header)
       frame_data <= in_word;

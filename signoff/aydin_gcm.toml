@@ -81,8 +81,8 @@ reason = "ring-side request words held from the request's rise until the acknowl
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring.response_high", "u_ring.response_low"]
-to     = ["u_ring.g_iv[*].value", "u_ring.frame_data"]
-reason = "core-side response words held from the acknowledge's rise until the request falls; the ring side loads them only once the synchronized acknowledge is high"
+to     = ["u_ring.g_iv[*].value", "u_ring.frame_data", "u_ring.frame_header"]
+reason = "core-side response words held from the acknowledge's rise until the request falls; the ring side loads them only once the synchronized acknowledge is high, the error bit of a revoke's answer among them"
 
 # ----------------------------------------------------------------------------
 # Ports the locked budgets leave open
@@ -143,23 +143,23 @@ reason = "RING_WAIT is entered at least eight ring_clk cycles after req_q last f
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# Release 1.4's committed small views equal the ones that make views just
+# The committed small views equal the ones that make views just
 # built. The manifest is left out, since it names the commit that built the
 # views.
 [[rebuilt]]
-committed = "handoff/release_1.4/aydin_gcm.lef"
+committed = "handoff/aydin_gcm.lef"
 built     = "build/views/aydin_gcm.lef"
 
 [[rebuilt]]
-committed = "handoff/release_1.4/aydin_gcm_*.lib"
+committed = "handoff/aydin_gcm_*.lib"
 built     = "build/views/aydin_gcm_*.lib"
 
 [[rebuilt]]
-committed = "handoff/release_1.4/aydin_gcm_*.sdc"
+committed = "handoff/aydin_gcm_*.sdc"
 built     = "build/views/aydin_gcm_*.sdc"
 
 [[rebuilt]]
-committed = "handoff/release_1.4/south_pin_order.txt"
+committed = "handoff/south_pin_order.txt"
 built     = "build/views/south_pin_order.txt"
 
 # ----------------------------------------------------------------------------
@@ -198,16 +198,16 @@ release = true
 
 [[fault]]
 name    = "ff_view_from_ss"
-build   = "cp handoff/release_1.4/aydin_gcm_ss.lib handoff/release_1.4/aydin_gcm_ff.lib"
-command = "make check-models MODEL_DIR=handoff/release_1.4"
+build   = "cp handoff/aydin_gcm_ss.lib handoff/aydin_gcm_ff.lib"
+command = "make check-models"
 says    = "check_models: FAIL at fast"
 needs   = ["build/final.odb"]
 release = true
 
 [[fault]]
 name    = "south_pins_swapped"
-build   = "python3.11 tests/faults/swap_south_pins.py handoff/release_1.4/aydin_gcm.lef"
-command = "make check-pins MODEL_DIR=handoff/release_1.4"
+build   = "python3.11 tests/faults/swap_south_pins.py handoff/aydin_gcm.lef"
+command = "make check-pins"
 says    = "south edge differs"
 needs   = ["build/final.gds", "build/final.v"]
 release = true

@@ -119,6 +119,7 @@ module aydin_gcm_tb;
   localparam logic [15:0] REG_RESEED      = 16'h0003;
   localparam logic [15:0] REG_IV_DATA0    = 16'h0004;
   localparam logic [15:0] REG_IV_COMMAND  = 16'h0008;
+  localparam logic [15:0] REG_KEY_COMMAND = 16'h0009;
   localparam logic [31:0] ID_VALUE        = 32'h47434D01;
 
   localparam int MAX_BYTES        = 2048;
@@ -129,11 +130,18 @@ module aydin_gcm_tb;
   localparam real RESET_MIN_CLK   = 16.0;
   localparam real RESET_MIN_RING  = 4.0;
 
+  localparam int REVOKE_EITHER   = 0;
+  localparam int REVOKE_EXECUTED = 1;
+  localparam int REVOKE_REFUSED  = 2;
+
   // ==========================================================================
   // Run control, random numbers, failure
   // ==========================================================================
 
   string        test_name;
+  string        test_list;
+  bit           last_test;
+  real          test_start_ns;
   int unsigned  run_seed;
   longint unsigned random_state;
   longint unsigned seed_stream_state;
@@ -291,6 +299,33 @@ module aydin_gcm_tb;
   longint       pend_done_cycle [256];
   int           outstanding     [256];
 
+  // a revoke sent on the ring, and what the ports showed of it
+  class Revoke;
+    int     flow;
+    int     frame;
+    longint registered;
+    bit     ready_at_send;
+    int     loads_at_send;
+    bit     answered;
+    bit     refused;
+    bit     load_seen;
+    bit     core_reset;
+    bit     no_key_seen;
+
+    function new(input int flow_number);
+      flow = flow_number;
+      frame = -1;
+      registered = -1;
+      ready_at_send = 0;
+      loads_at_send = 0;
+      answered = 0;
+      refused = 0;
+      load_seen = 0;
+      core_reset = 0;
+      no_key_seen = 0;
+    endfunction
+  endclass
+
   // packets that leave through the egress, in order
   class Packet;
     int           id;
@@ -311,8 +346,10 @@ module aydin_gcm_tb;
     logic [15:0]  ad_keep   [$];
     logic [127:0] text_data [$];
     logic [15:0]  text_keep [$];
+    Revoke        revoke;
 
     function new();
+      revoke = null;
       id = 0;
       flow = 0;
       decrypt = 0;
@@ -336,6 +373,7 @@ module aydin_gcm_tb;
     bit           write_back;
     logic [127:0] word;
     int           status;
+    bit           revoked;
     out_beat_t    beats [$];
   endclass
 
@@ -353,6 +391,21 @@ module aydin_gcm_tb;
   int           status_count [8];
   int           iv_outcome_old;
   int           iv_outcome_new;
+
+  // revoke frame awaiting its answer, and each flow's open revoke window
+  Revoke        revoke_open;
+  Revoke        revoke_window [256];
+  int           loads_accepted;
+  longint       last_load_cycle;
+  longint       key_offer_cycle;
+  bit           key_ready_seen;
+  bit           key_load_seen;
+  bit           key_valid_seen;
+  int           next_id_seen;
+  bit           key_waiting_revoke;
+  longint       revoke_end_cycle;
+  int           revoke_outcome_old;
+  int           revoke_outcome_none;
 
   // record of egress beats and packet ends
   bit           egress_log_on;
@@ -383,6 +436,19 @@ module aydin_gcm_tb;
     foreach (status_count[i]) status_count[i] = 0;
     iv_outcome_old = 0;
     iv_outcome_new = 0;
+    foreach (revoke_window[f]) revoke_window[f] = null;
+    revoke_open = null;
+    loads_accepted = 0;
+    last_load_cycle = -1;
+    key_offer_cycle = -1;
+    key_ready_seen = 0;
+    key_load_seen = 0;
+    key_valid_seen = 0;
+    next_id_seen = 0;
+    key_waiting_revoke = 0;
+    revoke_end_cycle = -1;
+    revoke_outcome_old = 0;
+    revoke_outcome_none = 0;
     egress_log_on = 0;
     egress_log = {};
     egress_end_cycle = {};
@@ -404,6 +470,10 @@ module aydin_gcm_tb;
     egress_packet = null;
     egress_is_open = 0;
     key_waiting = 0;
+    key_waiting_revoke = 0;
+    key_ready_seen = 0;
+    foreach (revoke_window[f]) revoke_window[f] = null;
+    if (revoke_open != null) revoke_open.core_reset = 1;
   endfunction
 
   // ==========================================================================
@@ -516,6 +586,7 @@ module aydin_gcm_tb;
       p.decrypt = decrypt;
       p.has_key = model_key_valid[flow];
       p.key = model_key[flow];
+      p.revoke = revoke_window[flow];
       p.first_cycle = cycle;
       p.last_segment = SEG_AD;
       outstanding[flow]++;
@@ -578,6 +649,7 @@ module aydin_gcm_tb;
     c.word = word;
     c.from_pending = from_pending;
     c.write_back = 0;
+    c.revoked = 0;
 
     if (p.malformed) c.status = ST_MALFORMED;
     else if (!p.has_key) c.status = ST_NO_KEY;
@@ -624,10 +696,33 @@ module aydin_gcm_tb;
     return c;
   endfunction
 
+  // A packet of a revoked flow keeps the old key if its first beat came at
+  // the registering edge or before. Where that edge was not seen, a packet
+  // between the command's data word and its answer may take either, in
+  // arrival order.
+  function automatic void revoke_choices(input Packet p, output bit allow_old, output bit allow_none);
+    Revoke command;
+    command = p.revoke;
+    allow_old = 1;
+    allow_none = 0;
+    if (command.refused) return;
+    if (command.registered >= 0) begin
+      allow_old = p.first_cycle <= command.registered;
+      allow_none = !allow_old;
+      return;
+    end
+    if (!ring_sent_cycle.exists(command.frame) || p.first_cycle < ring_sent_cycle[command.frame]) return;
+    allow_none = 1;
+    allow_old = !command.no_key_seen;
+  endfunction
+
   // Every IV word the packet may have fetched gives one candidate. A ring write
   // still in flight may land before or after the fetch.
   function automatic void start_egress_packet();
-    Packet p;
+    Packet    p;
+    Candidate c;
+    bit       allow_old;
+    bit       allow_none;
     p = packet_queue.pop_front();
     egress_packet = p;
     egress_is_open = 1;
@@ -637,6 +732,17 @@ module aydin_gcm_tb;
       candidates.push_back(make_candidate(p, 0, '0, 0));
       return;
     end
+    allow_old = 1;
+    allow_none = 0;
+    if (p.revoke != null) revoke_choices(p, allow_old, allow_none);
+    if (allow_none) begin
+      p.has_key = 0;
+      c = make_candidate(p, 0, '0, 0);
+      p.has_key = 1;
+      c.revoked = 1;
+      candidates.push_back(c);
+    end
+    if (!allow_old) return;
     if (pend_valid[p.flow]) begin
       candidates.push_back(make_candidate(p, 1, pend_word[p.flow], 1));
       if (iv_known[p.flow] && !(pend_done_cycle[p.flow] >= 0 && p.first_cycle > pend_done_cycle[p.flow]))
@@ -654,6 +760,14 @@ module aydin_gcm_tb;
     p = egress_packet;
     f = p.flow;
     status_count[c.status]++;
+    if (p.revoke != null && p.has_key && !p.malformed) begin
+      if (c.revoked) begin
+        p.revoke.no_key_seen = 1;
+        revoke_outcome_none++;
+      end else begin
+        revoke_outcome_old++;
+      end
+    end
     if (c.uses_iv) begin
       if (c.from_pending) begin
         pend_valid[f] = 0;
@@ -796,9 +910,11 @@ module aydin_gcm_tb;
       waited = key_earlier_left > 0 ? 0 : cycle - key_reference_cycle;
       if (waited > key_wait_worst) key_wait_worst = waited;
       if (key_bound_check && waited > 1000)
-        fail($sformatf("key load of flow %0d completed %0d cycles after its acceptance or its flow's last earlier packet",
-                       key_load_flow, waited));
+        fail($sformatf("%s of flow %0d completed %0d cycles after its acceptance or its flow's last earlier packet",
+                       key_waiting_revoke ? "revoke" : "key load", key_load_flow, waited));
+      if (key_waiting_revoke) revoke_end_cycle = cycle;
       key_waiting = 0;
+      key_waiting_revoke = 0;
     end
 
     // after the ingress, so a first beat on the same edge keeps the old key
@@ -813,7 +929,22 @@ module aydin_gcm_tb;
       key_earlier_left = outstanding[key_flow];
       key_load_flow = key_flow;
       key_waiting = 1;
+      loads_accepted++;
+      last_load_cycle = cycle;
+      if (revoke_window[key_flow] != null) begin
+        revoke_window[key_flow].load_seen = 1;
+        revoke_window[key_flow] = null;
+      end
     end
+    if (rst_n && key_valid && !key_valid_seen) key_offer_cycle = cycle;
+
+    // key_ready falling without a load marks a revoke registered at the
+    // edge before
+    if (rst_n && key_ready_seen && !key_ready && !key_load_seen) revoke_registered();
+    key_ready_seen = rst_n && key_ready;
+    key_load_seen = rst_n && key_valid && key_ready;
+    key_valid_seen = rst_n && key_valid && !key_taken;
+    next_id_seen = packet_next_id;
 
     // Within a request seed_ready stays high until the edge after the
     // seventh word, is then high in every second cycle, and falls at the
@@ -870,6 +1001,8 @@ module aydin_gcm_tb;
     logic [31:0] header;
     logic [31:0] data;
     bit          check_data;
+    bit          any_error;
+    Revoke       revoke;
   endclass
 
   logic [31:0]  ring_tx_queue [$];
@@ -914,6 +1047,10 @@ module aydin_gcm_tb;
       if (ring_tx_tag[0] >= 0) begin
         ring_sent_time[ring_tx_tag[0]] = $realtime;
         ring_sent_cycle[ring_tx_tag[0]] = cycle;
+        if (revoke_open != null && revoke_open.frame == ring_tx_tag[0]) begin
+          revoke_open.ready_at_send = rst_n && key_ready_seen && key_ready;
+          revoke_open.loads_at_send = loads_accepted;
+        end
       end else begin
         ring_header_sent_time[-2 - ring_tx_tag[0]] = $realtime;
       end
@@ -928,6 +1065,7 @@ module aydin_gcm_tb;
         if (ring_expect_queue.size() == 0)
           fail($sformatf("ring frame with none expected: header %08h data %08h", ring_header_got, ring_out_data));
         e = ring_expect_queue.pop_front();
+        if (e.any_error) e.header[23] = ring_header_got[23];
         if (ring_header_got != e.header || (e.check_data && ring_out_data != e.data))
           fail($sformatf("ring frame %0d mismatch\n  expected header %08h data %s\n  got      header %08h data %08h",
                          e.id, e.header, e.check_data ? $sformatf("%08h", e.data) : "any", ring_header_got,
@@ -936,6 +1074,7 @@ module aydin_gcm_tb;
         ring_result_data[e.id] = ring_out_data;
         ring_result_time[e.id] = $realtime;
         ring_result_cycle[e.id] = cycle;
+        if (e.revoke != null) revoke_answered(e.revoke, ring_header_got[23]);
       end
     end
   end
@@ -966,6 +1105,8 @@ module aydin_gcm_tb;
     id = ring_next_id++;
     e = new;
     e.id = id;
+    e.any_error = 0;
+    e.revoke = null;
 
     // frames that pass carry noise in the error and reserved bits, and the
     // error bit of a request for this node is ignored
@@ -1019,6 +1160,74 @@ module aydin_gcm_tb;
       iv_known[flow] = 1;
       pend_valid[flow] = 0;
     end
+  endfunction
+
+  // ==========================================================================
+  // Revokes
+  // ==========================================================================
+
+  // packets of the flow still in flight whose first beat came before a limit
+  function automatic int count_earlier(input int flow, input int id_limit);
+    int n;
+    n = 0;
+    if (packet_is_open && open_packet.flow == flow && open_packet.id < id_limit) n++;
+    if (egress_is_open && egress_packet.flow == flow && egress_packet.id < id_limit) n++;
+    foreach (packet_queue[i])
+      if (packet_queue[i].flow == flow && packet_queue[i].id < id_limit) n++;
+    return n;
+  endfunction
+
+  // The erase is timed like a key load, from the registering edge.
+  function automatic void revoke_registered();
+    Revoke  command;
+    longint registered;
+    command = revoke_open;
+    registered = cycle - 1;
+    if (command == null || command.registered >= 0)
+      fail($sformatf("key_ready fell after edge %0d with no key load and no revoke to explain it", registered));
+    if (!ring_sent_cycle.exists(command.frame))
+      fail($sformatf("key_ready fell after edge %0d, before the revoke's data word was taken", registered));
+    command.registered = registered;
+    key_waiting = 1;
+    key_waiting_revoke = 1;
+    key_load_flow = command.flow;
+    key_accept_cycle = registered;
+    key_reference_cycle = registered;
+    key_accept_first_id = next_id_seen;
+    key_earlier_left = count_earlier(command.flow, next_id_seen);
+  endfunction
+
+  // The answer says whether the revoke was executed. A unit that was idle
+  // when the data word came (key_ready high) shows an executed revoke as a
+  // fall of key_ready, and refuses one only if a key load came meanwhile.
+  function automatic void revoke_answered(input Revoke command, input bit error);
+    command.answered = 1;
+    command.refused = error;
+    if (revoke_window[command.flow] == command) revoke_window[command.flow] = null;
+    if (revoke_open == command) revoke_open = null;
+    if (error) begin
+      if (command.registered >= 0)
+        fail($sformatf("revoke of flow %0d got the error bit, but key_ready fell for it after edge %0d", command.flow,
+                       command.registered));
+      if (command.no_key_seen)
+        fail($sformatf("revoke of flow %0d got the error bit after a packet of the flow got status 010", command.flow));
+      if (command.ready_at_send && loads_accepted == command.loads_at_send && !command.core_reset)
+        fail($sformatf("revoke of flow %0d got the error bit with the key-load unit idle and no key load", command.flow));
+    end else begin
+      if (command.registered < 0 && command.ready_at_send && !command.core_reset)
+        fail($sformatf("revoke of flow %0d answered without the error bit, but key_ready did not fall for it",
+                       command.flow));
+      if (!command.load_seen && !command.core_reset) model_key_valid[command.flow] = 0;
+    end
+  endfunction
+
+  // A revoke whose answer a ring reset lost is judged by key_ready alone.
+  function automatic void revoke_resolve(input Revoke command);
+    if (command.answered) return;
+    if (revoke_window[command.flow] == command) revoke_window[command.flow] = null;
+    if (revoke_open == command) revoke_open = null;
+    command.refused = command.registered < 0;
+    if (!command.refused && !command.load_seen && !command.core_reset) model_key_valid[command.flow] = 0;
   endfunction
 
   // ==========================================================================
@@ -1077,7 +1286,7 @@ module aydin_gcm_tb;
     #1;
     forever begin
       #1000;
-      if ($realtime > watchdog_ns)
+      if ($realtime - test_start_ns > watchdog_ns)
         fail($sformatf("watchdog: test did not finish within %0.0f ns", watchdog_ns));
     end
   end
@@ -1358,9 +1567,41 @@ module aydin_gcm_tb;
                status_count[ST_PASS], status_count[ST_TAG_FAIL], status_count[ST_NO_KEY],
                status_count[ST_EXHAUSTED], status_count[ST_MALFORMED], dropped_beats);
       $display("%0d egress packets, %0d cycles, %0d seed words", egress_done_count, cycle, seed_words);
+      if (!last_test) begin
+        $display("test %s done", test_name);
+        return;
+      end
       finished = 1;
       $display("BENCH PASS");
       $finish;
+    endtask
+
+    // Tests named in one run follow each other, each from its own reset.
+    static task run_tests(input string list);
+      string names [$];
+      int    start;
+      start = 0;
+      for (int i = 0; i <= list.len(); i++)
+        if (i == list.len() || list[i] == ",") begin
+          names.push_back(list.substr(start, i - 1));
+          start = i + 1;
+        end
+      foreach (names[i]) begin
+        test_name = names[i];
+        last_test = i == names.size() - 1;
+        test_start_ns = $realtime;
+        ring_latency_check = 0;
+        key_bound_check = 0;
+        key_gap_pct = 0;
+        pair_key_with_first = 0;
+        seed_hold = 0;
+        seed_answer_pct = 40;
+        egress_log_on = 0;
+        egress_log = {};
+        egress_end_cycle = {};
+        if (i > 0) $display("test %s", test_name);
+        run_test(names[i]);
+      end
     endtask
 
     `include "aydin_gcm_tb_tests.svh"
@@ -1433,8 +1674,11 @@ module aydin_gcm_tb;
     period_ns = 0.909;
     void'($value$plusargs("period_ns=%f", period_ns));
     ring_period_ns = 5.0;
-    test_name = "kat";
-    void'($value$plusargs("test=%s", test_name));
+    test_list = "kat";
+    void'($value$plusargs("test=%s", test_list));
+    test_name = test_list;
+    test_start_ns = 0.0;
+    last_test = 1;
     run_seed = 1;
     void'($value$plusargs("seed=%d", run_seed));
     random_state = 64'h9e3779b97f4a7c15 ^ {32'(run_seed), 32'(run_seed) * 32'd2654435761};
@@ -1445,7 +1689,7 @@ module aydin_gcm_tb;
 
     self_test_reference();
     $display("test %s, seed %0d, clk %0.3f ns", test_name, run_seed, period_ns);
-    Sequences::run_test(test_name);
+    Sequences::run_tests(test_list);
   end
 
 endmodule

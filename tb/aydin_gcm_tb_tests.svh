@@ -1142,7 +1142,7 @@
       logic [31:0]  status;
       int           id;
       bit           lost;
-      logic [15:0]  unmapped [4] = '{16'h0009, 16'h000f, 16'h0100, 16'hffff};
+      logic [15:0]  unmapped [4] = '{16'h000a, 16'h000f, 16'h0100, 16'hffff};
 
       start_run(10, 20, 20, 0);
       watchdog_ns = 600000.0;
@@ -1565,6 +1565,504 @@
     endtask
 
     // ==========================================================================
+    // Revoke steps
+    // ==========================================================================
+
+    // KEY_COMMAND write of 1, whose error bit the model judges
+    static function Revoke revoke_send(input int flow);
+      Revoke command;
+      if (revoke_open != null) fail("bench error: a second revoke sent before the first was answered");
+      command = new(flow);
+      command.frame = ring_send(OP_WRITE, 0, REG_KEY_COMMAND, 32'd1, 1'b0, 1'b1, 32'd1);
+      ring_expect_queue[ring_expect_queue.size() - 1].any_error = 1;
+      ring_expect_queue[ring_expect_queue.size() - 1].revoke = command;
+      revoke_open = command;
+      revoke_window[flow] = command;
+      return command;
+    endfunction
+
+    static function void revoke_expect(input Revoke command, input int expected);
+      if (expected == REVOKE_EXECUTED && command.refused)
+        fail($sformatf("revoke of flow %0d got the error bit", command.flow));
+      if (expected == REVOKE_REFUSED && !command.refused)
+        fail($sformatf("revoke of flow %0d was executed, expected the error bit", command.flow));
+    endfunction
+
+    static task revoke(input int flow, input int expected, output Revoke command);
+      logic [31:0] data;
+      bit          lost;
+      ring_write(REG_FLOW_SELECT, 32'(flow));
+      command = revoke_send(flow);
+      ring_wait(command.frame, data, lost);
+      if (lost) fail($sformatf("revoke of flow %0d lost", flow));
+      check_ring_latency(command.frame);
+      revoke_expect(command, expected);
+    endtask
+
+    // Once no load or erase is in progress, STATUS bit 3 follows the model.
+    // No load of the flow may wait meanwhile.
+    static task check_key_status(input int flow);
+      logic [31:0] status;
+      longint      limit;
+      ring_write(REG_FLOW_SELECT, 32'(flow));
+      limit = cycle + 20000;
+      do begin
+        ring_read(REG_STATUS, status);
+        if (cycle > limit) fail($sformatf("STATUS %08h: bit 2 still set after 20000 cycles", status));
+      end while (status[2]);
+      if (status[3] != model_key_valid[flow])
+        fail($sformatf("STATUS %08h with bit 2 clear: bit 3 for flow %0d should read %0d", status, flow,
+                       model_key_valid[flow]));
+    endtask
+
+    // STATUS reads during an erase, counting those that fell inside it
+    static task check_erase_status(input int count, output int held_reads);
+      logic [31:0] status;
+      held_reads = 0;
+      for (int i = 0; i < count; i++) begin
+        ring_read(REG_STATUS, status);
+        if (key_waiting_revoke) begin
+          held_reads++;
+          if (!status[2]) fail($sformatf("STATUS %08h during an erase: bit 2 clear", status));
+        end
+      end
+    endtask
+
+    static task wait_loads_of(input int flow);
+      longint limit;
+      limit = cycle + 20000;
+      forever begin
+        bit queued;
+        queued = key_valid && key_flow == 8'(flow);
+        foreach (key_queue[i]) if (key_queue[i].flow == 8'(flow)) queued = 1;
+        if (!queued) return;
+        @(negedge clk);
+        if (cycle > limit) fail($sformatf("key load of flow %0d not taken", flow));
+      end
+    endtask
+
+    static task wait_long_packet_open();
+      longint limit;
+      limit = cycle + 20000;
+      while (!packet_is_open) begin
+        @(negedge clk);
+        if (cycle > limit) fail("long packet not started");
+      end
+    endtask
+
+    static function void send_any(input int flow, input int text_limit);
+      send_packet(flow, chance(30), random_bytes(rnd_range(0, 24)), random_bytes(rnd_range(0, text_limit)), rnd128());
+    endfunction
+
+    // ==========================================================================
+    // revoke: refused accesses, revokes in mid-traffic, against key loads
+    // ==========================================================================
+
+    static task test_revoke();
+      int           busy;
+      int           other;
+      int           quiet;
+      int           bare;
+      int           loaded;
+      int           victim;
+      int           executed;
+      int           held_reads;
+      int           refused_count;
+      int           executed_count;
+      longint       sent;
+      longint       offset;
+      longint       nearest_refused;
+      longint       first_registered;
+      longint       last_registered;
+      logic [31:0]  data;
+      bit           lost;
+      logic [31:0]  refused_values [6] = '{32'd0, 32'd2, 32'd3, 32'h0000_0101, 32'h8000_0001, 32'hffff_ffff};
+      Revoke        command;
+      Revoke        second;
+
+      start_run(10, 0, 10, 0);
+      watchdog_ns = 800000.0;
+      key_bound_check = 1;
+      ring_latency_check = 1;
+      busy = 160;
+      other = 161;
+      quiet = 162;
+      bare = 163;
+      loaded = 164;
+      set_flow(busy, rnd128(), random_iv_word());
+      set_flow(other, rnd128(), random_iv_word());
+      set_flow(quiet, rnd128(), random_iv_word());
+      iv_write(bare, random_iv_word());
+      iv_write(loaded, random_iv_word());
+      wait_key_loads(20000);
+
+      // refused accesses change nothing
+      ring_write(REG_FLOW_SELECT, 32'(quiet));
+      ring_expect_error(OP_READ, REG_KEY_COMMAND, rnd());
+      foreach (refused_values[i]) ring_expect_error(OP_WRITE, REG_KEY_COMMAND, refused_values[i]);
+      check_key_status(quiet);
+      send_any(quiet, 60);
+      wait_idle(40000);
+
+      // a flow with no key
+      revoke(bare, REVOKE_EXECUTED, command);
+      check_key_status(bare);
+      send_any(bare, 60);
+      wait_idle(40000);
+
+      // Revokes while packets of the flow and of others arrive, and key loads
+      // that make the flow usable again. Every second revoke waits for the
+      // loads before it, so it must be executed.
+      executed = 0;
+      for (int n = 0; n < 16; n++) begin
+        victim = n % 4 == 3 ? quiet : (n % 2 ? other : busy);
+        if (n % 2 == 0) wait_key_loads(20000);
+        else wait_loads_of(victim);
+        fork
+          for (int i = 0; i < 10; i++) begin
+            send_any(i % 4 == 3 ? quiet : (i % 2 ? other : busy), 120);
+            wait_cycles(rnd_range(5, 30));
+          end
+          begin
+            wait_cycles(rnd_range(0, 120));
+            revoke(victim, n % 2 == 0 ? REVOKE_EXECUTED : REVOKE_EITHER, command);
+            if (!command.refused) executed++;
+            check_key_status(victim);
+          end
+        join
+        if (n % 3 != 2) load_key(victim, rnd128());
+      end
+      wait_key_loads(20000);
+      wait_idle(100000);
+      $display("revokes in traffic: %0d of 16 executed; packets in their windows: %0d old key, %0d status 010",
+               executed, revoke_outcome_old, revoke_outcome_none);
+      if (revoke_outcome_none == 0) fail("no packet of a revoked flow arrived between a revoke and its answer");
+      foreach (model_key_valid[f]) if (f == busy || f == other || f == quiet)
+        if (!model_key_valid[f]) load_key(f, rnd128());
+      wait_key_loads(20000);
+
+      // a key load waits behind a long packet of its flow, and a revoke of
+      // another flow meanwhile gets the error bit
+      send_packet(busy, 1'b0, random_bytes(1), random_bytes(2047), '0);
+      wait_long_packet_open();
+      load_key(busy, rnd128());
+      while (key_queue.size() != 0) @(negedge clk);
+      revoke(quiet, REVOKE_REFUSED, command);
+      send_any(quiet, 60);
+      wait_key_loads(20000);
+      wait_idle(40000);
+      check_key_status(quiet);
+
+      // an erase waits behind a long packet of its flow: a second revoke
+      // gets the error bit and a key load offered meanwhile waits for it
+      send_packet(busy, 1'b0, random_bytes(1), random_bytes(2047), '0);
+      wait_long_packet_open();
+      revoke(busy, REVOKE_EXECUTED, command);
+      send_any(busy, 60);
+      revoke(other, REVOKE_REFUSED, second);
+      send_any(other, 60);
+      check_erase_status(3, held_reads);
+      if (held_reads == 0) fail("no STATUS read fell inside an erase held by a long packet");
+      load_key(other, rnd128());
+      send_any(busy, 60);
+      wait_key_loads(20000);
+      if (last_load_cycle < revoke_end_cycle)
+        fail($sformatf("key load taken at edge %0d, before the erase ended at edge %0d", last_load_cycle,
+                       revoke_end_cycle));
+      send_any(other, 60);
+      wait_idle(40000);
+      check_key_status(busy);
+      check_key_status(other);
+      load_key(busy, rnd128());
+      wait_key_loads(20000);
+      send_any(busy, 100);
+      send_any(busy, 100);
+      wait_idle(40000);
+
+      // A key load of another flow offered one edge later in each pass, from
+      // the revoke's data word on. A load taken at or before the registering
+      // edge refuses the revoke; one offered after it waits for the erase.
+      refused_count = 0;
+      executed_count = 0;
+      nearest_refused = -1;
+      first_registered = 1000;
+      last_registered = -1;
+      for (int d = 8; d < 32; d++) begin
+        if (!model_key_valid[quiet]) begin
+          load_key(quiet, rnd128());
+          wait_key_loads(20000);
+        end
+        ring_write(REG_FLOW_SELECT, 32'(quiet));
+        command = revoke_send(quiet);
+        fork
+          begin
+            while (!ring_sent_cycle.exists(command.frame)) @(posedge clk);
+            repeat (d) @(posedge clk);
+            #(0.1);
+            load_key(loaded, rnd128());
+          end
+          begin
+            ring_wait(command.frame, data, lost);
+            check_ring_latency(command.frame);
+          end
+        join
+        wait_key_loads(20000);
+        sent = ring_sent_cycle[command.frame];
+        if (command.refused) begin
+          refused_count++;
+          offset = last_load_cycle - sent;
+          if (last_load_cycle != key_offer_cycle)
+            fail($sformatf("revoke refused, but the key load offered at edge %0d was taken at %0d", key_offer_cycle,
+                           last_load_cycle));
+          if (offset > nearest_refused) nearest_refused = offset;
+        end else begin
+          executed_count++;
+          offset = command.registered - sent;
+          if (key_offer_cycle <= command.registered)
+            fail($sformatf("revoke registered at edge %0d with a key load offered from edge %0d", command.registered,
+                           key_offer_cycle));
+          if (offset < first_registered) first_registered = offset;
+          if (offset > last_registered) last_registered = offset;
+        end
+      end
+      $display("revoke against a key load: %0d refused, latest load at %0d edges after the data word; %0d executed, registered %0d to %0d edges after it",
+               refused_count, nearest_refused, executed_count, first_registered, last_registered);
+      if (refused_count == 0 || executed_count == 0) fail("the key load sweep did not reach both outcomes");
+      if (nearest_refused < first_registered)
+        fail("no key load was taken on or next to a registering edge");
+      if (nearest_refused > last_registered + 1)
+        fail($sformatf("revoke refused with the key load taken %0d edges after the data word, later than any registration",
+                       nearest_refused));
+      check_key_status(quiet);
+      check_key_status(loaded);
+      send_any(loaded, 60);
+      send_any(quiet, 60);
+      finish_run();
+    endtask
+
+    // ==========================================================================
+    // revoke_stall: answers within the core operation bound before the masks,
+    // behind a long packet and under egress back-pressure
+    // ==========================================================================
+
+    static task test_revoke_stall();
+      int           flow;
+      int           other;
+      int           bare;
+      int           held_reads;
+      logic [31:0]  status;
+      longint       limit;
+      Revoke        command;
+
+      seed_hold = 1;
+      start_run(0, 0, 0, 0);
+      watchdog_ns = 600000.0;
+      ring_latency_check = 1;
+      flow = 170;
+      other = 171;
+      bare = 172;
+      iv_write(flow, random_iv_word());
+      iv_write(other, random_iv_word());
+      iv_write(bare, random_iv_word());
+
+      // before the masks are ready: a revoke, then one against a key load
+      ring_read(REG_STATUS, status);
+      if (status[0]) fail($sformatf("STATUS %08h: masks ready with the seed words held back", status));
+      revoke(bare, REVOKE_EXECUTED, command);
+      for (int i = 0; i < 3; i++) ring_read(REG_STATUS, status);
+      load_key(flow, rnd128());
+      limit = cycle + 3000;
+      while (key_queue.size() != 0 && cycle < limit) @(negedge clk);
+      revoke(other, REVOKE_REFUSED, command);
+      ring_read(REG_STATUS, status);
+      if (status[0] || !status[2])
+        fail($sformatf("STATUS %08h with the masks not ready and a key load waiting, expected bit 2 alone", status));
+      seed_hold = 0;
+      wait_key_loads(20000);
+      check_key_status(flow);
+      check_key_status(bare);
+      check_key_status(other);
+      send_any(bare, 40);
+      send_any(flow, 40);
+      wait_idle(40000);
+
+      // behind a 2,047-byte packet of the flow, with a packet of another flow
+      // behind it
+      key_bound_check = 1;
+      load_key(other, rnd128());
+      wait_key_loads(20000);
+      send_packet(flow, 1'b0, random_bytes(1), random_bytes(2047), '0);
+      send_any(other, 200);
+      wait_long_packet_open();
+      revoke(flow, REVOKE_EXECUTED, command);
+      check_erase_status(4, held_reads);
+      if (held_reads == 0) fail("no STATUS read fell inside an erase held by a long packet");
+      send_any(flow, 100);
+      send_any(other, 100);
+      send_any(flow, 100);
+      wait_idle(40000);
+      check_key_status(flow);
+      $display("revoke behind a long packet: %0d STATUS reads answered during the erase", held_reads);
+
+      // with m_axis_tready held low
+      key_bound_check = 0;
+      load_key(flow, rnd128());
+      wait_key_loads(20000);
+      out_stall_pct = 100;
+      for (int i = 0; i < 10; i++) begin
+        send_packet(flow, 1'b0, random_bytes(rnd_range(0, 16)), random_bytes(rnd_range(100, 400)), '0);
+        send_any(other, 200);
+      end
+      wait_cycles(1500);
+      if (!m_axis_tvalid) fail("bench error: no egress beat waits under back-pressure");
+      revoke(flow, REVOKE_EXECUTED, command);
+      check_erase_status(4, held_reads);
+      send_any(flow, 100);
+      send_any(other, 100);
+      wait_cycles(300);
+      out_stall_pct = 0;
+      wait_idle(200000);
+      check_key_status(flow);
+      $display("revoke under back-pressure: %0d STATUS reads answered during the erase", held_reads);
+
+      load_key(flow, rnd128());
+      wait_key_loads(20000);
+      send_any(flow, 100);
+      finish_run();
+    endtask
+
+    // ==========================================================================
+    // revoke_resets: each reset alone across a revoke, at its shortest
+    // ==========================================================================
+
+    static task test_revoke_resets();
+      int           flow;
+      int           other;
+      int           bare;
+      int           id;
+      int           span;
+      int           landed;
+      logic [31:0]  data;
+      logic [31:0]  status;
+      bit           lost;
+      real          latency;
+      Revoke        command;
+
+      start_run(10, 0, 0, 0);
+      watchdog_ns = 800000.0;
+      flow = 180;
+      other = 181;
+      bare = 182;
+      set_flow(flow, rnd128(), random_iv_word());
+      set_flow(other, rnd128(), random_iv_word());
+      iv_write(bare, random_iv_word());
+      wait_key_loads(20000);
+
+      // in core reset a revoke gets the error bit
+      ring_write(REG_FLOW_SELECT, 32'(flow));
+      fork
+        core_reset_pulse(600.0);
+        begin
+          #(50.0);
+          id = ring_send(OP_WRITE, 0, REG_KEY_COMMAND, 32'd1, 1'b1, 1'b1, 32'd1);
+          ring_wait(id, data, lost);
+          if (rst_n) fail("revoke in core reset answered after the reset ended");
+          id = ring_send(OP_READ, 0, REG_KEY_COMMAND, rnd(), 1'b1, 1'b1, '0);
+          ring_wait(id, data, lost);
+        end
+      join
+      wait_cycles(20);
+      recover_iv(flow, lost_before[flow]);
+      recover_iv(other, lost_before[other]);
+      check_key_status(flow);
+
+      // core reset placed across the crossing, the registration and the
+      // erase, with transfers offered from the first cycle after it
+      for (int k = 0; k < 8; k++) begin
+        load_key(flow, rnd128());
+        load_key(other, rnd128());
+        wait_key_loads(20000);
+        if (k % 2 == 1) begin
+          send_packet(flow, 1'b0, random_bytes(1), random_bytes(2047), '0);
+          wait_long_packet_open();
+        end
+        send_any(other, 100);
+        send_any(other, 100);
+        ring_write(REG_FLOW_SELECT, 32'(flow));
+        command = revoke_send(flow);
+        while (!ring_sent_time.exists(command.frame)) @(posedge ring_clk);
+        #(k * 4.0 + rnd_range(1, 4000) * 0.001);
+        fork
+          core_reset_pulse(reset_min_ns());
+          begin
+            while (rst_n) #(0.05);
+            flush_ingress();
+            flush_key_loads();
+            while (!rst_n) #(0.05);
+            send_any(other, 60);
+            load_key(other, rnd128());
+            void'(ring_send(OP_READ, 0, REG_STATUS, rnd(), 1'b0, 1'b0, '0));
+          end
+          ring_wait(command.frame, data, lost);
+        join
+        wait_key_loads(20000);
+        wait_idle(40000);
+        $display("core reset %0d: revoke %s, registered %0s", k, command.refused ? "refused" : "answered",
+                 command.registered >= 0 ? "before or after the reset" : "never");
+        recover_iv(flow, lost_before[flow]);
+        recover_iv(other, lost_before[other]);
+        check_key_status(flow);
+        check_key_status(other);
+        send_any(flow, 60);
+        send_any(other, 60);
+        wait_idle(40000);
+        revoke(bare, REVOKE_EXECUTED, command);
+      end
+
+      // time from the revoke's data word to its answer
+      load_key(flow, rnd128());
+      wait_key_loads(20000);
+      revoke(bare, REVOKE_EXECUTED, command);
+      latency = ring_result_time[command.frame] - ring_sent_time[command.frame];
+      span = $rtoi(latency / ring_period_ns) + 2;
+
+      // a ring reset in each ring cycle of the transfer, the first before the
+      // data word is taken, and a ring access offered from the release
+      landed = 0;
+      for (int k = -1; k <= span; k++) begin
+        if (!model_key_valid[flow]) begin
+          load_key(flow, rnd128());
+          wait_key_loads(20000);
+        end
+        ring_write(REG_FLOW_SELECT, 32'(flow));
+        command = revoke_send(flow);
+        if (k < 0) begin
+          while (!ring_header_sent_time.exists(command.frame)) @(posedge ring_clk);
+          #(0.1);
+        end else begin
+          while (!ring_sent_time.exists(command.frame)) @(posedge ring_clk);
+          repeat (k) @(posedge ring_clk);
+          #(rnd_range(1, 4900) * 0.001);
+        end
+        ring_reset_pulse(reset_min_ns());
+        id = ring_send(OP_READ, 0, REG_ID, rnd(), 1'b0, 1'b1, ID_VALUE);
+        check_ring_release(id);
+        ring_wait(id, data, lost);
+        if (lost) fail("ring access after the reset was lost");
+        ring_read(REG_STATUS, status);
+        wait_cycles(100);
+        revoke_resolve(command);
+        if (!command.refused) landed++;
+        check_key_status(flow);
+        send_any(flow, 60);
+        wait_idle(40000);
+      end
+      $display("revoke answered in %0.1f ns; executed in %0d of %0d ring reset positions", latency, landed, span + 2);
+      if (landed == 0 || landed == span + 2) fail("the ring reset sweep did not reach both outcomes");
+      finish_run();
+    endtask
+
+    // ==========================================================================
     // Dispatch
     // ==========================================================================
 
@@ -1582,6 +2080,9 @@
         "ring_iv":     test_ring_iv();
         "reseed":      test_reseed();
         "seeds":       test_seeds();
+        "revoke":        test_revoke();
+        "revoke_stall":  test_revoke_stall();
+        "revoke_resets": test_revoke_resets();
         default:       fail($sformatf("unknown test %s", name));
       endcase
     endtask

@@ -159,8 +159,11 @@ module ring_slave_tb;
           fail("core request fields not held");
         if (core_wait == 0) begin
           core_done <= 1'b1;
+          // a revoke is refused for an odd flow, its error flag in bit 0
           if (held_op == 2'd1)
             core_rdata <= iv_memory[held_flow];
+          else if (held_op == 2'd3)
+            core_rdata <= {127'd0, held_flow[0]};
           else
             iv_memory[held_flow] = held_wdata;
           core_ops = core_ops + 1;
@@ -232,6 +235,14 @@ module ring_slave_tb;
                 m_iv[i] = memory_word >> (32 * i);
             else
               m_memory[m_flow_select] = {m_iv[3], m_iv[2], m_iv[1], m_iv[0]};
+          end
+          16'h0009: begin
+            if (write && data == 32'd1) begin
+              expect_request.push_back({2'd3, m_flow_select, m_iv[3], m_iv[2], m_iv[1], m_iv[0]});
+              error = m_flow_select[0];
+            end else begin
+              error = 1'b1;
+            end
           end
           default: error = 1'b1;
         endcase
@@ -454,9 +465,17 @@ module ring_slave_tb;
       send_frame(request(1, 0, 16'h0008), 32'd0);
       send_frame(request(1, 0, 16'h0008), 32'd3);
       send_frame(request(1, 0, 16'h0008), 32'h00010001);
+      send_frame(request(0, 0, 16'h000a), 32'd0);
+      send_frame(request(1, 0, 16'h000a), 32'h0badf00d);
+      send_frame(request(0, 0, 16'h0104), 32'd0);
+
+      // key command: a write of 1 goes to the core, other accesses fail here
       send_frame(request(0, 0, 16'h0009), 32'd0);
       send_frame(request(1, 0, 16'h0009), 32'h0badf00d);
-      send_frame(request(0, 0, 16'h0104), 32'd0);
+      send_frame(request(1, 0, 16'h0009), 32'd2);
+      send_frame(request(1, 0, 16'h0009), 32'd1);
+      send_frame(request(1, 0, 16'h0002), 32'd76);
+      send_frame(request(1, 0, 16'h0009), 32'd1);
       send_frame(request(0, 0, 16'hffff), 32'd0);
 
       // frames for other nodes and responses pass through
@@ -490,6 +509,8 @@ module ring_slave_tb;
       endcase
       if (header == request(1, 0, 16'h0008))
         send_frame(header, 1 + $urandom % 2);
+      else if (header == request(1, 0, 16'h0009))
+        send_frame(header, ($urandom % 4 == 0) ? $urandom : 32'd1);
       else if (header == request(1, 0, 16'h0002))
         send_frame(header, $urandom % 8);
       else

@@ -112,7 +112,10 @@ module seq_tb;
   wire [127:0] h_wr_share0;
   wire [127:0] h_wr_share1;
   wire         valid_set;
+  wire         valid_clear;
   wire [7:0]   valid_set_flow;
+  wire         revoke_done;
+  wire         revoke_error;
 
   wire         start_valid;
   wire         start_ready;
@@ -264,6 +267,7 @@ module seq_tb;
     .h_wr_share0       (h_wr_share0),
     .h_wr_share1       (h_wr_share1),
     .valid_set         (valid_set),
+    .valid_clear       (valid_clear),
     .valid_set_flow    (valid_set_flow),
     .status_flow       (8'd1),
     .status_flow_valid (status_flow_valid),
@@ -286,6 +290,10 @@ module seq_tb;
     .key_valid      (key_valid),
     .key_ready      (key_ready),
     .first_count    (first_count),
+    .revoke_req     (1'b0),
+    .revoke_flow    (8'd0),
+    .revoke_done    (revoke_done),
+    .revoke_error   (revoke_error),
     .load_capture   (load_capture),
     .load_pending   (load_pending),
     .load_flow      (load_flow),
@@ -308,6 +316,7 @@ module seq_tb;
     .h_wr_share0    (h_wr_share0),
     .h_wr_share1    (h_wr_share1),
     .valid_set      (valid_set),
+    .valid_clear    (valid_clear),
     .valid_set_flow (valid_set_flow)
   );
 
