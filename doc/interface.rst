@@ -361,8 +361,8 @@ Address  Name          Access  Reset       Content
 0x0005   IV_DATA1      RW      0           IV word bits [63:32]
 0x0006   IV_DATA2      RW      0           IV word bits [95:64]
 0x0007   IV_DATA3      RW      0           IV word bits [127:96]
-0x0008   IV_COMMAND    WO                  1 read the IV word, 2 write the IV word
-0x0009   KEY_COMMAND   WO                  1 revoke the key of the flow
+0x0008   IV_COMMAND    WO                  [31:0] 1 read the IV word, 2 write the IV word
+0x0009   KEY_COMMAND   WO                  [31:0] 1 revoke the key of the flow
 =======  ============  ======  ==========  ===============================================
 
 KEY_COMMAND exists from release 1.5. Release 1.4 answers an access to 0x0009
@@ -490,7 +490,8 @@ ring node                    core operation, core reset        An operation exec
 ring node                    core operation, ring reset        An operation already passed to the core completes there and
                                                                its response is lost. The next core operation waits for it.
                                                                A revoke is registered or refused there as usual, and a
-                                                               registered one goes on to erase the flow's words.
+                                                               registered one goes on to erase the flow's words. An IV
+                                                               read leaves IV_DATA at zero.
 ring node                    revoke, IV command, STATUS read,  The node passes one core operation at a time, in ring order.
                              RESEED access                     An operation behind a revoke waits for the revoke's response
                                                                and not for its erase.
@@ -566,8 +567,8 @@ Figure                                  Value               Condition
 cycles per block at 1 KB packets        at most 42          see below
 block-cipher rate                       1 block in 40       masks ready, blocks waiting
                                         cycles
-hash rate                               1 block in 32       blocks waiting
-                                        cycles
+hash rate                               1 block in 32       blocks waiting in one packet; each packet adds 17
+                                        cycles              cycles
 key load completion                     at most 1,000       after the later of its acceptance and the last
                                         clk cycles          egress beat of the flow's packets before it, with
                                                             the masks ready and ``m_axis_tready`` high
@@ -596,12 +597,13 @@ slowest case, give 40.6, since each needs 65 block-cipher jobs of 40 cycles.
 The scan ports serve full scan in 16 chains. The modes are set by the two
 scan inputs as below, and other combinations are not supported.
 
-=======  ==============  ===============  ========================================
+=======  ==============  ===============  ===============================================================
 Mode     ``scan_mode``   ``scan_enable``  Clocks
-=======  ==============  ===============  ========================================
-func     0               0                ``clk`` 1.1 GHz, ``ring_clk`` 200 MHz
+=======  ==============  ===============  ===============================================================
+func     0               0                ``clk`` at up to 1.1 GHz and ``ring_clk`` at up to 200 MHz,
+                                          with ``clk`` at least three times as fast as ``ring_clk``
 shift    1               1                both at 100 MHz
-=======  ==============  ===============  ========================================
+=======  ==============  ===============  ===============================================================
 
 In shift mode chain i runs from ``scan_in[i]`` to ``scan_out[i]`` and shifts
 by one flop at every rising clock edge. The chains are balanced, so their
