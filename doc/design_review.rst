@@ -536,7 +536,8 @@ their ``+test`` option.
        inputs and output ports.
      - ``tests/unit/revoke``: both shares of the key and subkey words and
        the staging registers read zero after a revoke; sign-off's
-       ``equiv`` on the ECO's netlist
+       ``equiv`` on run T17's netlist, which lays out release 1.5 by the
+       full flow
    * - K4
      - The ECO's extraction and router pass can undo T16's clock wiring.
        Extraction drops the router's patches on the fixed clock wires, a
@@ -548,5 +549,7 @@ their ``+test`` option.
        a router pass dropped or changed, and routes new leaf connections on
        guides over M2 to M5. The clock layer check runs on the ECO's
        database.
-     - run E1 (run record, section 21): clock layer check and sign-off on
-       the ECO's database, nets rerouted within the ECO's goal
+     - runs E0 to E2 (run record, section 21) never routed clean, so
+       release 1.5 is laid out by the full flow in run T17 (section 22),
+       whose clock passes are those of T16; the clock layer check runs on
+       T17's final database
