@@ -73,7 +73,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=kat,core_reset",
+      "+test=kat,core_reset,status_reset",
       "+test=workload",
       "+test=random",
       "+test=malformed",

@@ -2063,6 +2063,142 @@
     endtask
 
     // ==========================================================================
+    // status_reset: a STATUS read caught by a core reset at each clk edge
+    // ==========================================================================
+
+    // The quiet state has the flow keyed and the masks ready (0x09). The busy
+    // state adds an overdue reseed and a second load of the flow held behind
+    // an open 2,048-byte packet of it (0x0F). Seed words are held back from
+    // here to the read's answer, so the state after the reset stays 0x00.
+    static task status_state(input int flow, input bit busy, input logic [31:0] expected);
+      logic [31:0] status;
+      longint      limit;
+      seed_hold = 0;
+      if (busy) begin
+        ring_write(REG_RESEED, 32'd8);
+        set_flow(flow, rnd128(), random_iv_word());
+      end else begin
+        load_key(flow, rnd128());
+      end
+      wait_key_loads(20000);
+      seed_hold = 1;
+      ring_write(REG_FLOW_SELECT, 32'(flow));
+      if (busy) begin
+        limit = cycle + 3000;
+        do begin
+          ring_read(REG_STATUS, status);
+          if (cycle > limit) fail($sformatf("STATUS %08h: reseed not overdue with the seed words held back", status));
+        end while (!status[1]);
+        send_packet(flow, 1'b0, random_bytes(1), random_bytes(2047), '0);
+        wait_long_packet_open();
+        load_key(flow, rnd128());
+        wait_loads_of(flow);
+      end
+      ring_check(REG_STATUS, expected);
+    endtask
+
+    // rst_n falls this many clk edges after the read's data word is taken
+    static task status_reset_read(input int edges, output int fell, output logic [31:0] header,
+                                  output logic [31:0] data, output logic [31:0] request);
+      int id;
+      bit lost;
+      request = rnd();
+      id = ring_send(OP_READ, 0, REG_STATUS, request, 1'b0, 1'b0, '0);
+      ring_expect_queue[ring_expect_queue.size() - 1].any_error = 1;
+
+      // edges are counted just after they pass, once the monitor has seen them
+      do begin
+        @(posedge ring_clk);
+        #(0.01);
+      end while (!ring_sent_cycle.exists(id));
+      while (cycle - ring_sent_cycle[id] < edges) begin
+        @(posedge clk);
+        #(period_ns / 4.0);
+      end
+      fell = int'(cycle - ring_sent_cycle[id]);
+      fork
+        core_reset_pulse(reset_min_ns());
+        begin
+          while (rst_n) #(0.05);
+          flush_ingress();
+        end
+      join
+      ring_wait(id, data, lost);
+      if (lost) fail("STATUS read lost");
+      header = ring_result_header[id];
+    endtask
+
+    // An answer is one whole state: the one before the reset, bit 4 alone
+    // in reset, or 0x00 after it. With the error bit the data word is the
+    // request's own. The busy state, whose overdue reseed takes 500 cycles
+    // to set up, is swept only over the edges round the sampling edge that
+    // the quiet sweep found.
+    static task test_status_reset();
+      int          flow;
+      int          fell;
+      logic [31:0] prior_state;
+      logic [31:0] header;
+      logic [31:0] data;
+      logic [31:0] request;
+      string       outcome;
+      int          count_before;
+      int          count_reset;
+      int          count_after;
+      int          count_error;
+      int          first_before;
+      int          low;
+      int          high;
+
+      start_run(0, 0, 0, 0);
+      watchdog_ns = 600000.0;
+      seed_answer_pct = 100;
+      flow = 5;
+      first_before = -1;
+      for (int busy = 0; busy < 2; busy++) begin
+        prior_state = busy ? 32'h0000_000f : 32'h0000_0009;
+        count_before = 0;
+        count_reset = 0;
+        count_after = 0;
+        count_error = 0;
+        low = busy ? (first_before > 6 ? first_before - 6 : 0) : 0;
+        high = busy ? first_before + 6 : 35;
+        for (int edges = low; edges <= high; edges++) begin
+          status_state(flow, busy, prior_state);
+          status_reset_read(edges, fell, header, data, request);
+          if (header[23] && data != request)
+            fail($sformatf("STATUS read with the error bit, core reset %0d clk edges after its data word: data %08h, expected the request's %08h",
+                           fell, data, request));
+          if (header[23]) begin
+            outcome = "error";
+            count_error++;
+          end else if (data == prior_state) begin
+            outcome = "before";
+            count_before++;
+            if (first_before < 0) first_before = fell;
+          end else if (data == 32'h0000_0010) begin
+            outcome = "in reset";
+            count_reset++;
+          end else if (data == 32'h0000_0000) begin
+            outcome = "after";
+            count_after++;
+          end else begin
+            fail($sformatf("STATUS read, core reset %0d clk edges after its data word: %08h mixes states, expected %08h before, 00000010 in reset, 00000000 after or the error bit",
+                           fell, data, prior_state));
+          end
+          $display("state %08h, reset %2d edges after the data word: header %08h data %08h (%s)", prior_state, fell, header,
+                   data, outcome);
+          wait_cycles(20);
+        end
+        $display("state %08h: %0d before, %0d in reset, %0d after, %0d with the error bit", prior_state, count_before,
+                 count_reset, count_after, count_error);
+        if (count_before == 0 || count_reset + count_error == 0)
+          fail($sformatf("state %08h: the sweep did not cross the read's sampling edge", prior_state));
+      end
+      seed_hold = 0;
+      finish_run();
+    endtask
+
+    // ==========================================================================
     // Dispatch
     // ==========================================================================
 
@@ -2083,6 +2219,7 @@
         "revoke":        test_revoke();
         "revoke_stall":  test_revoke_stall();
         "revoke_resets": test_revoke_resets();
+        "status_reset":  test_status_reset();
         default:       fail($sformatf("unknown test %s", name));
       endcase
     endtask
