@@ -15,6 +15,9 @@
 #   03      IV word of the flow (bits 127:32 base, 31:0 counter), before traffic
 #   04, 05  key share 0 and 1 of a key load accepted before the next packet starts
 #   06      wait until every packet so far has been committed
+#   07      timing of the next three descriptors and the next key load: data
+#           [15:0] cycles from now to the descriptors, [31:16] signed cycles
+#           from the descriptors to the key transfer
 #   10      packet; data holds the fields below, then its records 11 and 12 follow
 #   11      stored ingress beat (padding bytes hold junk)
 #   12      expected egress buffer beat (padding bytes zero)
@@ -24,7 +27,7 @@
 # bytes, [34:26] stored beats, [37:35] status, [46:38] egress beats,
 # [47] egress text is checked.
 #
-# Usage: seq_cases.py MODE OUTPUT [SEED], MODE mixed or workload.
+# Usage: seq_cases.py MODE OUTPUT [SEED], MODE mixed, slots or workload.
 
 import pathlib
 import random
@@ -36,6 +39,9 @@ sys.path.insert(0, str(ROOT / "model"))
 from gcm import gcm_encrypt  # noqa: E402
 
 FIXTURE = ROOT / "tests" / "fixtures" / "gcm_test_cases.txt"
+
+# key transfer against the slot case's descriptors, first and last cycle
+SLOT_OFFSETS = (-12, 4)
 
 
 def read_cases(path):
@@ -79,6 +85,7 @@ class Flow:
 
 class Writer:
     def __init__(self, seed):
+        self.seed = seed
         self.lines = []
         self.random = random.Random(seed)
         self.flows = [Flow() for _ in range(256)]
@@ -221,6 +228,45 @@ def mixed(writer):
     writer.packet(2, False, writer.data(2048), b"")
 
 
+def slots(writer):
+    # A short packet takes a slot while a key load's subkey job reaches the
+    # idle issue unit, with two full packets of other flows behind it. The
+    # key transfer is swept against the descriptors so that the job comes a
+    # few cycles before, with and after the fill, in either slot. A unit that
+    # has skipped a slot stays a packet behind until the next group's short
+    # packet brings it back, so the slot taken first at each offset changes
+    # with the short kind and the seed.
+    generate = writer.random
+    writer.key_load(20, writer.data(16), True)
+    writer.iv_word(20, generate.getrandbits(96) << 32)
+    writer.key_load(21, writer.data(16), True)
+    writer.iv_word(21, generate.getrandbits(96) << 32)
+    writer.iv_word(23, generate.getrandbits(96) << 32)
+    writer.key_load(24, writer.data(16), True)
+    writer.iv_word(24, (generate.getrandbits(96) << 32) | 0xFFFFFFFF)
+
+    for kind, short in enumerate(("malformed", "no key", "exhausted")):
+        order = (0, 1) if (kind + writer.seed) % 2 else (1, 0)
+        for offset in range(SLOT_OFFSETS[0], SLOT_OFFSETS[1] + 1):
+            for slot in order:
+                if writer.packets % 2 != slot:
+                    writer.packet(20, False, b"", writer.data(16))
+                writer.record(0x06, 0, 0)
+                writer.record(0x07, 0, 16 | ((offset & 0xFFFF) << 16))
+                if short == "malformed":
+                    writer.packet(20, False, b"", b"", malformed_beats=1 + generate.randrange(3))
+                elif short == "no key":
+                    writer.packet(23, generate.random() < 0.5, writer.data(20), writer.data(40))
+                else:
+                    writer.packet(24, generate.random() < 0.5, writer.data(20), writer.data(40))
+                writer.packet(20, False, writer.data(generate.randrange(1, 40)),
+                              writer.data(generate.randrange(49, 97)))
+                writer.packet(21, True, writer.data(generate.randrange(1, 40)),
+                              writer.data(generate.randrange(49, 97)),
+                              bad_tag=generate.random() < 0.25)
+                writer.key_load(22, writer.data(16), False)
+
+
 def workload(writer):
     writer.key_load(9, writer.data(16), True)
     writer.iv_word(9, writer.random.getrandbits(96) << 32)
@@ -232,7 +278,7 @@ def main():
     mode, output = sys.argv[1], pathlib.Path(sys.argv[2])
     seed = int(sys.argv[3]) if len(sys.argv) > 3 else 1
     writer = Writer(seed)
-    {"mixed": mixed, "workload": workload}[mode](writer)
+    {"mixed": mixed, "slots": slots, "workload": workload}[mode](writer)
     writer.record(0xFF, 0, 0)
     output.write_text("\n".join(writer.lines) + "\n")
 

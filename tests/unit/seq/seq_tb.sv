@@ -28,9 +28,12 @@ module seq_tb;
 
   integer errors = 0;
   integer workload = 0;
+  integer timed_first = -1;
+  integer timed_groups = 0;
+  reg     timed_hold = 1'b0;
   integer seed = 1;
 
-  task fail(input [8*80-1:0] message);
+  task fail(input string message);
     begin
       errors = errors + 1;
       $display("ERROR cycle %0d: %0s", cycle, message);
@@ -402,6 +405,7 @@ module seq_tb;
   reg [127:0] expect_fields [0:1023];
   reg [7:0]   expect_flow [0:1023];
   integer     expect_first [0:1023];
+  integer     expect_group [0:1023];
   reg [127:0] expect_beats [0:65535];
   integer     expect_count = 0;
   integer     expect_beat_count = 0;
@@ -490,7 +494,7 @@ module seq_tb;
   always @(posedge clk) begin
     free_beats <= 256 - eg_used;
     alloc_base <= eg_tail;
-    commit_ready <= workload ? 1'b1 : ($random(seed) & 3) != 0;
+    commit_ready <= (workload || timed_hold) ? 1'b1 : ($random(seed) & 3) != 0;
     if (eg_wr_en && eg_rd_en)
       fail("egress write and read in one cycle");
     if (alloc_valid) begin
@@ -524,6 +528,8 @@ module seq_tb;
   reg [127:0] fields;
   integer     beats;
   integer     base;
+  integer     differ;
+  string      group_note;
   integer     first_commit = -1;
   integer     last_commit = 0;
   integer     steady_start = 0;
@@ -554,20 +560,28 @@ module seq_tb;
             fail("allocation differs from the packet");
           end else begin
             base = alloc_queue_base[alloc_out];
+            differ = 0;
             for (i = 0; i < beats; i = i + 1) begin
               if (!eg_written[(base + i) & 255])
                 fail("beat not written before commit");
               if (eg_mem[(base + i) & 255] !== expect_beats[expect_first[committed] + i]) begin
                 $display("packet %0d beat %0d: %h expected %h", committed, i,
                          eg_mem[(base + i) & 255], expect_beats[expect_first[committed] + i]);
-                fail("egress beat differs");
+                differ = differ + 1;
               end
             end
+            group_note = (expect_group[committed] < 0) ? "" :
+                         $sformatf(" (slot case group %0d)", expect_group[committed]);
+            if (differ != 0)
+              fail($sformatf("packet %0d%0s, %0d of %0d egress beats differ", committed,
+                             group_note, differ, beats));
           end
           alloc_out <= alloc_out + 1;
           drain_beats = drain_beats + beats;
           drain_time = cycle + (workload ? beats : ($random(seed) & 63));
         end
+        if (committed == timed_first)
+          timed_hold = 1'b0;
         if (first_commit < 0)
           first_commit = cycle;
         if (committed == 1)
@@ -598,6 +612,78 @@ module seq_tb;
         $display("trace %0d: descriptor seq %0d flow %0d", cycle, desc_seq, desc_flow);
     end
   end
+
+  // ==========================================================================
+  // Slot case alignment
+  // ==========================================================================
+
+  // Offset of the subkey job's first cycle from the short packet's slot fill,
+  // for each group of the slot case. The fill is taken from the table inside
+  // the sequencer, since no port shows it. The egress takes the short
+  // packet's commit at once, the earliest its slot can be freed.
+  integer     timed_time = 0;
+  integer     timed_count = 0;
+  integer     key_time = 0;
+  reg         key_timed = 1'b0;
+  reg         timed_armed = 1'b0;
+  integer     fill_cycle = -1;
+  integer     job_cycle = -1;
+  reg         fill_slot;
+  reg  [2:0]  fill_status;
+  integer     offset;
+  reg  [16:0] align_seen [0:15];
+  reg  [16:0] align_bits;
+  integer     align_index;
+  integer     align_offset;
+  string      align_list;
+
+  wire [1:0] short_fill = u_sequencer.slot_fill & u_sequencer.slot_short;
+
+  initial begin
+    for (align_index = 0; align_index < 16; align_index = align_index + 1)
+      align_seen[align_index] = 17'd0;
+  end
+
+  always @(posedge clk) begin
+    if (timed_armed) begin
+      if (fill_cycle < 0 && short_fill != 2'b00) begin
+        fill_cycle  = cycle;
+        fill_slot   = short_fill[1];
+        fill_status = short_fill[1] ? u_sequencer.slot_status[5:3] : u_sequencer.slot_status[2:0];
+      end
+      if (job_cycle < 0 && job_valid)
+        job_cycle = cycle;
+      if (fill_cycle >= 0 && job_cycle >= 0) begin
+        offset = job_cycle - fill_cycle;
+        $display("align group %0d: short packet %0d status %b in slot %0d filled at cycle %0d, job_valid from cycle %0d, offset %0d",
+                 timed_groups - 1, timed_first, fill_status, fill_slot, fill_cycle, job_cycle,
+                 offset);
+        if (offset >= -8 && offset <= 8)
+          align_seen[{fill_slot, fill_status}][offset + 8] = 1'b1;
+        timed_armed = 1'b0;
+      end
+    end
+  end
+
+  // every short kind in both slots with the job from two cycles before to two after the fill
+  task check_alignment;
+    integer slot;
+    integer kind;
+    begin
+      for (slot = 0; slot < 2; slot = slot + 1) begin
+        for (kind = 2; kind <= 4; kind = kind + 1) begin
+          align_bits = align_seen[slot * 8 + kind];
+          align_list = "";
+          for (align_offset = -8; align_offset <= 8; align_offset = align_offset + 1)
+            if (align_bits[align_offset + 8])
+              align_list = {align_list, $sformatf(" %0d", align_offset)};
+          $display("ALIGN slot %0d status %b offsets%0s", slot, kind[2:0], align_list);
+          if (align_bits[10:6] != 5'b11111)
+            fail("slot case misses an offset from -2 to 2");
+        end
+      end
+    end
+  endtask
 
   // ==========================================================================
   // Stimulus
@@ -684,12 +770,31 @@ module seq_tb;
         end
         8'h05: begin
           // accepted while the count is that of the next packet, then held for the boundary
+          if (key_timed) begin
+            while (cycle < key_time) @(negedge clk);
+            key_timed = 1'b0;
+          end
           key_port(record[135:128], share0_held, record[127:0]);
           repeat (3) @(negedge clk);
           r = r + 1;
         end
         8'h03: begin
           iv_write(record[135:128], record[127:0]);
+          r = r + 1;
+        end
+        8'h07: begin
+          if (timed_armed)
+            fail("slot case group without a short fill or a subkey job");
+          timed_time   = cycle + record[15:0];
+          key_time     = timed_time + $signed(record[31:16]);
+          key_timed    = 1'b1;
+          timed_count  = 3;
+          timed_first  = expect_count;
+          timed_hold   = 1'b1;
+          timed_groups = timed_groups + 1;
+          fill_cycle   = -1;
+          job_cycle    = -1;
+          timed_armed  = 1'b1;
           r = r + 1;
         end
         8'h06: begin
@@ -704,6 +809,7 @@ module seq_tb;
           expect_fields[expect_count] = packet_fields;
           expect_flow[expect_count] = record[135:128];
           expect_first[expect_count] = expect_beat_count;
+          expect_group[expect_count] = (timed_count > 0) ? timed_groups - 1 : -1;
           for (n = 0; n < outs; n = n + 1)
             expect_beats[expect_beat_count + n] = records[r + 1 + stored + n][127:0];
           expect_beat_count = expect_beat_count + outs;
@@ -719,14 +825,16 @@ module seq_tb;
           desc_queue[desc_in] = {2'b00, record[135:128], packet_fields[0], packet_fields[1], packet_fields[13:2],
                                  packet_fields[25:14], ing_tail[7:0], stored[8:0], first_count};
           gap = workload ? stored : stored + ($random(seed) & 15);
-          desc_time[desc_in] = cycle + gap;
+          desc_time[desc_in] = (timed_count > 0) ? timed_time : cycle + gap;
           desc_in = desc_in + 1;
           if (desc_in == 1)
             first_start = cycle;
           ing_tail = (ing_tail + stored) & 255;
           ing_used = ing_used + stored;
           first_count = first_count + 9'd1;
-          if (!workload)
+          if (timed_count > 0)
+            timed_count = timed_count - 1;
+          else if (!workload)
             repeat ($random(seed) & 3) @(negedge clk);
           r = r + 1 + stored + outs;
         end
@@ -741,6 +849,10 @@ module seq_tb;
     repeat (50) @(posedge clk);
     if (ing_used != 0)
       fail("ingress beats left after the last release");
+    if (timed_armed)
+      fail("slot case group without a short fill or a subkey job");
+    if (timed_groups != 0)
+      check_alignment;
     if (workload) begin
       $display("FIGURE cycles_per_block %0.2f (all %0d packets, from first start)",
                (last_commit - first_start) * 1.0 / total_blocks, expect_count);
