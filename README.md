@@ -11,61 +11,46 @@ a block, or 3.5 Gb/s.
 
 ![Routed layout, run T16](runs/final_layout.png)
 
-**Release 1.5, key revocation: not built, not signed off.** Release 1.5
-adds KEY_COMMAND (ring address 0x0009), which withdraws one flow's key and
-erases both shares of its key and subkey words (interface section 6.5). It
-is made as a functional ECO on T16's routed database: the RTL, bench, unit
-bench and model changes are patches in `eco/key_revocation/`, applied by
-make to a copy, and `rtl/`, `tb/` and the flow scripts of release 1.4 are
-unchanged. On the patched RTL, sign-off's design, bench, coverage and
-mutants checks pass (CI at `a090dc8`: 16 bench items, 100% of lines and
-branches, 28 of 30 and 20 of 20 mutants), and so do the unit benches, the
-model test and the share check on the patched synthesis. The ECO's layout
-does not route yet. In run E1 (`735b3f6`) the detailed router stalled at
-2,794 violations between the 4,152 touched nets and frozen wires over the
-sites that the new cells took, and run E2 (`348a0a7`) routes the 5,655
-frozen nets over the new cells again, which passes the goal of 6,650 nets
-rerouted (run record, section 21). No ECO database, view or sign-off
-verdict exists for release 1.5, and every check of
-`signoff/aydin_gcm_revoke.toml` beyond the function group stands open in
-`signoff/pending`.
+**Release 1.5: run T17 in progress, not signed off.** Release 1.5 adds
+KEY_COMMAND (ring address 0x0009), which withdraws one flow's key and
+erases both shares of its key and subkey words (interface section 6.5),
+and mends two defects of release 1.4's RTL:
+
+- A short packet (status 100, 010 or 011) was committed and its slot freed
+  while the issue unit was still busy with a key load's subkey job, so the
+  next two packets were issued in the opposite order to their text
+  prefetch. Their text met the wrong keystream, with a tag over the wrong
+  ciphertext. A short packet's commit now waits until job issue and text
+  prefetch have passed its slot. The sequencer bench's slot case fails on
+  the old sequencer.
+- A STATUS read caught by a core reset could answer bit 2 from after the
+  port reset with bits 0 and 3 from before it (0x0D without the error
+  bit). Bit 2 now comes from a flop that only the internal reset clears.
+  The bench's `status_reset` test fails on the old RTL.
+
+Release 1.5 is laid out by the full flow from its own sources in `rtl/`
+(run T17, `make signoff` on twelve threads from a clean checkout of
+`600fd18` with an empty build folder). The earlier plan to add the
+revocation as an ECO on T16's layout did not route (runs E0 to E2, run
+record section 21). The ECO's scripts and patches (`flow/eco*.tcl`,
+`scripts/eco_*`, `eco/key_revocation/`) stay in the tree outside the build
+and CI, and `make eco` runs them at `e36b139`, whose patches carry both
+mends. On release 1.5's RTL, sign-off's design, bench, coverage and
+mutants checks pass (16 bench items, 100% of lines and branches, 28 of 30
+and 20 of 20 mutants, workload 40.47 cycles a block). T17 has no final
+database yet, so every check from gate-level simulation on is open in
+`signoff/pending` as not built, and `handoff/` holds no views.
 
 **Release 1.4, run T16.** The release run, `signoff run
-signoff/aydin_gcm.toml --release` at `4a12bf7`, ends **SIGNOFF PASS**
-with 30 checks passed and all six planted faults caught, so release 1.4
-is signed off. Its views are in `handoff/release_1.4/`.
-Release 1.4 is T16's layout, the layout of release 1.3, with its timing
-views written again at `853c08d`: their clock-tree latency arcs and every
-point of their output tables are now timed with the corner's derates, and
-the model check compares them at SS and FF (556 figures on 67 ports each,
-largest difference 0.1 ps). The release notes are in
-`doc/release_notes.rst`, and the run record of the views is section 20 of
-`runs/README.rst`.
+signoff/aydin_gcm.toml --release` at `4a12bf7`, ended **SIGNOFF PASS**
+with 30 checks passed and all six planted faults caught. Release 1.4
+carries both defects above. Its views are at `3e61715` in
+`handoff/`, and `make signoff` rebuilds it at that commit.
+The release notes are in `doc/release_notes.rst`, and the run records of
+T16 and its views are sections 19 and 20 of `runs/README.rst`.
 
-**Release 1.3, run T16** (commit `0df9738`) ended SIGNOFF PASS with 30
-checks. T16 built the design from a clean checkout of `d1b5648` with an
-empty build folder, by `make signoff` on eight threads. Its final database
-meets every clock target and exit criterion 2: every clock net above the
-last buffer level routes on M6 and M7, and every leaf net on M2 to M5,
-apart from pin access (`check_clock_layers: PASS`). Sign-off on T16 gives
-setup +40.1 ps at SS, hold +8.1 ps at FF, 1.28% of static drop (estimate)
-and no DRC marker. The run record is section 19 of `runs/README.rst`.
-
-**Release 1.2, run T11** (commit `ad27bc9`) was the previous release. Its
-release run ended SIGNOFF FAIL on the planted fault of the clock layer
-check, which could not be judged while that check missed on the clean
-layout (125 nets above the leaves off M6 and M7 for 308.3 um). Releases
-1.0 to 1.2 are described in `doc/release_notes.rst`. Between release 1.2
-and T16 the clock tree and the clock routing changed (review rows D21 to
-D25, run record sections 14 to 19): the clock nets are routed ahead of
-the signals with the layers that they must not use obstructed, every
-clock wire is fixed before the signals are routed, and the repair after
-routing restores the clock wires that its router pass drops.
-
-The RTL was frozen at commit `734d7e2` and changed once since, at `48d30cb`,
-to register a copy of the block cipher's round select beside each share
-bank (review row D1, from T5's setup miss). The outline is held at
-283.500 x 177.120 um.
+Releases 1.0 to 1.3 are described in `doc/release_notes.rst`. The outline
+is held at 283.500 x 177.120 um.
 
 ## Targets
 
@@ -120,11 +105,11 @@ The exit criteria stand as follows.
 
 Closed: the specification, interface, integration notes, review table and
 release notes (`doc/`), the Python reference model (`model/`,
-`tests/model/`), the RTL at `LANES` = 4 (`rtl/`), the self-checking
-testbench with twelve runs (`tb/`), unit benches (`tests/unit/`),
-constraints for `func` and `shift` (`constraints/`), the flow from
-synthesis through scan stitching, clock tree, routing, repair on the routed
-layout and GDS (`flow/`), the hand-off views (`make views`, `handoff/`), and
+`tests/model/`), the RTL of release 1.5 at `LANES` = 4 (`rtl/`), the
+self-checking testbench with twelve runs (`tb/`), unit benches
+(`tests/unit/`), constraints for `func` and `shift` (`constraints/`), the
+flow from synthesis through scan stitching, clock tree, routing, repair on
+the routed layout and GDS (`flow/`), the hand-off views (`make views`), and
 the project's own checks (`scripts/`). The clock layer, clock tree, share,
 scan, pin and model checks each have a planted fault in
 `signoff/aydin_gcm.toml` (`tests/faults/`).
@@ -140,24 +125,28 @@ A smaller RESEED written while a reseed is pending ends a longer interval at
 once.
 
 Open:
-- Release 1.5's ECO layout. The copied cones (2,583 cells for 551 moved
-  endpoints, proved by z3 against the frozen netlist) take the fill sites
-  under dense M2 routing, and E1's router stalled at 2,794 violations. Routing
-  the frozen nets over them again (E2) passes the goal on nets rerouted. The
-  next step is a smaller patch: copied nodes that z3 proves equal to a
-  frozen net reuse that net, so that far fewer cells are added. Until a
-  routed ECO exists, its views, `make signoff`'s verdict, the release run
-  with two further `--seed` draws of the deck, and the integration notes and
-  release notes for release 1.5 are open.
-- The bench's weaknesses on the revoke, from its own review: a revoke at
-  exactly the port load's acceptance edge is reached only by a sweep
-  within one edge; where `key_ready` is already low with the unit idle the
-  registering edge is not seen and the model falls back to the window rule;
-  the erase bound counts as met while an earlier packet of the flow is in
-  flight; after a core reset during an erase, the rule that each share
-  word holds its old value or zero is not checked at the SRAMs; and the
-  unit bench checks the staging registers after the erase, not at the
-  registering edge.
+- Release 1.5's layout (T17) and everything built from it: gate-level
+  simulation, equivalence, the layout, deck and timing checks, the views
+  in `handoff/`, the own checks on the final database, and the release
+  run. Each stands in `signoff/pending`.
+- The bench's weaknesses on the revoke: a revoke at exactly the port
+  load's acceptance edge is reached only by a sweep within one edge; where
+  `key_ready` is already low with the unit idle the registering edge is not
+  seen and the model falls back to the window rule; the erase bound counts
+  as met while an earlier packet of the flow is in flight; after a core
+  reset during an erase, the rule that each share word holds its old value
+  or zero is not checked at the SRAMs; and the unit bench checks the
+  staging registers after the erase, not at the registering edge.
+- The tests of the two mends hit narrow windows. The sequencer bench's slot
+  case shows the old fault only where the subkey job meets the short
+  packet's fill at offsets 0 and +1 and the egress takes the short
+  packet's commit at once, which the case holds; it reads three sequencer
+  signals to prove that the alignment was reached. The `status_reset` test
+  shows the old fault at one reset offset (20 clk edges at the bench's
+  clock ratio), and no answer in it carries the error bit or reads the
+  state after the reset, so those two accepted outcomes are never seen.
+  The STATUS read that `revoke_resets` sends right after a core reset is
+  not checked.
 - The repair after global routing takes most of the 4,395 s global-routing
   stage (T16), since it routes each buffered net again.
 - The strap pairs at the SRAMs' rail ends run the full height of the core,
@@ -181,46 +170,34 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run signoff/aydin_gcm.toml --only lock,design,bench,coverage,mutants`
-on release 1.4's RTL and the same checks with
-`signoff/aydin_gcm_revoke.toml` on release 1.5's patched copy, the unit
-benches and the model test on that copy, the share-separation check on the
-synthesized netlist, the four-state reset simulation, the flow through
-global placement with its checks for unconstrained endpoints, constraints
-that match nothing, illegal macros and unconnected supplies, `signoff run
---early` on the placed database, the floorplan and scan-chain checks, and
-the unit benches of release 1.4.
+It runs `signoff run signoff/aydin_gcm.toml --only lock,design,bench,coverage,mutants`,
+the share-separation check on the synthesized netlist, the four-state reset
+simulation, the flow through global placement with its checks for
+unconstrained endpoints, constraints that match nothing, illegal macros and
+unconnected supplies, `signoff run --early` on the placed database, the
+floorplan and scan-chain checks, and the unit benches and the model test.
 
-From a clean checkout, `make signoff` builds release 1.5: every stage of
-the frozen design to its final database and GDS, the patched RTL's
-synthesis and changed cones (`make eco-cones`), the ECO on the frozen
-final database (`make eco`, in `build/eco/`), and the ECO's hand-off views
-(`make eco-views`, in `build/eco/views/`). It then runs `signoff run
-signoff/aydin_gcm_revoke.toml`, which records its figures in
-`runs/signoff.csv`, and the project's own checks on the ECO's database and
-netlist against the views in `handoff/`. `make signoff-1.4` builds the
-frozen design and its views (`build/views/`) and runs `signoff run
-signoff/aydin_gcm.toml` and the same own checks against
-`handoff/release_1.4/`. Either fails where any of its checks fails. The own
-checks are the clock layers, skew, insertion delay and clock slew at SS and
-FF in both modes, hold-buffer and SLVT shares, the floorplan and scan
-chains on the final database, share separation on the final netlist, the
-scan flush simulation and the four-state reset simulation on the final
-netlist, the committed timing views against the block's own timing at SS
-and FF (`check-models`), and the pins of the abstract, GDS, netlist and
-timing views (`check-pins`).
+From a clean checkout, `make signoff` builds every stage to the final
+database and GDS, writes the hand-off views into `build/views/`, and runs
+`signoff run signoff/aydin_gcm.toml`, which records its figures in
+`runs/signoff.csv`, and the project's own checks against the views in
+`handoff/`. It fails where any of its checks fails. The own checks are the
+clock layers, skew, insertion delay and clock slew at SS and FF in both
+modes, hold-buffer and SLVT shares, the floorplan and scan chains on the
+final database, share separation on the final netlist, the scan flush
+simulation and the four-state reset simulation on the final netlist, the
+committed timing views against the block's own timing at SS and FF
+(`check-models`), and the pins of the abstract, GDS, netlist and timing
+views (`check-pins`).
 
-`make views VIEW_RUN=NAME` writes the frozen design's views into
-`build/views/`, and `make eco-views VIEW_RUN=NAME` the ECO's into
-`build/eco/views/`; `make handoff` copies the small ones of `VIEWS` into
-`HANDOFF`. `make eco-except` writes the frozen check's exceptions from the
-ECO's database. `make clock-histogram` writes the registers' clock arrivals
-at SS on the final database, as in `runs/t16_clock_arrivals.txt`, and
-`make image IMAGE_DB=build/final.odb` draws the layout picture. `make
-area-table` gives the cells, flops and area of each unit of
-`build/synth.v` (or of `AREA_NETLIST`) for the specification's section 2.
-Every stage keeps its database in `build/` and runs again only when the
-content of its inputs changes.
+`make views VIEW_RUN=NAME` writes the views into `build/views/`, and `make
+handoff` copies the small ones into `handoff/`. `make clock-histogram`
+writes the registers' clock arrivals at SS on the final database, as in
+`runs/t16_clock_arrivals.txt`, and `make image IMAGE_DB=build/final.odb`
+draws the layout picture. `make area-table` gives the cells, flops and
+area of each unit of `build/synth.v` (or of `AREA_NETLIST`) for the
+specification's section 2. Every stage keeps its database in `build/` and
+runs again only when the content of its inputs changes.
 
 The project needs the machine's `signoff` command (sign-off is its verdict,
 and only SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME`
@@ -231,15 +208,15 @@ KLayout and Python 3.11 with its standard library.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | the design of release 1.4, one module per file, frozen |
-| `eco/key_revocation/` | release 1.5's change as patches to the RTL, benches, unit benches and model |
+| `rtl/` | the design of release 1.5, one module per file |
+| `eco/key_revocation/` | the revocation as patches to release 1.4's sources, for the ECO scripts at `e36b139` |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the Python reference model |
-| `doc/` | specification, interface, integration notes and design review |
+| `doc/` | specification, interface, integration notes, design review and release notes |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS configuration, Tcl hooks and the ECO's scripts (`eco*.tcl`) |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks, and the ECO's scripts (`eco_*`) |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `tests/` | unit benches, scan and reset benches, test cases, fixtures and planted faults |
-| `handoff/` | the small hand-off views of release 1.5, and of release 1.4 in `handoff/release_1.4/` |
+| `handoff/` | the small hand-off views |
 | `runs/` | run table, records and the layout picture |
