@@ -10,8 +10,8 @@ once per switch half. It is delivered as a routed layout with its abstract,
 timing views for the slow and fast corners with the grade's derates, its
 netlist, parasitics, constraints by mode and the south-edge pin order. The
 views are written by ``make views`` into ``build/views/`` from the final
-database of a run. The small views of release 1.4 are committed in
-``handoff/release_1.4/``, and the GDS, netlist and parasitics are named
+database of a run. The small views of release 1.4 were committed in
+``handoff/`` at ``3e61715``, and the GDS, netlist and parasitics are named
 there by their checksums.
 
 The figures in these notes are those of run T16, release 1.4. T16 ran
@@ -504,9 +504,9 @@ Item  Open at T16                                 Figure and effect at the top
 4     strap pairs at the SRAMs' rail ends         the four M5 pairs run the full core height, also below the
                                                   SRAMs (section 4.1). They lie under the abstract's
                                                   obstruction.
-5     key revocation (release 1.5)                KEY_COMMAND (interface section 6.5) is specified and its
-                                                  RTL passes the bench, but the ECO that adds it to T16's
-                                                  layout does not route yet, so no view of release 1.5
-                                                  exists. Release 1.4 answers address 0x0009 with the error
-                                                  bit.
+5     release 1.5                                 release 1.5 adds KEY_COMMAND (interface section 6.5) and
+                                                  mends the sequencer's slot order and STATUS at a core
+                                                  reset. Its layout, run T17, has no final database yet, so
+                                                  no view of release 1.5 exists. Release 1.4 answers address
+                                                  0x0009 with the error bit and carries both defects.
 ====  ==========================================  ============================================================
