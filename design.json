@@ -76,7 +76,7 @@
       "+test=kat,core_reset,status_reset",
       "+test=workload",
       "+test=random",
-      "+test=malformed",
+      "+test=malformed,slot_order",
       "+test=keyload",
       "+test=errors",
       "+test=ring_reset,seeds",

@@ -253,6 +253,8 @@ module aydin_gcm_tb;
   in_beat_t     in_queue [$];
   bit           in_taken;
   int           in_gap_pct;
+  int           in_gap_max;
+  int           in_pause;
   int           out_stall_pct;
   key_request_t key_queue [$];
   bit           key_taken;
@@ -839,6 +841,7 @@ module aydin_gcm_tb;
       void'(in_queue.pop_front());
       s_axis_tvalid = 1'b0;
       in_taken = 0;
+      in_pause = rnd_below(in_gap_max + 1);
     end
     if (key_taken) begin
       void'(key_queue.pop_front());
@@ -850,7 +853,8 @@ module aydin_gcm_tb;
       seed_taken = 0;
     end
 
-    present_beat = !s_axis_tvalid && in_queue.size() != 0 && !chance(in_gap_pct);
+    present_beat = !s_axis_tvalid && in_queue.size() != 0 && in_pause == 0 && !chance(in_gap_pct);
+    if (in_pause > 0) in_pause--;
     present_key = !key_valid && key_queue.size() != 0 && !chance(key_gap_pct);
     if (pair_key_with_first && present_key) begin
       present_key = present_beat && in_queue[0].user[11] && key_ready && s_axis_tready;
@@ -1593,6 +1597,7 @@ module aydin_gcm_tb;
         ring_latency_check = 0;
         key_bound_check = 0;
         key_gap_pct = 0;
+        in_gap_max = 0;
         pair_key_with_first = 0;
         seed_hold = 0;
         seed_answer_pct = 40;
@@ -1640,6 +1645,8 @@ module aydin_gcm_tb;
     reset_check_on = 0;
     in_taken = 0;
     in_gap_pct = 0;
+    in_gap_max = 0;
+    in_pause = 0;
     out_stall_pct = 0;
     key_taken = 0;
     key_gap_pct = 0;

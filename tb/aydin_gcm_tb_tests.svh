@@ -2199,6 +2199,85 @@
     endtask
 
     // ==========================================================================
+    // slot_order: a subkey job against a short packet's slot fill
+    // ==========================================================================
+
+    // Two long packets of the exhausted flow hold back a key load of that
+    // flow, whose subkey job then reaches the issue unit within a few cycles
+    // of the malformed packet behind them filling a slot. The issue unit
+    // must pass the malformed packet before its slot is freed, or the
+    // encryption and decryption behind it meet each other's keystream.
+    // The rounds send the malformed packet from 0 to 11 cycles after the
+    // second long packet ends, which moves its slot fill from one cycle
+    // before the subkey job to a few cycles after it.
+    static task slot_order_round(input int exhausted, input int encrypt, input int decrypt,
+                                 input logic [127:0] decrypt_key, input int key_delay, input int delay);
+      int       first;
+      in_beat_t beats [$];
+
+      first = packet_next_id;
+      send_packet(exhausted, 1'b0, random_bytes(94), random_bytes(991), '0);
+      send_packet(exhausted, 1'b0, random_bytes(1), random_bytes(247), '0);
+
+      // key load behind both first beats
+      while (packet_next_id < first + 2) @(negedge clk);
+      wait_cycles(key_delay);
+      load_key(exhausted, rnd128());
+      while (key_queue.size() != 0) @(negedge clk);
+      if (key_accept_first_id != first + 2 || !packet_is_open)
+        fail("bench error: the key load was not taken inside the second long packet");
+
+      // malformed packet, encryption, decryption
+      while (packet_is_open) @(negedge clk);
+      wait_cycles(delay);
+      build_packet(beats, encrypt, 1'b0, random_bytes(20), no_bytes, '0);
+      beats[1].keep = 16'h0f0f;
+      send_beats(beats);
+      send_encrypt(encrypt, random_bytes(38), random_bytes(257));
+      send_good_decrypt(decrypt, decrypt_key, random_bytes(71), random_bytes(14), 0);
+      wait_idle(20000);
+      wait_key_loads(20000);
+    endtask
+
+    static task test_slot_order();
+      int           exhausted;
+      int           encrypt;
+      int           decrypt;
+      logic [127:0] decrypt_key;
+      logic [127:0] word;
+      int           rounds;
+      int           status_start [8];
+
+      start_run(0, 0, 0, 0);
+      watchdog_ns = 100000.0;
+      decrypt = 1;
+      encrypt = 2;
+      exhausted = 4;
+      decrypt_key = rnd128();
+      word = random_iv_word();
+      word[31:0] = 32'hffffffff;
+      set_flow(decrypt, decrypt_key, random_iv_word());
+      set_flow(encrypt, rnd128(), random_iv_word());
+      set_flow(exhausted, rnd128(), word);
+      wait_key_loads(20000);
+
+      in_gap_max = 2;
+      rounds = 0;
+      status_start = status_count;
+      for (int delay = 0; delay < 12; delay++) begin
+        slot_order_round(exhausted, encrypt, decrypt, decrypt_key, delay % 3, delay);
+        rounds++;
+      end
+      in_gap_max = 0;
+
+      if (status_count[ST_EXHAUSTED] - status_start[ST_EXHAUSTED] != 2 * rounds ||
+          status_count[ST_MALFORMED] - status_start[ST_MALFORMED] != rounds ||
+          status_count[ST_PASS] - status_start[ST_PASS] != 2 * rounds)
+        fail("bench error: the rounds did not give the planned statuses");
+      finish_run();
+    endtask
+
+    // ==========================================================================
     // Dispatch
     // ==========================================================================
 
@@ -2220,6 +2299,7 @@
         "revoke_stall":  test_revoke_stall();
         "revoke_resets": test_revoke_resets();
         "status_reset":  test_status_reset();
+        "slot_order":    test_slot_order();
         default:       fail($sformatf("unknown test %s", name));
       endcase
     endtask
