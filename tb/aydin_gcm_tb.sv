@@ -1203,14 +1203,16 @@ module aydin_gcm_tb;
 
   // The answer says whether the revoke was executed. A unit that was idle
   // when the data word came (key_ready high) shows an executed revoke as a
-  // fall of key_ready, and refuses one only if a key load came meanwhile.
+  // fall of key_ready, and refuses one only if a key load came meanwhile. A
+  // core reset that meets the revoke allows either answer and clears every
+  // flow-valid bit itself.
   function automatic void revoke_answered(input Revoke command, input bit error);
     command.answered = 1;
     command.refused = error;
     if (revoke_window[command.flow] == command) revoke_window[command.flow] = null;
     if (revoke_open == command) revoke_open = null;
     if (error) begin
-      if (command.registered >= 0)
+      if (command.registered >= 0 && !command.core_reset)
         fail($sformatf("revoke of flow %0d got the error bit, but key_ready fell for it after edge %0d", command.flow,
                        command.registered));
       if (command.no_key_seen)
@@ -1252,11 +1254,17 @@ module aydin_gcm_tb;
                      where, ring_in_ready, ring_out_valid));
   endfunction
 
-  always @(posedge clk or negedge clk)
+  // Sample just after each edge. A reset that falls in the edge's own time
+  // step would otherwise be judged before the port flops have cleared.
+  always @(posedge clk or negedge clk) begin
+    #0.001;
     if (reset_check_on && !rst_n) check_core_ports_quiet("clock edge");
+  end
 
-  always @(posedge ring_clk or negedge ring_clk)
+  always @(posedge ring_clk or negedge ring_clk) begin
+    #0.001;
     if (reset_check_on && !ring_rst_n) check_ring_ports_quiet("ring clock edge");
+  end
 
   always @(negedge rst_n) begin
     model_core_reset();
