@@ -146,7 +146,15 @@ Open:
   clock ratio), and no answer in it carries the error bit or reads the
   state after the reset, so those two accepted outcomes are never seen.
   The STATUS read that `revoke_resets` sends right after a core reset is
-  not checked.
+  not checked. The bench's `slot_order` test sends the same case through
+  the ports in twelve rounds, which reach the alignment in about seven
+  (counted once with a probe at `LANES` = 4 and 6), but the bench cannot
+  count the alignment itself, since it reads no internal signal, and CI
+  runs it at `LANES` = 4 only.
+- The bench lets a revoke that any core reset meets before its answer get
+  the error bit or not. The interface allows either only within 4
+  `ring_clk` cycles of a reset edge, and the bench does not check that
+  window.
 - The repair after global routing takes most of the 4,395 s global-routing
   stage (T16), since it routes each buffered net again.
 - The strap pairs at the SRAMs' rail ends run the full height of the core,
