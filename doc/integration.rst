@@ -14,7 +14,9 @@ database of a run. The small views of release 1.4 were committed in
 ``handoff/`` at ``3e61715``, and the GDS, netlist and parasitics are named
 there by their checksums.
 
-The figures in these notes are those of run T16, release 1.4. T16 ran
+The figures in these notes are those of run T16, release 1.4. Release
+1.5's layout, run T17, is not signed off (section 9, item 5), and the
+views in ``handoff/`` are T17's. T16 ran
 ``make signoff`` on eight threads from a clean checkout of ``d1b5648`` with
 an empty build folder. Its views were written by ``make views
 VIEW_RUN=T16`` at ``853c08d`` and committed in ``handoff/`` at
@@ -506,7 +508,10 @@ Item  Open at T16                                 Figure and effect at the top
                                                   obstruction.
 5     release 1.5                                 release 1.5 adds KEY_COMMAND (interface section 6.5) and
                                                   mends the sequencer's slot order and STATUS at a core
-                                                  reset. Its layout, run T17, has no final database yet, so
-                                                  no view of release 1.5 exists. Release 1.4 answers address
-                                                  0x0009 with the error bit and carries both defects.
+                                                  reset. Its layout, run T17, is not signed off: two shorts
+                                                  between clock and signal nets and 0.4 um of M6 on one leaf
+                                                  clock net. Its views are in ``handoff/`` for trials, and
+                                                  its figures are in the release notes and the run record,
+                                                  not yet in these notes. Release 1.4 answers address 0x0009
+                                                  with the error bit and carries both defects.
 ====  ==========================================  ============================================================

@@ -2,7 +2,65 @@
 Aydin-GCM Release Notes
 ==========================
 
-1 Release 1.4
+1 Release 1.5
+=============
+
+Release 1.5 of ``aydin_gcm`` adds KEY_COMMAND, which withdraws the key of
+one flow and erases both shares of its key and subkey words (interface
+section 6.5), and mends two defects of release 1.4's RTL. It is the layout
+of run T17, built by ``make signoff`` on twelve threads from a clean
+checkout of ``600fd18`` with an empty build folder, and it is not signed
+off. The revocation was
+first planned as an ECO on release 1.4's routed layout, which never routed
+clean (run record, section 21), so release 1.5 is laid out by the full
+flow from its own sources, with the outline, pins, grid and flow of
+release 1.4.
+
+The mends are described below. Both defects were found after release
+1.4, whose RTL and views carry them.
+
+====  ==========================================  ============================================================
+Item  Defect of release 1.4                       Mend in release 1.5
+====  ==========================================  ============================================================
+1     a packet behind a short packet (status      A short packet's commit waits until job issue and text
+      100, 010 or 011) could take another         prefetch have passed its slot, so no slot is freed before
+      packet's keystream. Where a key load's      every unit has passed it. The sequencer bench's slot case
+      subkey job met the short packet's slot      and the bench's ``slot_order`` test fail on release 1.4's
+      fill, the next two packets were issued in   sequencer.
+      the opposite order to their text
+      prefetch. Encryption left wrong text with
+      a tag over it and status 000.
+2     a STATUS read caught by a core reset could  STATUS bit 2 comes from a flop that only the core's
+      answer bit 2 from after the port reset      internal reset sets, so every status bit is sampled at one
+      with bits 0 and 3 from before it (0x0D      instant. The bench's ``status_reset`` test fails on release
+      without the error bit).                     1.4's RTL.
+====  ==========================================  ============================================================
+
+Sign-off on T17 (``signoff run --record`` inside ``make signoff``) passed
+25 checks: setup +31.6 ps at SS, hold +10.2 ps at FF, no transition over
+120 ps, port registers within 20.2 ps of the mean clock arrival, drop
+1.62% on ``VDD`` and 1.33% on ``VSS`` (estimate), no deck marker beyond the
+stock rules in the 105 windows that it ran on, and 111.0 mW at TT
+(estimate). The items below stay open, and the release run has not been
+run. The views in ``handoff/`` are T17's, for integration trials.
+
+====  ==========================================  ============================================================
+Item  Open                                        Figure and cause
+====  ==========================================  ============================================================
+1     shorts                                      two, at about (207.0, 112.8) um, each between a clock net
+                                                  and a signal net, which sign-off's routing check and LVS
+                                                  find and the router did not. The likely cause is the
+                                                  restore of the clock wires after the repair's router pass.
+2     clock layers                                one leaf net keeps 0.4 um of M6, left by the leaf pass.
+3     exit criteria 1, 2 and 4                    open on items 1 and 2.
+4     mutants                                     two survivors of sign-off's draw reach no port, as in
+                                                  release 1.4.
+5     strap pairs at the SRAMs' rail ends         they run the full core height, also where no SRAM is.
+6     integration                                 no IR-drop share for the top, and no mirrored instance
+                                                  built or checked at a top level.
+====  ==========================================  ============================================================
+
+2 Release 1.4
 =============
 
 Release 1.4 of ``aydin_gcm`` is the layout of run T16, the layout of
@@ -15,7 +73,8 @@ netlist are release 1.3's. The release run, ``signoff run
 signoff/aydin_gcm.toml --release`` at ``4a12bf7``, ends SIGNOFF PASS with
 30 checks passed, ``faults`` with its six planted faults included, and
 every figure equal to release 1.3's. The integration notes give T16's
-figures.
+figures. Release 1.4's RTL has the two defects that release 1.5 mends
+(section 1).
 
 The exit criteria stand as below.
 
@@ -46,7 +105,7 @@ Item  Open                                        Figure and cause
                                                   built or checked at a top level.
 ====  ==========================================  ============================================================
 
-2 Release 1.3
+3 Release 1.3
 =============
 
 Release 1.3 of ``aydin_gcm`` is the layout of run T16. The run started
@@ -64,7 +123,7 @@ committed views match the block's own timing within 0.0 ps at SS and FF.
 The integration notes still quote T10's figures, and the open items of
 release 1.2 other than the clock layers and the planted faults stand.
 
-3 Release 1.2
+4 Release 1.2
 =============
 
 Release 1.2 of ``aydin_gcm`` is the layout of run T11. The run started
@@ -80,7 +139,7 @@ caught, the clock tree check's among them since its walk was corrected at
 ``f0787ff``. The clock layer check's cannot be judged while that check
 fails on the clean layout.
 
-4 Delivered Views
+5 Delivered Views
 =================
 
 The views below are written by ``make views`` from T11's final database.
@@ -107,7 +166,7 @@ The abstract is the same file as release 1.0's. The Aydin-GCM Integration
 Notes give the placement, supplies, clocks, resets, scan protocol, port
 budgets and margins from T10, which T11 equals.
 
-5 Exit Criteria
+6 Exit Criteria
 ===============
 
 The exit criteria of the requirements are judged on T11 in the table below.
@@ -132,7 +191,7 @@ the RTL and 24 of 24 on the two netlists, with 100% line and branch
 coverage and 28 of 30 mutants and 20 of 20 control mutants caught. Power on
 the sustained workload is 110.8 mW at TT (estimate).
 
-6 Open Items
+7 Open Items
 ============
 
 The open items of the release are given below. The first stands in
@@ -156,7 +215,7 @@ Item  Open                                        Figure and cause
                                                   built or checked at a top level.
 ====  ==========================================  ============================================================
 
-7 Release 1.1
+8 Release 1.1
 =============
 
 Release 1.1 is the layout of run T10, built from an empty build folder at
@@ -174,7 +233,7 @@ stand inside the rail ends beside the SRAMs (D14), the repair after global
 routing aims 35% under the transition limit (D13), and gates of 7 to 16
 registers are ``ICGx5`` (D15).
 
-8 Release 1.0
+9 Release 1.0
 =============
 
 Release 1.0 of ``aydin_gcm`` is the layout of run T8. The run started from

@@ -9,9 +9,9 @@ in OpenROAD-flow-scripts on ASAP7 at 909 ps (1.1 GHz) at SS, 0.63 V, 100 C,
 with the grade's aging derates. `LANES` = 4 masked S-box lanes give 40 cycles
 a block, or 3.5 Gb/s.
 
-![Routed layout, run T16](runs/final_layout.png)
+![Routed layout of release 1.4, run T16](runs/final_layout.png)
 
-**Release 1.5: run T17 in progress, not signed off.** Release 1.5 adds
+**Release 1.5, run T17: laid out, not signed off.** Release 1.5 adds
 KEY_COMMAND (ring address 0x0009), which withdraws one flow's key and
 erases both shares of its key and subkey words (interface section 6.5),
 and mends two defects of release 1.4's RTL:
@@ -21,25 +21,33 @@ and mends two defects of release 1.4's RTL:
   next two packets were issued in the opposite order to their text
   prefetch. Their text met the wrong keystream, with a tag over the wrong
   ciphertext. A short packet's commit now waits until job issue and text
-  prefetch have passed its slot. The sequencer bench's slot case fails on
-  the old sequencer.
+  prefetch have passed its slot. The sequencer bench's slot case and the
+  bench's `slot_order` test fail on the old sequencer.
 - A STATUS read caught by a core reset could answer bit 2 from after the
   port reset with bits 0 and 3 from before it (0x0D without the error
-  bit). Bit 2 now comes from a flop that only the internal reset clears.
+  bit). Bit 2 now comes from a flop that only the internal reset sets.
   The bench's `status_reset` test fails on the old RTL.
 
-Release 1.5 is laid out by the full flow from its own sources in `rtl/`
-(run T17, `make signoff` on twelve threads from a clean checkout of
-`600fd18` with an empty build folder). The earlier plan to add the
-revocation as an ECO on T16's layout did not route (runs E0 to E2, run
+Release 1.5 is laid out by the full flow from its own sources in `rtl/`:
+run T17, `make signoff` on twelve threads from a clean checkout of
+`600fd18` with an empty build folder (4 h 38 min). The earlier plan to add
+the revocation as an ECO on T16's layout did not route (runs E0 to E2, run
 record section 21). The ECO's scripts and patches (`flow/eco*.tcl`,
 `scripts/eco_*`, `eco/key_revocation/`) stay in the tree outside the build
 and CI, and `make eco` runs them at `e36b139`, whose patches carry both
-mends. On release 1.5's RTL, sign-off's design, bench, coverage and
-mutants checks pass (16 bench items, 100% of lines and branches, 28 of 30
-and 20 of 20 mutants, workload 40.47 cycles a block). T17 has no final
-database yet, so every check from gate-level simulation on is open in
-`signoff/pending` as not built, and `handoff/` holds no views.
+mends.
+
+`signoff run signoff/aydin_gcm.toml --record` in T17 passed 25 checks,
+slack, clocks, electrical, drc, ir and power among them: setup +31.6 ps at
+SS, hold +10.2 ps at FF, drop 1.62% on `VDD` and 1.33% on `VSS`
+(estimate), power 111.0 mW at TT (estimate). It failed `routing` and `lvs`
+on two shorts at one spot, where a clock leaf net and a gated clock net
+each overlap a signal net (about 207.0, 112.8 um), `rebuilt`, since
+`handoff/` held no views then, and `gatesim` on a bench fault of `600fd18`
+that later commits mend. The clock layer check misses by one leaf net with
+0.4 um of M6. T17's views are now in `handoff/`, and the release run was
+not run. Release 1.5 is not signed off, and each miss stands in
+`signoff/pending` with its figure.
 
 **Release 1.4, run T16.** The release run, `signoff run
 signoff/aydin_gcm.toml --release` at `4a12bf7`, ended **SIGNOFF PASS**
@@ -55,35 +63,34 @@ is held at 283.500 x 177.120 um.
 ## Targets
 
 The table gives each target of the specification against the figures of
-T11, release 1.2, and of run T16 at `d1b5648`. T10, release 1.1, gave
-T11's figures. Runs are described in `runs/README.rst`.
+run T16 (release 1.4, `d1b5648`) and of run T17 (release 1.5, `600fd18`).
+T17's figures are those of `signoff run --record` and the project's own
+checks in its `make signoff`. Runs are described in `runs/README.rst`.
 
-| Target | Specification | Release 1.2 (T11) | T16 | Met (T16) |
+| Target | Specification | Release 1.4 (T16) | Release 1.5 (T17) | Met (T17) |
 |---|---|---|---|---|
-| Setup, every mode and corner, derates and 30 ps uncertainty | WNS >= 0 | +30.1 ps at SS in `func` | +40.1 ps at SS | yes |
-| Hold, every mode and corner, derates and 10 ps uncertainty | >= 0 | +9.3 ps at FF in `func` and `shift` | +8.1 ps at FF | yes |
-| Bench on the RTL and the synthesized and final netlists | every run passes | 16 of 16 on the RTL, 24 of 24 on the netlists | 16 of 16 on the RTL, 24 of 24 on the netlists | yes |
-| Skew, all registers | <= 80 ps | 38.6 ps SS, 28.5 ps FF | 45.9 ps SS, 33.2 ps FF | yes |
-| Insertion delay | <= 350 ps | 312.1 ps SS, 210.4 ps FF | 314.0 ps SS, 210.8 ps FF | yes |
-| Clock slew, every tree pin | <= 60 ps | 48.5 ps SS, 38.7 ps FF (own check), 38.8 ps TT (sign-off) | 44.4 ps SS, 33.3 ps FF (own check), 35.0 ps (sign-off) | yes |
-| Port registers about the mean arrival | within 45.5 ps | at most 20.8 ps from the mean at SS, TT and FF | sign-off's port skew check passes | yes |
-| Data transition | <= 120 ps | none over; worst 108.5 ps at SS, 93.2 ps at TT, 96.2 ps at FF | none over (sign-off's electrical check passes) | yes |
-| Clock nets above the leaves on M6 and M7, leaf nets on M2 to M5 | every net | 125 nets off M6 and M7 for 308.3 um; 12 leaf nets off M2 to M5 for 51.0 um | every net, apart from pin access | yes |
-| Hold buffers | < 8% of cell area | 2.92% | 2.92% | yes |
-| SLVT share | <= 28% of cells | 2.71% | 2.76% | yes |
-| Static IR drop | <= 2% per rail | 1.27% VDD, 1.28% VSS (estimate, SRAM power as specified) | 1.27% VDD, 1.28% VSS (estimate) | yes |
-| Starting utilization | 52% | 52.11% on the fixed outline | 52.11% | yes |
-| Outline | 1.6:1, long edge south, at most 50,214 um2 | 283.500 x 177.120 um (1.601), 50,214 um2 | 283.500 x 177.120 um | yes |
-| South and north pins | 587 and 172, in interface order | 587 and 172, order checked in the floorplan, LEF, GDS, netlist and timing views | 587 and 172, order checked in the floorplan, LEF, GDS, netlist and timing views | yes |
-| Scan | 16 balanced chains | 16 chains of 1,053 or 1,054 flops, 2 lockup latches, flushed in 54 runs | 16 chains of 1,053 or 1,054 flops, 2 lockup latches, flushed | yes |
-| Share separation, single mask use | no fault | no fault on the final netlist (19,178 registers) | no fault on the final netlist | yes |
-| Routing and DRC | no violation | router 0, sign-off's routing check 0, deck 0 | router 0, sign-off's routing check and deck pass | yes |
-| Timing views against the block's own timing | within 2 ps | 0.0 ps at SS and FF on 68 and 67 ports | 0.1 ps at SS and FF on 67 ports (556 figures each, latency arcs and every output load included), T16's views at `4a12bf7` | yes |
+| Setup, every mode and corner, derates and 30 ps uncertainty | WNS >= 0 | +40.1 ps at SS | +31.6 ps at SS | yes |
+| Hold, every mode and corner, derates and 10 ps uncertainty | >= 0 | +8.1 ps at FF | +10.2 ps at FF | yes |
+| Bench on the RTL and the synthesized and final netlists | every run passes | 16 of 16 on the RTL, 24 of 24 on the netlists | 16 of 16 on the RTL; 22 of 24 on the netlists with the bench of `600fd18`, whose two faults later commits mend (see Status) | see Status |
+| Skew, all registers | <= 80 ps | 45.9 ps SS, 33.2 ps FF | 63.1 ps SS, 43.2 ps FF | yes |
+| Insertion delay | <= 350 ps | 314.0 ps SS, 210.8 ps FF | 313.0 ps SS, 210.7 ps FF | yes |
+| Clock slew, every tree pin | <= 60 ps | 44.4 ps SS, 33.3 ps FF (own check), 35.0 ps (sign-off) | 44.4 ps SS, 36.4 ps FF (own check), 34.3 ps TT (sign-off) | yes |
+| Port registers about the mean arrival | within 45.5 ps | sign-off's port skew check passes | at most 20.2 ps from the mean at SS | yes |
+| Data transition | <= 120 ps | none over | none over; worst 104.3 ps at SS | yes |
+| Clock nets above the leaves on M6 and M7, leaf nets on M2 to M5 | every net | every net, apart from pin access | every trunk net; one leaf net keeps 0.4 um of M6 | no |
+| Hold buffers | < 8% of cell area | 2.92% | 2.83% | yes |
+| SLVT share | <= 28% of cells | 2.76% | 2.68% | yes |
+| Static IR drop | <= 2% per rail | 1.27% VDD, 1.28% VSS (estimate) | 1.62% VDD, 1.33% VSS (estimate) | yes |
+| Starting utilization | 52% | 52.11% | 52.22% | yes |
+| Outline | 1.6:1, long edge south, at most 50,214 um2 | 283.500 x 177.120 um | 283.500 x 177.120 um | yes |
+| Scan | 16 balanced chains | 16 chains of 1,053 or 1,054 flops, 2 lockup latches, flushed | 16 chains of 1,053 or 1,054 flops, 2 lockup latches, flushed (54 passed) | yes |
+| Share separation, single mask use | no fault | no fault on the final netlist | no fault on the final netlist (19,046 registers) | yes |
+| Routing, DRC and LVS | no violation | router 0, sign-off's routing check, deck and LVS pass | router 0 and the deck passes (105 of 522 windows), but sign-off's routing check and LVS find two shorts | no |
 | Sustained 1 KB workload | <= 42 cycles a block | 40.47 | 40.47 | yes |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off's mutants check passes | yes |
-| Coverage | 90% of lines and of branches | 100% and 100% (three exclusions with written reasons) | sign-off's coverage check passes | yes |
-| Power on the workload | none | 110.8 mW at TT (estimate) | 112.2 mW at TT (estimate) |  |
-| Cells | about 50,000 | 91,890 at synthesis (by unit in section 2 of the specification), 113,704 placed and routed | 113,738 placed and routed | off the estimate |
+| Mutants | 26 of 30, 14 of 20 in control | sign-off's mutants check passes | 28 of 30, 20 of 20 | yes |
+| Coverage | 90% of lines and of branches | sign-off's coverage check passes | 100% and 100% | yes |
+| Power on the workload | none | 112.2 mW at TT (estimate) | 111.0 mW at TT (estimate) |  |
+| Cells | about 50,000 | 113,738 placed and routed | 92,320 at synthesis, 113,769 placed and routed | off the estimate |
 
 The cell count is about twice the planned 50,000. `LANES` = 4 is the
 smallest count that meets the throughput goal, so the planned size was
@@ -94,12 +101,12 @@ estimates.
 
 The exit criteria stand as follows.
 
-| Exit criterion | Release 1.2 (T11) | T16 | Met (T16) |
+| Exit criterion | Release 1.4 (T16) | Release 1.5 (T17) | Met (T17) |
 |---|---|---|---|
-| 1. Sign-off at SS and FF with the derates and transition limits | every check of the release run passes but `faults` (30 of 31): setup +30.1 ps, hold +9.3 ps, no transition over 120 ps, drop 1.28%, no DRC marker | release run SIGNOFF PASS, 30 checks: setup +40.1 ps, hold +8.1 ps, no transition over 120 ps, drop 1.28%, no DRC marker | yes |
-| 2. Every clock net above the leaves on M6 and M7 apart from pin access | 125 nets for 308.3 um | every net above the leaves on M6 and M7 and every leaf net on M2 to M5, apart from pin access | yes |
+| 1. Sign-off at SS and FF with the derates and transition limits | release run SIGNOFF PASS, 30 checks | timing, transitions, drop and deck pass; `routing` and `lvs` fail on two shorts | no |
+| 2. Every clock net above the leaves on M6 and M7 apart from pin access | every net | every net above the leaves; one leaf net keeps 0.4 um of M6 | no |
 | 3. Sustained workload within 5% of 40 cycles a block | 40.47 cycles | 40.47 cycles | yes |
-| 4. Views delivered from a run that meets 1 to 3 | views of T11 in `handoff/`, from a run that misses 2 | T16's views in `handoff/` at `4a12bf7`; the release run ends SIGNOFF PASS (30 checks) | yes |
+| 4. Views delivered from a run that meets 1 to 3 | T16's views at `4a12bf7` | T17's views in `handoff/`, from a run that misses 1 and 2 | no |
 
 ## Status
 
@@ -125,10 +132,19 @@ A smaller RESEED written while a reseed is pending ends a longer interval at
 once.
 
 Open:
-- Release 1.5's layout (T17) and everything built from it: gate-level
-  simulation, equivalence, the layout, deck and timing checks, the views
-  in `handoff/`, the own checks on the final database, and the release
-  run. Each stands in `signoff/pending`.
+- Release 1.5's layout (T17) has two shorts at one spot near (207.0,
+  112.8) um: `clknet_leaf_131_clk_trunk` against `net35042` on M4, and
+  `u_ghash/share[2].step_clock_clone_20` against `u_ghash/_2253_` on M3.
+  The router ended clean, so the likely cause is the restore after the
+  repair's router pass, which encodes every clock wire again as it was
+  and can land it on a signal that the pass routed meanwhile; this is not
+  yet proved. One leaf net (`clknet_leaf_69_clk_trunk`) keeps 0.4 um of M6,
+  left by the leaf pass. A trial that routed that net again alone on the
+  routed layout, on guides over M2 to M5, put it on M6 again and could not
+  clear the two shorts, so it is not in the flow. Until both are mended
+  by an ECO on T17's routed database, sign-off's `routing` and `lvs`, the
+  clock layer check, exit criteria 1, 2 and 4 and the release run stay
+  open.
 - The bench's weaknesses on the revoke: a revoke at exactly the port
   load's acceptance edge is reached only by a sweep within one edge; where
   `key_ready` is already low with the unit idle the registering edge is not
