@@ -9,7 +9,7 @@ in OpenROAD-flow-scripts on ASAP7 at 909 ps (1.1 GHz) at SS, 0.63 V, 100 C,
 with the grade's aging derates. `LANES` = 4 masked S-box lanes give 40 cycles
 a block, or 3.5 Gb/s.
 
-![Routed layout of release 1.4, run T16](runs/final_layout.png)
+![Routed layout of release 1.5, run T17 (not signed off)](runs/final_layout.png)
 
 **Release 1.5, run T17: laid out, not signed off.** Release 1.5 adds
 KEY_COMMAND (ring address 0x0009), which withdraws one flow's key and
@@ -44,9 +44,11 @@ SS, hold +10.2 ps at FF, drop 1.62% on `VDD` and 1.33% on `VSS`
 on two shorts at one spot, where a clock leaf net and a gated clock net
 each overlap a signal net (about 207.0, 112.8 um), `rebuilt`, since
 `handoff/` held no views then, and `gatesim` on a bench fault of `600fd18`
-that later commits mend. The clock layer check misses by one leaf net with
-0.4 um of M6. T17's views are now in `handoff/`, and the release run was
-not run. Release 1.5 is not signed off, and each miss stands in
+that `51c7a48` mends. The clock layer check misses by one leaf net with
+0.4 um of M6. T17's views are now in `handoff/`; with them and the
+bench at `b3f817c`, `signoff run --only gatesim,rebuilt` passes both (24 of
+24 netlist runs), and the model check (0.1 ps at SS and FF) and pin check
+pass. The release run was not run. Release 1.5 is not signed off, and each miss stands in
 `signoff/pending` with its figure.
 
 **Release 1.4, run T16.** The release run, `signoff run
@@ -71,7 +73,7 @@ checks in its `make signoff`. Runs are described in `runs/README.rst`.
 |---|---|---|---|---|
 | Setup, every mode and corner, derates and 30 ps uncertainty | WNS >= 0 | +40.1 ps at SS | +31.6 ps at SS | yes |
 | Hold, every mode and corner, derates and 10 ps uncertainty | >= 0 | +8.1 ps at FF | +10.2 ps at FF | yes |
-| Bench on the RTL and the synthesized and final netlists | every run passes | 16 of 16 on the RTL, 24 of 24 on the netlists | 16 of 16 on the RTL; 22 of 24 on the netlists with the bench of `600fd18`, whose two faults later commits mend (see Status) | see Status |
+| Bench on the RTL and the synthesized and final netlists | every run passes | 16 of 16 on the RTL, 24 of 24 on the netlists | 16 of 16 on the RTL; 24 of 24 on T17's synthesized and final netlists with the bench at `b3f817c` (22 of 24 with the bench of `600fd18`, whose two faults `51c7a48` mends) | yes |
 | Skew, all registers | <= 80 ps | 45.9 ps SS, 33.2 ps FF | 63.1 ps SS, 43.2 ps FF | yes |
 | Insertion delay | <= 350 ps | 314.0 ps SS, 210.8 ps FF | 313.0 ps SS, 210.7 ps FF | yes |
 | Clock slew, every tree pin | <= 60 ps | 44.4 ps SS, 33.3 ps FF (own check), 35.0 ps (sign-off) | 44.4 ps SS, 36.4 ps FF (own check), 34.3 ps TT (sign-off) | yes |
@@ -86,6 +88,7 @@ checks in its `make signoff`. Runs are described in `runs/README.rst`.
 | Scan | 16 balanced chains | 16 chains of 1,053 or 1,054 flops, 2 lockup latches, flushed | 16 chains of 1,053 or 1,054 flops, 2 lockup latches, flushed (54 passed) | yes |
 | Share separation, single mask use | no fault | no fault on the final netlist | no fault on the final netlist (19,046 registers) | yes |
 | Routing, DRC and LVS | no violation | router 0, sign-off's routing check, deck and LVS pass | router 0 and the deck passes (105 of 522 windows), but sign-off's routing check and LVS find two shorts | no |
+| Timing views against the block's own timing | within 2 ps | 0.1 ps at SS and FF | 0.1 ps at SS (532 figures on 64 ports) and FF (540 on 66) | yes |
 | Sustained 1 KB workload | <= 42 cycles a block | 40.47 | 40.47 | yes |
 | Mutants | 26 of 30, 14 of 20 in control | sign-off's mutants check passes | 28 of 30, 20 of 20 | yes |
 | Coverage | 90% of lines and of branches | sign-off's coverage check passes | 100% and 100% | yes |
