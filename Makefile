@@ -223,9 +223,11 @@ do-route:
 
 # The filler step needs a legal placement. Where the repair after routing
 # left cells overlapping, the layout from before the repair goes on instead.
+# route_eco.tcl then routes again any signal net over a clock wire and any
+# leaf clock net above M5, on the layout chosen.
 .PHONY: route_fix do-route_fix
 route_fix: route
-	$(call run_stage,route_fix,cat flow/route_fix.tcl; $(LATE_SETTINGS),route,$(BUILD)/route.odb)
+	$(call run_stage,route_fix,cat flow/route_fix.tcl flow/route_eco.tcl; $(LATE_SETTINGS),route,$(BUILD)/route.odb)
 
 do-route_fix:
 	cp $(BUILD)/detail_route.odb $(RESULTS)/5_2_route.odb
@@ -238,6 +240,10 @@ do-route_fix:
 	elif ! grep -q "^route_fix: repaired" $(BUILD)/route_fix.log; then \
 	  echo "route_fix: no verdict in $(BUILD)/route_fix.log"; exit 1; \
 	fi
+	$(ORFS) run RUN_LOG_NAME_STEM=5_2_route_eco RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl \
+		> $(BUILD)/route_eco.log 2>&1 || { tail -n 20 $(BUILD)/route_eco.log; exit 1; }
+	grep "FLW-098\|^route_eco: " $(BUILD)/route_eco.log
+	grep -q "^route_eco: " $(BUILD)/route_eco.log || { echo "route_eco: no verdict in $(BUILD)/route_eco.log"; exit 1; }
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $(BUILD)/route.odb
 

@@ -49,7 +49,10 @@ that `51c7a48` mends. The clock layer check misses by one leaf net with
 bench at `b3f817c`, `signoff run --only gatesim,rebuilt` passes both (24 of
 24 netlist runs), and the model check (0.1 ps at SS and FF) and pin check
 pass. The release run was not run. Release 1.5 is not signed off, and each miss stands in
-`signoff/pending` with its figure.
+`signoff/pending` with its figure. A new last step of the route_fix stage
+(`flow/route_eco.tcl`) routed the two signal nets and the leaf net again
+cleanly in a trial on T17's routed database (run R1, section 23 of the run
+record); it has not yet run in `make signoff`.
 
 **Release 1.4, run T16.** The release run, `signoff run
 signoff/aydin_gcm.toml --release` at `4a12bf7`, ended **SIGNOFF PASS**
@@ -138,16 +141,23 @@ Open:
 - Release 1.5's layout (T17) has two shorts at one spot near (207.0,
   112.8) um: `clknet_leaf_131_clk_trunk` against `net35042` on M4, and
   `u_ghash/share[2].step_clock_clone_20` against `u_ghash/_2253_` on M3.
-  The router ended clean, so the likely cause is the restore after the
-  repair's router pass, which encodes every clock wire again as it was
-  and can land it on a signal that the pass routed meanwhile; this is not
-  yet proved. One leaf net (`clknet_leaf_69_clk_trunk`) keeps 0.4 um of M6,
-  left by the leaf pass. A trial that routed that net again alone on the
-  routed layout, on guides over M2 to M5, put it on M6 again and could not
-  clear the two shorts, so it is not in the flow. Until both are mended
-  by an ECO on T17's routed database, sign-off's `routing` and `lvs`, the
-  clock layer check, exit criteria 1, 2 and 4 and the release run stay
-  open.
+  T17's routing log shows that the repair's router pass wrote the block
+  back with none of the 2,677 clock wires, which were then encoded again
+  as saved; the shorts lie on two nets that the pass routed, so the likely
+  cause is that the pass routed them where it saw no clock wire (not
+  proved). One leaf net (`clknet_leaf_69_clk_trunk`) keeps 0.4 um of M6,
+  left by the leaf pass. The route_fix stage now ends with
+  `flow/route_eco.tcl`, which finds every signal wire over a clock wire on
+  the same layer and every leaf clock net off M2 to M5, and routes those
+  nets again in a router session of its own, with M5 as the top routing
+  layer and every other wire kept. Run as a trial on T17's routed
+  database (run R1, twelve threads, 19 minutes), it found the two signal
+  nets and the leaf net, and the router ended with 0 violations; every
+  other net's wire, the clock wires among them, came out as it was, no
+  signal wire lay over a clock wire and no clock net was off its layers.
+  The stage has not yet run in `make signoff`, so the figures in this
+  README are still T17's, and sign-off's `routing` and `lvs`, the clock
+  layer check, exit criteria 1, 2 and 4 and the release run stay open.
 - The bench's weaknesses on the revoke: a revoke at exactly the port
   load's acceptance edge is reached only by a sweep within one edge; where
   `key_ready` is already low with the unit idle the registering edge is not
