@@ -52,7 +52,23 @@ pass. The release run was not run. Release 1.5 is not signed off, and each miss 
 `signoff/pending` with its figure. A new last step of the route_fix stage
 (`flow/route_eco.tcl`) routed the two signal nets and the leaf net again
 cleanly in a trial on T17's routed database (run R1, section 23 of the run
-record); it has not yet run in `make signoff`.
+record).
+
+**Run T18: T17's layout with that step, not yet signed off.** `make
+signoff` on twelve threads at `cef2b98`, in T17's build folder: the stages
+up to routing were kept by their input keys, and the route_fix stage (with
+the new step, which routed the same three nets again with 0 violations),
+the final stage, the views and `signoff run --record` ran anew. Sign-off
+passed 28 checks and failed `routing` and `lvs` only because the pending
+rows for the two shorts then covered nothing: both shorts are gone. The
+clock layer check passed (every leaf net on M2 to M5 apart from pin
+access), and so did every other own check, the model and pin checks
+against the committed T17 views among them.
+Setup at SS is +31.6 ps and hold at FF +10.2 ps, as in T17; T18's figures
+are in `runs/signoff.csv` and section 24 of the run record. The pending
+rows are removed. `handoff/`, the layout picture and the tables below
+still hold T17's views and figures, and the release run has not run on
+T18, so release 1.5 is not signed off.
 
 **Release 1.4, run T16.** The release run, `signoff run
 signoff/aydin_gcm.toml --release` at `4a12bf7`, ended **SIGNOFF PASS**
@@ -138,26 +154,17 @@ A smaller RESEED written while a reseed is pending ends a longer interval at
 once.
 
 Open:
-- Release 1.5's layout (T17) has two shorts at one spot near (207.0,
-  112.8) um: `clknet_leaf_131_clk_trunk` against `net35042` on M4, and
-  `u_ghash/share[2].step_clock_clone_20` against `u_ghash/_2253_` on M3.
-  T17's routing log shows that the repair's router pass wrote the block
-  back with none of the 2,677 clock wires, which were then encoded again
-  as saved; the shorts lie on two nets that the pass routed, so the likely
-  cause is that the pass routed them where it saw no clock wire (not
-  proved). One leaf net (`clknet_leaf_69_clk_trunk`) keeps 0.4 um of M6,
-  left by the leaf pass. The route_fix stage now ends with
-  `flow/route_eco.tcl`, which finds every signal wire over a clock wire on
-  the same layer and every leaf clock net off M2 to M5, and routes those
-  nets again in a router session of its own, with M5 as the top routing
-  layer and every other wire kept. Run as a trial on T17's routed
-  database (run R1, twelve threads, 19 minutes), it found the two signal
-  nets and the leaf net, and the router ended with 0 violations; every
-  other net's wire, the clock wires among them, came out as it was, no
-  signal wire lay over a clock wire and no clock net was off its layers.
-  The stage has not yet run in `make signoff`, so the figures in this
-  README are still T17's, and sign-off's `routing` and `lvs`, the clock
-  layer check, exit criteria 1, 2 and 4 and the release run stay open.
+- Release 1.5's layout T17 had two shorts near (207.0, 112.8) um between
+  clock and signal nets, and one leaf clock net with 0.4 um of M6. T17's
+  routing log shows that the repair's router pass wrote the block back
+  with none of the 2,677 clock wires, which were then encoded again as
+  saved; the two shorted signal nets were routed by that pass, so the
+  likely cause is that it routed them where it saw no clock wire (not
+  proved). `flow/route_eco.tcl` now routes such nets again at the end of
+  the route_fix stage, and T18 is clean of both faults. Still open: T18's
+  views in `handoff/`, the tables and integration notes with T18's
+  figures, and the release run (exit criteria 1, 2 and 4 stand as T17's
+  in the table until then).
 - The bench's weaknesses on the revoke: a revoke at exactly the port
   load's acceptance edge is reached only by a sweep within one edge; where
   `key_ready` is already low with the unit idle the registering edge is not
