@@ -9,7 +9,7 @@ in OpenROAD-flow-scripts on ASAP7 at 909 ps (1.1 GHz) at SS, 0.63 V, 100 C,
 with the grade's aging derates. `LANES` = 4 masked S-box lanes give 40 cycles
 a block, or 3.5 Gb/s.
 
-![Routed layout of release 1.5, run T17 (not signed off)](runs/final_layout.png)
+![Routed layout of release 1.5, run T18 (not signed off)](runs/final_layout.png)
 
 **Release 1.5, run T17: laid out, not signed off.** Release 1.5 adds
 KEY_COMMAND (ring address 0x0009), which withdraws one flow's key and
@@ -66,9 +66,9 @@ access), and so did every other own check, the model and pin checks
 against the committed T17 views among them.
 Setup at SS is +31.6 ps and hold at FF +10.2 ps, as in T17; T18's figures
 are in `runs/signoff.csv` and section 24 of the run record. The pending
-rows are removed. `handoff/`, the layout picture and the tables below
-still hold T17's views and figures, and the release run has not run on
-T18, so release 1.5 is not signed off.
+rows are removed. `handoff/` and the layout picture hold T18's views;
+the tables below still hold T17's figures, and the release run has not
+run on T18, so release 1.5 is not signed off.
 
 **Release 1.4, run T16.** The release run, `signoff run
 signoff/aydin_gcm.toml --release` at `4a12bf7`, ended **SIGNOFF PASS**
