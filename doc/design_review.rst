@@ -536,7 +536,7 @@ their ``+test`` option.
        inputs and output ports.
      - ``tests/unit/revoke``: both shares of the key and subkey words and
        the staging registers read zero after a revoke; sign-off's
-       ``equiv`` on run T17's netlist, which lays out release 1.5 by the
+       ``equiv`` on run T18's netlist, which lays out release 1.5 by the
        full flow
    * - K4
      - The ECO's extraction and router pass can undo T16's clock wiring.
@@ -551,5 +551,8 @@ their ``+test`` option.
        database.
      - runs E0 to E2 (run record, section 21) never routed clean, so
        release 1.5 is laid out by the full flow in run T17 (section 22),
-       whose clock passes are those of T16; the clock layer check runs on
-       T17's final database
+       whose clock passes are those of T16. T17 kept 0.4 um of M6 on one
+       leaf net and had two shorts between clock and signal nets; the
+       route_fix stage's last step routed those nets again in run T18
+       (section 24), and the clock layer check passes on T18's final
+       database

@@ -10,31 +10,41 @@ once per switch half. It is delivered as a routed layout with its abstract,
 timing views for the slow and fast corners with the grade's derates, its
 netlist, parasitics, constraints by mode and the south-edge pin order. The
 views are written by ``make views`` into ``build/views/`` from the final
-database of a run. The small views of release 1.4 were committed in
-``handoff/`` at ``3e61715``, and the GDS, netlist and parasitics are named
+database of a run. The small views of release 1.5 are committed in
+``handoff/`` at ``f137ed8``, and the GDS, netlist and parasitics are named
 there by their checksums.
 
-The figures in these notes are those of run T16, release 1.4. Release
-1.5's layout, run T17, is not signed off (section 9, item 5), and the
-views in ``handoff/`` are T17's. T16 ran
-``make signoff`` on eight threads from a clean checkout of ``d1b5648`` with
-an empty build folder. Its views were written by ``make views
-VIEW_RUN=T16`` at ``853c08d`` and committed in ``handoff/`` at
-``4a12bf7``. The repair
-after routing changed 13 cells and routed 27 nets again, and the 2,827
-clock wires saved before its router pass were written back unchanged, so
-every clock net keeps its layers.
+Release 1.5 is the layout of run T18, and the figures in these notes are
+T18's. Run T17 built the layout with ``make signoff`` on twelve threads
+from a clean checkout of ``600fd18`` with an empty build folder. T18 then
+ran ``make signoff`` on twelve threads at ``cef2b98`` in T17's build
+folder, where the stages up to routing were kept by their input keys. The
+route_fix stage ran again with its new last step (``flow/route_eco.tcl``),
+which routed again the two signal nets that T17 had shorted to clock wires
+and the one leaf clock net that kept 0.4 um of M6. The router ended with 0
+violations, and no other net changed. T18's views were committed in
+``handoff/`` at ``f137ed8``.
 
 The release run, ``signoff run signoff/aydin_gcm.toml --release`` at
-``4a12bf7``, ends SIGNOFF PASS with 30 checks passed, and every planted
-fault of the project's own checks is caught (release notes, section 1).
+``f137ed8`` on T18's build folder, ends SIGNOFF PASS with 31 checks passed
+(``frozen``, ``antenna`` and ``levels`` not applicable), and it catches
+all six planted faults of the project's own checks.
+
+Release 1.5 adds KEY_COMMAND (section 6.5 of the Aydin-GCM Interface
+Specification) and mends the sequencer's slot order and STATUS at a core
+reset (release notes, section 1). Its abstract and port budgets are those
+of release 1.4, so a top that was laid out with release 1.4 keeps its
+floorplan and pin connections. Release 1.4, whose views are at
+``3e61715``, answers address 0x0009 with the error bit and carries both
+defects.
 
 Every figure below names its run, and those that rest on the SRAMs'
-typical-only timing or on the specified SRAM power are estimates. T16's
-abstract is byte for byte the file of every run since T5, so its outline,
-pins and supply pins are theirs. They were measured on T16's abstract for
-these notes. Inside the block the grid has four M5 strap pairs beside
-SRAMs that T5 and T8 did not have (section 4.1).
+typical-only timing or on the specified SRAM power are estimates. T18's
+abstract has the same sha256 as T16's and T17's (``08634bdb...``), and it
+is byte for byte the file of every run since T5, so its outline, pins and
+supply pins are theirs. They were measured on T18's abstract for these
+notes. Inside the block the grid has four M5 strap pairs beside SRAMs that
+T5 and T8 did not have (section 4.1).
 
 2 Views
 =======
@@ -57,7 +67,7 @@ File                            Contents
 ``manifest.txt``                commit, run and sha256 of every other file
 ==============================  ==============================================================
 
-Each timing view is written in a session of its own, with only its corner
+Each timing view is written by a tool run of its own, with only its corner
 loaded, because with both corners loaded the fast view takes the slow
 corner's clock to output and hides hold misses at the top. The views are
 timed without the SDC's driving cells, since the top level adds its own
@@ -80,33 +90,33 @@ to transitions, as in sign-off.
 The latency arcs give, for each edge of each clock, the earliest arrival
 at the block's register clock pins (SRAMs included) with the early derate
 and the latest with the late one. A top-level clock tree balances to them.
-The arcs of T16's views are given below, for the rising and falling edge.
+The arcs of T18's views are given below, for the rising and falling edge.
 The project's clock check (section 5.1) times the same tree behind the
 SDC's driving cell on the clock pin, so its insertion delay is larger by
 that cell's delay and the effect of its slower edge.
 
 ==============================  ====================  ====================
-Arc (T16)                       SS                    FF
+Arc (T18)                       SS                    FF
 ==============================  ====================  ====================
-``clk``, earliest               210.4 / 231.4 ps      143.8 / 147.6 ps
-``clk``, latest                 296.5 / 321.8 ps      203.0 / 209.7 ps
-``ring_clk``, earliest          136.7 / 151.5 ps      93.0 / 95.6 ps
-``ring_clk``, latest            188.7 / 204.1 ps      127.8 / 131.0 ps
+``clk``, earliest               197.9 / 219.2 ps      135.6 / 139.5 ps
+``clk``, latest                 295.6 / 320.9 ps      202.9 / 209.6 ps
+``ring_clk``, earliest          132.5 / 148.4 ps      90.0 / 92.0 ps
+``ring_clk``, latest            189.1 / 204.9 ps      129.2 / 132.5 ps
 ==============================  ====================  ====================
 
-The project's model check compares T16's committed views with OpenSTA's
-timing of T16's final database at their corners: setup and hold of
+The project's model check compares T18's committed views with OpenSTA's
+timing of T18's final database at their corners: setup and hold of
 sampled inputs, clock to output of sampled outputs at every load of their
-tables, and the eight latency arcs. It compares 556 figures on 67 ports
-at SS and the same at FF, and the largest difference is 0.1 ps at both
-against an allowance of 2.0 ps. Its pin check finds the same 759
-signal pins and 2 supply pins in the abstract, the GDS, the netlist and
+tables, and the eight latency arcs. On T18 it compares 532 figures on 64
+ports at SS and 540 figures on 66 ports at FF, and the largest difference
+is 0.1 ps at both against an allowance of 2.0 ps. Its pin check finds the
+same 759 signal pins and 2 supply pins in T18's abstract, GDS, netlist and
 both timing views, with the 587 south pins in the order of
 ``south_pin_order.txt``.
 
 The two SDCs count each port budget from one named register, the one
 nearest the mean clock arrival at SS in the final layout, so they read in
-OpenSTA without the sign-off helper that chose it.
+OpenSTA without the sign-off command that chose it.
 
 The SRAMs have a typical-only Liberty view. Their timing carries a 10%
 derate at both corners, and every figure that rests on it is an estimate.
@@ -117,7 +127,7 @@ derate at both corners, and every figure that rests on it is an estimate.
 3.1 Outline and Orientation
 ---------------------------
 
-The outline is 283.500 by 177.120 um (T16, as in every run since T5),
+The outline is 283.500 by 177.120 um (T18, as in every run since T5),
 with the long edge to the south. The abstract obstructs M1 to M7 over the
 whole outline, so the top routes no signal across the block. It reaches
 the signal pins at the south and north edges, and the supply pins on M8
@@ -136,10 +146,10 @@ level.
 3.2 South Edge and Abutment
 ---------------------------
 
-On T16's abstract the south pins are on M5, each 0.024 um wide and
+On T18's abstract the south pins are on M5, each 0.024 um wide and
 0.240 um deep from the edge, at a pitch of 0.288 um (six M5 tracks). In R0
 they run in the order of ``south_pin_order.txt``: ingress, key load and
-egress from west to east, each bus from bit 0 upward. The spans of T16
+egress from west to east, each bus from bit 0 upward. The spans of T18
 are given below, measured from the instance's west edge.
 
 ==========  ====  ====================  ====================
@@ -186,7 +196,7 @@ Signals use M1 to M7 inside the block. M8 and M9 carry only the block's
 power mesh (``VDD`` and ``VSS``), whose straps are the block's supply pins
 and run from edge to edge. The straps are 1.600 um wide at a pitch of
 21.600 um, with the ``VSS`` strap of each pair 3.200 um before its ``VDD``
-strap. The positions of T16 are given below, from the instance's west and
+strap. The positions of T18 are given below, from the instance's west and
 south edges.
 
 =====  ==========  =====  ==================================  ==================================
@@ -219,54 +229,56 @@ Sign-off reads the block's static IR drop with the supply ideal at the 39
 M9 pin shapes of each net, and with each instance at its power from the
 sign-off power run of section 4.3, which includes the SRAM powers of the
 specification (3.5 mW for each 256x128 and 2 mW for each 256x64 SRAM, an
-estimate). The locked limit is 2% per rail. T16 gives the figures below.
+estimate). The locked limit is 2% per rail. T18 gives the figures below.
 
-=====  ============  =========================  =========================================
-Rail   Drop (T16)    Limit                      Worst point
-=====  ============  =========================  =========================================
-VDD    1.27%         2%                         clkbuf_4_15_0_clk_trunk (230.8, 115.8)
-VSS    1.28%         2%                         u_egress/u_buffer_high/u_macro (270.8, 68.2)
-=====  ============  =========================  =========================================
+=====  ============  =======  ===============================================================
+Rail   Drop (T18)    Limit    Worst point
+=====  ============  =======  ===============================================================
+VDD    1.62%         2%       ``u_mask_gen/generator[5].u_generator/a_q[3]`` (230.9, 87.2)
+VSS    1.33%         2%       ``u_mask_gen/generator[4].u_generator/a_q[49]`` (278.4, 101.0)
+=====  ============  =======  ===============================================================
 
-The report gives these as 8.92 mV and 8.98 mV, against a supply of 0.7 V.
-Both rails are within the limit. The worst point on ``VSS`` lies at an
-egress buffer SRAM, whose power is the specified estimate.
+The report gives these as 11.35 mV and 9.31 mV, against a supply of 0.7 V.
+Both rails are within the limit. Both worst points are flops of the mask
+generator, and both figures rest on the specified SRAM power, so they are
+estimates.
 
 In a hierarchy the IR-drop limit is shared out between the levels, since
 the top's drop from the supply to the block's pins adds to the block's own.
 The block's locked limit gives the block the whole 2%, so no share for the
 top is set yet. If the 2% holds from the supply to the cells, the top's
 share from the supply to the M8 and M9 pins is 2% of 0.7 V (14.0 mV) less
-the block's own drop. On T16 that leaves 5.08 mV (0.73%) on ``VDD`` and
-5.02 mV (0.72%) on ``VSS``. These rest on the estimated SRAM power, and no
+the block's own drop. On T18 that leaves 2.65 mV (0.38%) on ``VDD`` and
+4.69 mV (0.67%) on ``VSS``. These rest on the estimated SRAM power, and no
 drop has been measured at a top. The split is an open item (section 9). A
 smaller share for the block needs a new block grid and a new sign-off run.
 
 4.3 Power on the Workload
 -------------------------
 
-Sign-off's power on T16 is taken on the bench's sustained 1 KB workload
+Sign-off's power on T18 is taken on the bench's sustained 1 KB workload
 (``test=workload``, 41,722.7 ns with ``clk`` at 909 ps and ``ring_clk`` at
 5 ns), in func at TT, with the activity of every pin annotated. The figures
 are given below.
 
 ===========================================  ==========
-Part (T16, TT, workload)                     Power
+Part (T18, TT, workload)                     Power
 ===========================================  ==========
-clock tree                                   19.1 mW
+clock tree                                   18.5 mW
 sequential cells                             14.7 mW
-combinational cells                          25.1 mW
+combinational cells                          24.5 mW
 SRAMs, from their Liberty                    27.8 mW
 SRAMs, as specified (added by sign-off)      25.5 mW
-total                                        112.2 mW
+total                                        111.0 mW
 leakage, included above                      1.4 mW
 ===========================================  ==========
 
 The total counts the SRAMs twice, once from their Liberty (about 3.09 mW
 each) and once at the specified 25.5 mW for the nine, so it is the upper
-figure and 86.7 mW is the lower. The activity comes from a simulation
-without cell delays, so glitch power is left out, and the SRAM figures are
-estimates. The workload takes 4,682 nJ on T16. Two instances at this
+figure and 85.5 mW is the lower. The activity comes from a simulation
+without cell delays, so glitch power is left out. The SRAM figures and
+the totals that include them are estimates. The workload takes 4,631 nJ
+on T18, also an estimate. Two instances at this
 activity take twice the figure.
 
 5 Clocks and Resets
@@ -279,7 +291,7 @@ The block has the two clocks below. They are asynchronous to each other in
 func, and both run at 10 ns in shift mode.
 
 ==============  ==========  ============  ==========================  ===================
-Clock           func        shift         Pin (R0, T16, west edge)    Registers
+Clock           func        shift         Pin (R0, T18, west edge)    Registers
 ==============  ==========  ============  ==========================  ===================
 ``clk``         909 ps      10 ns         141.744 um, north           all but the ring
 ``ring_clk``    5.0 ns      10 ns         259.488 um, north           ring node
@@ -288,36 +300,37 @@ Clock           func        shift         Pin (R0, T16, west edge)    Registers
 Each clock pin drives one strong buffer beside the pin. The port budgets
 count from the mean clock arrival at the block's registers, so a neighbour
 that meets the budgets at the pin needs no knowledge of the tree. The
-clock arrivals of T16 are given below. Sign-off's figure is the mean
+clock arrivals of T18 are given below. Sign-off's figure is the mean
 arrival at the registers that the budgets count from, taken between the
 early and the late arrival, so it lies below the late arrivals of the
 project's own clock check. The insertion delay and skew are that check's,
 on the extracted layout.
 
 =============================  ==========  ==========  ==========
-Figure (T16, func)             SS          TT          FF
+Figure (T18, func)             SS          TT          FF
 =============================  ==========  ==========  ==========
-``clk`` mean arrival           272.5 ps    213.1 ps    182.0 ps
-``clk`` insertion delay        314.0 ps                210.8 ps
-``clk`` skew                   45.9 ps                 33.2 ps
-``ring_clk`` mean arrival      181.1 ps    141.1 ps    119.9 ps
-``ring_clk`` insertion delay   206.2 ps                135.6 ps
-``ring_clk`` skew              26.5 ps                 17.3 ps
+``clk`` mean arrival           272.9 ps    213.6 ps    182.4 ps
+``clk`` insertion delay        313.0 ps                210.7 ps
+``clk`` skew                   63.1 ps                 43.2 ps
+``ring_clk`` mean arrival      178.7 ps    138.8 ps    117.7 ps
+``ring_clk`` insertion delay   206.6 ps                137.0 ps
+``ring_clk`` skew              33.6 ps                 23.3 ps
 =============================  ==========  ==========  ==========
 
-At SS the 16,580 ``clk`` registers of T16 are clocked from 268.0 to
-314.0 ps, and the 288 ``ring_clk`` registers from 179.8 to 206.2 ps
-(``runs/t16_clock_arrivals.txt``). Every clock target is met on T16. The
+At SS the 16,583 ``clk`` registers of T18 are clocked from 249.9 to
+313.0 ps, and the 288 ``ring_clk`` registers from 173.0 to 206.6 ps
+(``runs/t18_clock_arrivals.txt``). Every clock target is met on T18. The
 project's clock check reads a clock slew of at most 44.4 ps at SS and
-33.3 ps at FF on every pin of the tree, in both modes, and sign-off reads
-at most 35.0 ps at TT. Every clock net above the last buffer level routes
-on M6 and M7, and every leaf net on M2 to M5, apart from pin access.
+36.4 ps at FF on every pin of the tree, in both modes, and sign-off reads
+at most 34.3 ps at TT. The project's clock layer check finds every clock
+net of T18 above the last buffer level on M6 and M7, and every leaf net on
+M2 to M5, apart from pin access.
 
 5.2 Resets and Release
 ----------------------
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low, with their
-pins at 141.456 um and 259.200 um on the north edge (R0, T16). Each is
+pins at 141.456 um and 259.200 um on the north edge (R0, T18). Each is
 asserted at once into the port handshake flops and released through
 two-flop synchronizers in its own domain, so the top needs no timing for
 the release. Each reset must be held low for at least 16 ``clk`` cycles
@@ -335,7 +348,7 @@ must answer after every core reset. After ``ring_rst_n`` rises,
 the frames that the node holds, so the ring's other nodes and its master
 must be reset with it.
 
-The project's four-state reset simulation of T16's final netlist found
+The project's four-state reset simulation of T18's final netlist found
 each of the nine outputs that it checks known for 400 ``clk`` cycles after
 release (9 passed, 0 failed). These are ``s_axis_tready``,
 ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``, ``m_axis_tkeep``,
@@ -357,35 +370,36 @@ effect, and both must be applied after shift before func.
 Shift mode is ``scan_mode`` and ``scan_enable`` high, with both clocks at
 100 MHz. Chain i runs from ``scan_in[i]`` to ``scan_out[i]`` and shifts one
 flop at every rising clock edge. Every clock gate passes the clock, and
-both resets are held inactive. The chains of T16 (``scan_chains.txt`` of
+both resets are held inactive. The chains of T18 (``scan_chains.txt`` of
 the run) are given below.
 
 ==========  ======  =====================  ==========================================
 Chains      Flops   ``scan_out``           Lockup latches
 ==========  ======  =====================  ==========================================
-0 to 3      1,054   as shifted in          none
-4 to 10     1,053   inverted               none
-11          1,053   inverted               2, around the ring node's flops
-12 to 15    1,053   inverted               none
+0 to 6      1,054   as shifted in          none
+7 to 9      1,053   inverted               none
+10          1,053   inverted               2, around the ring node's flops
+11 to 15    1,053   inverted               none
 ==========  ======  =====================  ==========================================
 
-The 16 chains of T16 hold 16,852 flops, and the project's scan check on
-T16's final database found them with their 2 lockup latches. Chain 11
+The 16 chains of T18 hold 16,855 flops, and the project's scan check on
+T18's final database found them with their 2 lockup latches. Chain 10
 passes from ``clk`` into the 281 ``ring_clk`` flops of the ring node at its
 positions 1 to 281, through a lockup latch on ``clk``
-(``scan_lockup_11_1``), and back through one on ``ring_clk``
-(``scan_lockup_11_282``). The 14 flops outside the chains are
+(``scan_lockup_10_1``), and back through one on ``ring_clk``
+(``scan_lockup_10_282``). The 14 flops outside the chains are
 the eight flops of the two reset synchronizers and the six port handshake
 flops with asynchronous clear, for which the kit has no scan flop.
 
 In shift the constraints give every data and scan port 2.0 ns of input and
-output delay against its clock. Sign-off on T16 gives +335.5 ps of setup
-slack at SS and +8.1 ps of hold slack at FF in shift, and 7.25 ns of slack
-from the last flop to ``scan_out`` at SS. The project's scan flush
-simulation on T16's final netlist passed every chain in length, order and
-inversion, with ``ring_clk`` at 0, 2 and -2 ns from ``clk`` (54 passed,
-0 failed). Capture is not a specified mode. The data ports carry no
-transfers in shift, and the SRAM contents are undefined afterwards.
+output delay against its clock. Sign-off on T18 gives +299.2 ps of setup
+slack at SS and +10.2 ps of hold slack at FF in shift (an estimate, since
+the path ends at an SRAM, section 8), and 7.28 ns of slack from the last
+flop to ``scan_out`` at SS. The project's scan flush simulation on T18's
+final netlist passed every chain in length, order and inversion, with
+``ring_clk`` at 0, 2 and -2 ns from ``clk`` (54 passed, 0 failed). Capture
+is not a specified mode. The data ports carry no transfers in shift, and
+the SRAM contents are undefined afterwards.
 
 6.2 clk and ring_clk Phase in Shift Mode
 ----------------------------------------
@@ -398,7 +412,7 @@ is transparent while its launching clock is low, so the bit it passes
 changes half a period after the launching edge, and the capturing flop on
 the other clock has about 5 ns of hold margin whatever the two trees'
 latencies. The one exception is hold across the clocks into the D pins of
-scan flops, which are not captured while ``scan_enable`` is high. On T16
+scan flops, which are not captured while ``scan_enable`` is high. On T18
 the scan flush simulation also passed with ``ring_clk`` 2 ns before and
 after ``clk``, but only the in-phase clocks are timed.
 
@@ -431,87 +445,86 @@ difference from its own share.
 
 The block's own constraints take the mean clock arrival from the sign-off
 tool (``at_mean_arrival``). The hand-off SDCs name instead, with a
-``-clock`` and ``-reference_pin`` pair, the register that it chose on T16
+``-clock`` and ``-reference_pin`` pair, the register that it chose on T18
 (section 2), so a top-level flow reads them without that tool. Port
 registers are to be clocked within 30 ps of the mean. Sign-off's port check
-allows 45.5 ps, and on T16 every ``clk`` port register lies within 20.4 ps
-of the mean at SS, 16.2 ps at TT and 14.0 ps at FF.
+allows 45.45 ps, and on T18 every one of the 1,341 ``clk`` port registers
+lies within 20.1 ps of the mean at SS, 16.6 ps at TT and 14.7 ps at FF.
 
 8 Timing Margins
 ================
 
 The block is timed with 30 ps of setup and 10 ps of hold uncertainty, 5%
 OCV, the grade's aging derates (+4% late at SS, -4% early at FF) and the
-10% derate on the SRAMs' typical view. The worst slacks of T16 under these
+10% derate on the SRAMs' typical view. The worst slacks of T18 under these
 are given below, from sign-off on extracted parasitics.
 
 =======================  ==========  ==========  ==========
-Check (T16)              SS          TT          FF
+Check (T18)              SS          TT          FF
 =======================  ==========  ==========  ==========
-setup, func              +40.1 ps    +209.8 ps   +279.4 ps
-hold, func               +35.4 ps    +20.3 ps    +8.1 ps
-output hold, func        +81.9 ps    +53.4 ps    +34.5 ps
-removal, func            +50.1 ps    +29.0 ps    +15.4 ps
-setup, shift             +335.5 ps   +372.2 ps   +389.8 ps
-hold, shift              +35.4 ps    +20.3 ps    +8.1 ps
+setup, func              +31.6 ps    +165.2 ps   +207.4 ps
+hold, func               +36.9 ps    +20.4 ps    +10.2 ps
+output hold, func        +82.2 ps    +53.8 ps    +34.5 ps
+removal, func            +48.7 ps    +27.8 ps    +14.4 ps
+setup, shift             +299.2 ps   +348.7 ps   +373.4 ps
+hold, shift              +36.9 ps    +20.4 ps    +10.2 ps
 =======================  ==========  ==========  ==========
 
-The worst setup path at SS runs from the key schedule's round-select copy
-for share 2 (``u_aes/u_key_schedule/u_key_select2/select[2]``) to a state
-register of the block cipher's share 2
-(``u_aes/u_share2/bank[3].entry[11].state[0]``). The worst hold path at FF
-runs from the sequencer's egress write-data register
-``u_sequencer/eg_wr_data[41]`` to the write-data pin of the low egress
-buffer SRAM (``u_egress/u_buffer_low/u_macro``), whose timing is typical
-only, so this figure is an estimate. At SS and TT the worst hold path is
-the core reset synchronizer's first to second stage. Each is the same in
-both modes.
+The worst setup path at SS in func runs from the second stage of the core reset
+synchronizer (``u_core_reset/core_stage2_n``) to the enable of a clock
+gate at the block cipher's start (``u_aes/u_start_gate/u_icg_clone_7``).
+The worst hold path at FF runs from the sequencer's egress write-data
+register ``u_sequencer/eg_wr_data[8]`` to the write-data pin of the low
+egress buffer SRAM (``u_egress/u_buffer_low/u_macro``), whose timing is
+typical only, so this figure is an estimate. At SS and TT the worst hold
+path runs from bit 0 to the scan input of bit 9 of the low ingress
+buffer's read-data register (``u_ingress/u_buffer_low/rdata_q``). The
+worst hold paths are the same in both modes.
 
 Flat timing at a top level is expected to read hold inside a block 4 to
 6 ps worse than the block timed alone, so the block aims at +5 ps of hold
-slack at FF. T16 keeps +8.1 ps at FF in both modes. A flat run at the top
-therefore keeps at least 2.1 ps of hold inside the block (8.1 ps less
-6 ps) if the loss stays within 6 ps, and 4.1 ps if it is 4 ps. The block
-keeps +40.1 ps of setup at SS.
+slack at FF. T18 keeps +10.2 ps at FF in both modes (an estimate). A flat
+run at the top therefore keeps at least 4.2 ps of hold inside the block
+(10.2 ps less 6 ps) if the loss stays within 6 ps, and 6.2 ps if it is
+4 ps. The block keeps +31.6 ps of setup at SS on T18.
 
 9 Open Items
 ============
 
-The items below are open at T16, release 1.4. None stands in the block's
-pending list, and each is open for integration. On T16, setup and hold are
+The items below are open at T18, release 1.5. None stands in the block's
+pending list, and each is open for integration. On T18, setup and hold are
 met in both modes at SS, TT and FF, every clock target is met, and the
-``clk`` port registers lie within 20.4 ps of the mean clock arrival. No
-data pin is over 120 ps (the worst is 99.4 ps at SS, on an inverter's input
-in the block cipher), the static drop is 1.27% on ``VDD`` and 1.28% on
-``VSS``, and the DRC deck finds no marker beyond the rules that stock
-blocks also break, in the 105 of the die's 522 windows that it ran on.
-T16 closes two items that were open at release 1.2. Every clock net now
-keeps its layers (section 5.1), and the release run catches every planted
-fault of the project's own checks, the clock layer check's included.
-Release 1.4 closes a third, since the timing views' latency arcs and every
-point of their output tables are now timed with the derates (section 2).
+``clk`` port registers lie within 20.1 ps of the mean clock arrival. No
+data pin is over 120 ps (the worst is 104.3 ps at SS, on the test-enable
+pin of a clock gate in the block cipher, ``u_aes/u_done_gate/u_icg``), the
+static drop is 1.62% on ``VDD`` and 1.33% on ``VSS`` (estimates), and the
+DRC deck finds no marker beyond the rules that stock blocks also break, in
+the 105 of the die's 522 windows that it ran on. T18 mends the two faults
+of T17's layout. Sign-off's routing and LVS checks find no short on T18,
+and every leaf clock net routes on M2 to M5 apart from pin access (section
+5.1).
 
 ====  ==========================================  ============================================================
-Item  Open at T16                                 Figure and effect at the top
+Item  Open at T18                                 Figure and effect at the top
 ====  ==========================================  ============================================================
-1     mutants                                     sign-off catches 28 of its 30 mutants on T16, and the two
-                                                  survivors reach no port. The mask generator's is caught by
-                                                  its unit bench. The ring reset's first port stage left
-                                                  unreset is hidden by the ring node's internal reset for
+1     mutants                                     sign-off catches 28 of its 30 mutants on T18, and the two
+                                                  survivors (2 and 24) reach no port. Survivor 2, a Trivium
+                                                  term of mask generator 4 stuck at 0, changes only mask
+                                                  values and is caught by the mask generator's unit bench.
+                                                  Survivor 24, the ring reset's first port stage left
+                                                  unreset, is hidden by the ring node's internal reset for
                                                   every reset that spans a ring clock edge.
 2     IR-drop share between the levels            no share for the top is set, and none is measured at a
-                                                  top. T16 leaves 0.73% on ``VDD`` and 0.72% on ``VSS``
-                                                  (section 4.2).
+                                                  top. T18 leaves 2.65 mV (0.38%) on ``VDD`` and 4.69 mV
+                                                  (0.67%) on ``VSS`` (section 4.2, estimates).
 3     mirrored instance                           not built or checked at a top level (sections 3.3 and 4.1).
 4     strap pairs at the SRAMs' rail ends         the four M5 pairs run the full core height, also below the
                                                   SRAMs (section 4.1). They lie under the abstract's
                                                   obstruction.
-5     release 1.5                                 release 1.5 adds KEY_COMMAND (interface section 6.5) and
-                                                  mends the sequencer's slot order and STATUS at a core
-                                                  reset. Its layout, run T17, is not signed off: two shorts
-                                                  between clock and signal nets and 0.4 um of M6 on one leaf
-                                                  clock net. Its views are in ``handoff/`` for trials, and
-                                                  its figures are in the release notes and the run record,
-                                                  not yet in these notes. Release 1.4 answers address 0x0009
-                                                  with the error bit and carries both defects.
+5     cause of T17's shorts                       not proved. The likely cause is the restore of the 2,677
+                                                  clock wires after the repair's router pass, which can lay a
+                                                  clock wire over a signal that the pass routed where it saw
+                                                  none. The route_fix stage's last step now finds and routes
+                                                  again any signal net over a clock wire. On T18 it routed
+                                                  the two nets again. The abstract is unchanged.
 ====  ==========================================  ============================================================

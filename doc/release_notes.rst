@@ -8,13 +8,17 @@ Aydin-GCM Release Notes
 Release 1.5 of ``aydin_gcm`` adds KEY_COMMAND, which withdraws the key of
 one flow and erases both shares of its key and subkey words (interface
 section 6.5), and mends two defects of release 1.4's RTL. It is the layout
-of run T17, built by ``make signoff`` on twelve threads from a clean
-checkout of ``600fd18`` with an empty build folder, and it is not signed
-off. The revocation was
-first planned as an ECO on release 1.4's routed layout, which never routed
-clean (run record, section 21), so release 1.5 is laid out by the full
-flow from its own sources, with the outline, pins, grid and flow of
-release 1.4.
+of run T18. Run T17 built every stage with ``make signoff`` on twelve
+threads from a clean checkout of ``600fd18`` with an empty build folder,
+and left two shorts between clock and signal nets and 0.4 um of M6 on one
+leaf clock net. Run T18, ``make signoff`` on twelve threads at ``cef2b98``
+in T17's build folder, kept the stages up to routing by their input keys
+and ran the route_fix stage with its new last step, which routed those
+three nets again with no violation and no other net changed (run record,
+sections 22 to 24). The revocation was first planned as an ECO on release
+1.4's routed layout, which never routed clean (run record, section 21), so
+release 1.5 is laid out by the full flow from its own sources, with the
+outline, pins, grid and flow of release 1.4.
 
 The mends are described below. Both defects were found after release
 1.4, whose RTL and views carry them.
@@ -36,27 +40,40 @@ Item  Defect of release 1.4                       Mend in release 1.5
       without the error bit).                     1.4's RTL.
 ====  ==========================================  ============================================================
 
-Sign-off on T17 (``signoff run --record`` inside ``make signoff``) passed
-25 checks: setup +31.6 ps at SS, hold +10.2 ps at FF, no transition over
-120 ps, port registers within 20.2 ps of the mean clock arrival, drop
-1.62% on ``VDD`` and 1.33% on ``VSS`` (estimate), no deck marker beyond the
-stock rules in the 105 windows that it ran on, and 111.0 mW at TT
-(estimate). The items below stay open, and the release run has not been
-run. The views in ``handoff/`` are T17's, for integration trials.
+``make signoff`` wrote T18's views, which were committed in ``handoff/``
+at ``f137ed8``. The release run, ``signoff run signoff/aydin_gcm.toml
+--release`` at ``f137ed8``, ends SIGNOFF PASS with 31 checks passed,
+``faults`` with its six planted faults included. The model check holds
+T18's views within 0.1 ps of the block's own timing at SS (532 figures on
+64 ports) and FF (540 on 66). The exit criteria stand as below.
+
+====  ==========================================  =================================================  ======
+Item  Exit criterion                              Release 1.5 (T18)                                  Met
+====  ==========================================  =================================================  ======
+1     sign-off at SS and FF with the derates      setup +31.6 ps at SS, hold +10.2 ps at FF, no      yes
+      and transition limits                       transition over 120 ps, drop 1.62% (estimate),
+                                                  no short, no DRC marker
+2     clock nets above the leaves on M6 and M7    every net, and every leaf net on M2 to M5, apart   yes
+                                                  from pin access
+3     sustained workload within 5% of 40 cycles   40.47 cycles a block                               yes
+4     views from a run that meets 1 to 3          T18's views at ``f137ed8``, model check within     yes
+                                                  0.1 ps at SS and FF
+====  ==========================================  =================================================  ======
+
+The items below stay open.
 
 ====  ==========================================  ============================================================
 Item  Open                                        Figure and cause
 ====  ==========================================  ============================================================
-1     shorts                                      two, at about (207.0, 112.8) um, each between a clock net
-                                                  and a signal net, which sign-off's routing check and LVS
-                                                  find and the router did not. The likely cause is the
-                                                  restore of the clock wires after the repair's router pass.
-2     clock layers                                one leaf net keeps 0.4 um of M6, left by the leaf pass.
-3     exit criteria 1, 2 and 4                    open on items 1 and 2.
-4     mutants                                     two survivors of sign-off's draw reach no port, as in
+1     cause of T17's shorts                       likely the restore of the clock wires after the repair's
+                                                  router pass, which encoded 2,677 clock wires over signal
+                                                  nets that the pass had routed where it saw none (not
+                                                  proved). The route_fix stage's last step now finds and
+                                                  routes such nets again.
+2     mutants                                     two survivors of sign-off's draw reach no port, as in
                                                   release 1.4.
-5     strap pairs at the SRAMs' rail ends         they run the full core height, also where no SRAM is.
-6     integration                                 no IR-drop share for the top, and no mirrored instance
+3     strap pairs at the SRAMs' rail ends         they run the full core height, also where no SRAM is.
+4     integration                                 no IR-drop share for the top, and no mirrored instance
                                                   built or checked at a top level.
 ====  ==========================================  ============================================================
 

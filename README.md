@@ -9,12 +9,12 @@ in OpenROAD-flow-scripts on ASAP7 at 909 ps (1.1 GHz) at SS, 0.63 V, 100 C,
 with the grade's aging derates. `LANES` = 4 masked S-box lanes give 40 cycles
 a block, or 3.5 Gb/s.
 
-![Routed layout of release 1.5, run T18 (not signed off)](runs/final_layout.png)
+![Routed layout of release 1.5, run T18](runs/final_layout.png)
 
-**Release 1.5, run T17: laid out, not signed off.** Release 1.5 adds
-KEY_COMMAND (ring address 0x0009), which withdraws one flow's key and
-erases both shares of its key and subkey words (interface section 6.5),
-and mends two defects of release 1.4's RTL:
+**Release 1.5, run T18: signed off.** Release 1.5 adds KEY_COMMAND (ring
+address 0x0009), which withdraws one flow's key and erases both shares of
+its key and subkey words (interface section 6.5), and mends two defects of
+release 1.4's RTL:
 
 - A short packet (status 100, 010 or 011) was committed and its slot freed
   while the issue unit was still busy with a key load's subkey job, so the
@@ -28,55 +28,38 @@ and mends two defects of release 1.4's RTL:
   bit). Bit 2 now comes from a flop that only the internal reset sets.
   The bench's `status_reset` test fails on the old RTL.
 
-Release 1.5 is laid out by the full flow from its own sources in `rtl/`:
-run T17, `make signoff` on twelve threads from a clean checkout of
-`600fd18` with an empty build folder (4 h 38 min). The earlier plan to add
-the revocation as an ECO on T16's layout did not route (runs E0 to E2, run
-record section 21). The ECO's scripts and patches (`flow/eco*.tcl`,
-`scripts/eco_*`, `eco/key_revocation/`) stay in the tree outside the build
-and CI, and `make eco` runs them at `e36b139`, whose patches carry both
-mends.
+Release 1.5 is laid out by the full flow from its own sources in `rtl/`.
+Run T17, `make signoff` on twelve threads from a clean checkout of
+`600fd18` with an empty build folder (4 h 38 min), left two shorts between
+clock and signal nets and 0.4 um of M6 on one leaf clock net. Run T18,
+`make signoff` on twelve threads at `cef2b98` in T17's build folder, kept
+the stages up to routing by their input keys and ran the route_fix stage
+with its new last step (`flow/route_eco.tcl`), which routed those two
+signal nets and the leaf net again with no violation and no other net
+changed. T18's views are in `handoff/`.
 
-`signoff run signoff/aydin_gcm.toml --record` in T17 passed 25 checks,
-slack, clocks, electrical, drc, ir and power among them: setup +31.6 ps at
-SS, hold +10.2 ps at FF, drop 1.62% on `VDD` and 1.33% on `VSS`
-(estimate), power 111.0 mW at TT (estimate). It failed `routing` and `lvs`
-on two shorts at one spot, where a clock leaf net and a gated clock net
-each overlap a signal net (about 207.0, 112.8 um), `rebuilt`, since
-`handoff/` held no views then, and `gatesim` on a bench fault of `600fd18`
-that `51c7a48` mends. The clock layer check misses by one leaf net with
-0.4 um of M6. T17's views are now in `handoff/`; with them and the
-bench at `b3f817c`, `signoff run --only gatesim,rebuilt` passes both (24 of
-24 netlist runs), and the model check (0.1 ps at SS and FF) and pin check
-pass. The release run was not run. Release 1.5 is not signed off, and each miss stands in
-`signoff/pending` with its figure. A new last step of the route_fix stage
-(`flow/route_eco.tcl`) routed the two signal nets and the leaf net again
-cleanly in a trial on T17's routed database (run R1, section 23 of the run
-record).
+The release run, `signoff run signoff/aydin_gcm.toml --release` at
+`f137ed8` on T18, ended **SIGNOFF PASS** with 31 checks passed and all
+six planted faults caught: setup +31.6 ps at SS, hold +10.2 ps at FF,
+drop 1.62% on `VDD` and 1.33% on `VSS` (estimate), power 111.0 mW at TT
+(estimate), no short, and the bench's 24 runs on the synthesized and
+final netlists passed. The project's own checks in T18's `make signoff`
+passed, and against T18's views in `handoff/` the model check (0.1 ps at
+SS and FF) and the pin check pass. The run record gives T18 in section 24.
 
-**Run T18: T17's layout with that step, not yet signed off.** `make
-signoff` on twelve threads at `cef2b98`, in T17's build folder: the stages
-up to routing were kept by their input keys, and the route_fix stage (with
-the new step, which routed the same three nets again with 0 violations),
-the final stage, the views and `signoff run --record` ran anew. Sign-off
-passed 28 checks and failed `routing` and `lvs` only because the pending
-rows for the two shorts then covered nothing: both shorts are gone. The
-clock layer check passed (every leaf net on M2 to M5 apart from pin
-access), and so did every other own check, the model and pin checks
-against the committed T17 views among them.
-Setup at SS is +31.6 ps and hold at FF +10.2 ps, as in T17; T18's figures
-are in `runs/signoff.csv` and section 24 of the run record. The pending
-rows are removed. `handoff/` and the layout picture hold T18's views;
-the tables below still hold T17's figures, and the release run has not
-run on T18, so release 1.5 is not signed off.
+The earlier plan to add the revocation as an ECO on T16's layout did not
+route (runs E0 to E2, run record section 21). Its scripts and patches
+(`flow/eco*.tcl`, `scripts/eco_*`, `eco/key_revocation/`) stay in the tree
+outside the build and CI, and `make eco` runs them at `e36b139`, whose
+patches carry both mends.
 
 **Release 1.4, run T16.** The release run, `signoff run
 signoff/aydin_gcm.toml --release` at `4a12bf7`, ended **SIGNOFF PASS**
 with 30 checks passed and all six planted faults caught. Release 1.4
-carries both defects above. Its views are at `3e61715` in
-`handoff/`, and `make signoff` rebuilds it at that commit.
-The release notes are in `doc/release_notes.rst`, and the run records of
-T16 and its views are sections 19 and 20 of `runs/README.rst`.
+carries both defects above. Its views are at `3e61715` in `handoff/`, and
+`make signoff` rebuilds it at that commit. The release notes are in
+`doc/release_notes.rst`, and the run records of T16 and its views are
+sections 19 and 20 of `runs/README.rst`.
 
 Releases 1.0 to 1.3 are described in `doc/release_notes.rst`. The outline
 is held at 283.500 x 177.120 um.
@@ -84,21 +67,22 @@ is held at 283.500 x 177.120 um.
 ## Targets
 
 The table gives each target of the specification against the figures of
-run T16 (release 1.4, `d1b5648`) and of run T17 (release 1.5, `600fd18`).
-T17's figures are those of `signoff run --record` and the project's own
-checks in its `make signoff`. Runs are described in `runs/README.rst`.
+run T16 (release 1.4, `d1b5648`) and of run T18 (release 1.5, T17's
+layout from `600fd18` through the route_fix stage of `cef2b98`). T18's
+figures are those of its release run at `f137ed8` and of the project's
+own checks in its `make signoff`. Runs are described in `runs/README.rst`.
 
-| Target | Specification | Release 1.4 (T16) | Release 1.5 (T17) | Met (T17) |
+| Target | Specification | Release 1.4 (T16) | Release 1.5 (T18) | Met (T18) |
 |---|---|---|---|---|
 | Setup, every mode and corner, derates and 30 ps uncertainty | WNS >= 0 | +40.1 ps at SS | +31.6 ps at SS | yes |
 | Hold, every mode and corner, derates and 10 ps uncertainty | >= 0 | +8.1 ps at FF | +10.2 ps at FF | yes |
-| Bench on the RTL and the synthesized and final netlists | every run passes | 16 of 16 on the RTL, 24 of 24 on the netlists | 16 of 16 on the RTL; 24 of 24 on T17's synthesized and final netlists with the bench at `b3f817c` (22 of 24 with the bench of `600fd18`, whose two faults `51c7a48` mends) | yes |
+| Bench on the RTL and the synthesized and final netlists | every run passes | 16 of 16 on the RTL, 24 of 24 on the netlists | 16 of 16 on the RTL, 24 of 24 on the netlists | yes |
 | Skew, all registers | <= 80 ps | 45.9 ps SS, 33.2 ps FF | 63.1 ps SS, 43.2 ps FF | yes |
 | Insertion delay | <= 350 ps | 314.0 ps SS, 210.8 ps FF | 313.0 ps SS, 210.7 ps FF | yes |
 | Clock slew, every tree pin | <= 60 ps | 44.4 ps SS, 33.3 ps FF (own check), 35.0 ps (sign-off) | 44.4 ps SS, 36.4 ps FF (own check), 34.3 ps TT (sign-off) | yes |
-| Port registers about the mean arrival | within 45.5 ps | sign-off's port skew check passes | at most 20.2 ps from the mean at SS | yes |
+| Port registers about the mean arrival | within 45.5 ps | sign-off's port skew check passes | at most 20.1 ps from the mean at SS | yes |
 | Data transition | <= 120 ps | none over | none over; worst 104.3 ps at SS | yes |
-| Clock nets above the leaves on M6 and M7, leaf nets on M2 to M5 | every net | every net, apart from pin access | every trunk net; one leaf net keeps 0.4 um of M6 | no |
+| Clock nets above the leaves on M6 and M7, leaf nets on M2 to M5 | every net | every net, apart from pin access | every net, apart from pin access | yes |
 | Hold buffers | < 8% of cell area | 2.92% | 2.83% | yes |
 | SLVT share | <= 28% of cells | 2.76% | 2.68% | yes |
 | Static IR drop | <= 2% per rail | 1.27% VDD, 1.28% VSS (estimate) | 1.62% VDD, 1.33% VSS (estimate) | yes |
@@ -106,7 +90,7 @@ checks in its `make signoff`. Runs are described in `runs/README.rst`.
 | Outline | 1.6:1, long edge south, at most 50,214 um2 | 283.500 x 177.120 um | 283.500 x 177.120 um | yes |
 | Scan | 16 balanced chains | 16 chains of 1,053 or 1,054 flops, 2 lockup latches, flushed | 16 chains of 1,053 or 1,054 flops, 2 lockup latches, flushed (54 passed) | yes |
 | Share separation, single mask use | no fault | no fault on the final netlist | no fault on the final netlist (19,046 registers) | yes |
-| Routing, DRC and LVS | no violation | router 0, sign-off's routing check, deck and LVS pass | router 0 and the deck passes (105 of 522 windows), but sign-off's routing check and LVS find two shorts | no |
+| Routing, DRC and LVS | no violation | router 0, sign-off's routing check, deck and LVS pass | router 0, sign-off's routing check, deck (105 of 522 windows) and LVS pass | yes |
 | Timing views against the block's own timing | within 2 ps | 0.1 ps at SS and FF | 0.1 ps at SS (532 figures on 64 ports) and FF (540 on 66) | yes |
 | Sustained 1 KB workload | <= 42 cycles a block | 40.47 | 40.47 | yes |
 | Mutants | 26 of 30, 14 of 20 in control | sign-off's mutants check passes | 28 of 30, 20 of 20 | yes |
@@ -123,12 +107,12 @@ estimates.
 
 The exit criteria stand as follows.
 
-| Exit criterion | Release 1.4 (T16) | Release 1.5 (T17) | Met (T17) |
+| Exit criterion | Release 1.4 (T16) | Release 1.5 (T18) | Met (T18) |
 |---|---|---|---|
-| 1. Sign-off at SS and FF with the derates and transition limits | release run SIGNOFF PASS, 30 checks | timing, transitions, drop and deck pass; `routing` and `lvs` fail on two shorts | no |
-| 2. Every clock net above the leaves on M6 and M7 apart from pin access | every net | every net above the leaves; one leaf net keeps 0.4 um of M6 | no |
+| 1. Sign-off at SS and FF with the derates and transition limits | release run SIGNOFF PASS, 30 checks | release run SIGNOFF PASS, 31 checks | yes |
+| 2. Every clock net above the leaves on M6 and M7 apart from pin access | every net | every net, and every leaf net on M2 to M5 | yes |
 | 3. Sustained workload within 5% of 40 cycles a block | 40.47 cycles | 40.47 cycles | yes |
-| 4. Views delivered from a run that meets 1 to 3 | T16's views at `4a12bf7` | T17's views in `handoff/`, from a run that misses 1 and 2 | no |
+| 4. Views delivered from a run that meets 1 to 3 | T16's views at `4a12bf7` | T18's views in `handoff/` at `f137ed8` | yes |
 
 ## Status
 
@@ -154,17 +138,14 @@ A smaller RESEED written while a reseed is pending ends a longer interval at
 once.
 
 Open:
-- Release 1.5's layout T17 had two shorts near (207.0, 112.8) um between
-  clock and signal nets, and one leaf clock net with 0.4 um of M6. T17's
-  routing log shows that the repair's router pass wrote the block back
-  with none of the 2,677 clock wires, which were then encoded again as
-  saved; the two shorted signal nets were routed by that pass, so the
-  likely cause is that it routed them where it saw no clock wire (not
-  proved). `flow/route_eco.tcl` now routes such nets again at the end of
-  the route_fix stage, and T18 is clean of both faults. Still open: T18's
-  views in `handoff/`, the tables and integration notes with T18's
-  figures, and the release run (exit criteria 1, 2 and 4 stand as T17's
-  in the table until then).
+- The cause of T17's two shorts between clock and signal nets is not
+  proved. T17's routing log shows that the repair's router pass wrote the
+  block back with none of the 2,677 clock wires, which were then encoded
+  again as saved, and the two shorted signal nets were routed by that
+  pass, so it likely routed them where it saw no clock wire. The restore
+  is unchanged; the route_fix stage's last step (`flow/route_eco.tcl`)
+  finds any signal wire over a clock wire and routes that net again, and
+  T18 has none.
 - The bench's weaknesses on the revoke: a revoke at exactly the port
   load's acceptance edge is reached only by a sweep within one edge; where
   `key_ready` is already low with the unit idle the registering edge is not
@@ -237,7 +218,7 @@ views (`check-pins`).
 `make views VIEW_RUN=NAME` writes the views into `build/views/`, and `make
 handoff` copies the small ones into `handoff/`. `make clock-histogram`
 writes the registers' clock arrivals at SS on the final database, as in
-`runs/t16_clock_arrivals.txt`, and `make image IMAGE_DB=build/final.odb`
+`runs/t18_clock_arrivals.txt`, and `make image IMAGE_DB=build/final.odb`
 draws the layout picture. `make area-table` gives the cells, flops and
 area of each unit of `build/synth.v` (or of `AREA_NETLIST`) for the
 specification's section 2. Every stage keeps its database in `build/` and
