@@ -215,6 +215,10 @@ committed timing views against the block's own timing at SS and FF
 (`check-models`), and the pins of the abstract, GDS, netlist and timing
 views (`check-pins`).
 
+The locked limits of the revocation, `signoff/aydin_gcm_revoke.limits.toml`,
+are equal to `signoff/aydin_gcm.limits.toml`, which `signoff/aydin_gcm.toml`
+includes, so one configuration judges release 1.5 against both.
+
 `make views VIEW_RUN=NAME` writes the views into `build/views/`, and `make
 handoff` copies the small ones into `handoff/`. `make clock-histogram`
 writes the registers' clock arrivals at SS on the final database, as in
