@@ -223,11 +223,13 @@ do-route:
 
 # The filler step needs a legal placement. Where the repair after routing
 # left cells overlapping, the layout from before the repair goes on instead.
-# route_eco.tcl then routes again any signal net over a clock wire and any
-# leaf clock net above M5, on the layout chosen.
+# On the layout chosen, route_eco.tcl repairs the transitions that the
+# extraction before it shows, and routes again every net in the router's
+# own violations and any leaf clock net above M5. Extraction and ECO take
+# turns until the layout has neither, at most twice.
 .PHONY: route_fix do-route_fix
 route_fix: route
-	$(call run_stage,route_fix,cat flow/route_fix.tcl flow/route_eco.tcl; $(LATE_SETTINGS),route,$(BUILD)/route.odb)
+	$(call run_stage,route_fix,cat flow/route_fix.tcl flow/route_extract.tcl flow/route_eco.tcl; $(LATE_SETTINGS),route,$(BUILD)/route.odb)
 
 do-route_fix:
 	cp $(BUILD)/detail_route.odb $(RESULTS)/5_2_route.odb
@@ -240,10 +242,21 @@ do-route_fix:
 	elif ! grep -q "^route_fix: repaired" $(BUILD)/route_fix.log; then \
 	  echo "route_fix: no verdict in $(BUILD)/route_fix.log"; exit 1; \
 	fi
-	$(ORFS) run RUN_LOG_NAME_STEM=5_2_route_eco RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl \
-		> $(BUILD)/route_eco.log 2>&1 || { tail -n 20 $(BUILD)/route_eco.log; exit 1; }
-	grep "FLW-098\|^route_eco: " $(BUILD)/route_eco.log
-	grep -q "^route_eco: " $(BUILD)/route_eco.log || { echo "route_eco: no verdict in $(BUILD)/route_eco.log"; exit 1; }
+	for pass in 1 2 3; do \
+	  log=$(BUILD)/route_extract_$$pass.log; \
+	  $(ORFS) run RUN_LOG_NAME_STEM=5_2_route_extract_$$pass RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl \
+	    ROUTE_SPEF=$(RESULTS)/5_2_route_fix_$$pass.spef > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	  grep "^route_extract: " $$log || { echo "route_extract: no count in $$log"; exit 1; }; \
+	  if [ $$pass -gt 1 ] && grep -q "^route_extract: 0 transition" $$log \
+	    && grep -q "^route_eco: clean" $(BUILD)/route_eco_$$((pass - 1)).log; then break; fi; \
+	  [ $$pass -lt 3 ] || break; \
+	  log=$(BUILD)/route_eco_$$pass.log; \
+	  $(ORFS) run RUN_LOG_NAME_STEM=5_2_route_eco_$$pass RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl \
+	    ROUTE_SPEF=$(RESULTS)/5_2_route_fix_$$pass.spef > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	  grep "FLW-098\|^route_eco: " $$log; \
+	  grep -q "^route_eco: " $$log || { echo "route_eco: no verdict in $$log"; exit 1; }; \
+	  if grep -q "^route_eco: unchanged" $$log; then break; fi; \
+	done
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $(BUILD)/route.odb
 

@@ -1,31 +1,31 @@
 # ============================================================================
 # route_eco.tcl
-# Signal wires over clock wires, and leaf clock wires above M5, routed again
+# Nets in the router's own violations routed again
 # ============================================================================
 
 # Sourced as its own session by the route_fix stage, on the layout that
-# route_fix.tcl chose. Two faults of a finished layout are mended here.
+# route_fix.tcl chose. The repair's router pass (route_post.tcl) writes the
+# block back without the clock wires, which are then encoded again as
+# saved, so a signal that the pass routed can end over or beside a clock
+# wire, and the router never sees it. Here the router's checker
+# (drt::check_drc) reads the whole layout, and the signal net of every
+# violation between a clock net and a signal net is routed again with the
+# clock wires in place.
 #
-# The repair's router pass (route_post.tcl) writes the block back without
-# the clock wires, which are then encoded again as saved. In T17 two signal
-# nets that the pass routed lay over such a clock wire (net35042 over
-# clknet_leaf_131_clk_trunk on M4, u_ghash/_2253_ over
-# u_ghash/share[2].step_clock_clone_20 on M3): sign-off's routing check
-# found both as shorts. Every signal wire that overlaps a clock wire on the
-# same layer is found here by geometry, and its net is routed again with
-# the clock wires in place.
-#
-# The leaf pass routes the leaves with M6 and M7 obstructed outside windows
-# round the pins of the nets above them, and in T17 one leaf net kept a
-# 0.4 um jog on M6 inside such a window (clknet_leaf_69_clk_trunk). With
-# guides on M2 to M5 alone the router put the jog on M6 again, so each leaf
-# net off its layers is routed again here with M5 as the top routing layer.
+# The leaf pass can leave a leaf clock net with a short jog on M6 inside a
+# window of the obstruction. With guides on M2 to M5 alone the router puts
+# the jog on M6 again, so the leaf nets and the signal nets are routed with
+# M5 as the top routing layer, and the nets above the leaves in a run of
+# their own up to M7.
 #
 # The router in a new session routes every net that has guides, so only
-# these nets keep guides. The layout is written only if the router ends
-# clean, no signal wire then overlaps a clock wire, no leaf net is off its
-# layers, and every other net's wire is as it was; otherwise the layout
-# goes on unchanged and the verdict says why.
+# the nets being routed keep guides. It can still move a neighbour's wire
+# to clear a violation, and those nets are listed. Clock wires that it
+# moved are encoded again as saved, and the checker then runs again. Up to
+# three rounds run while violations are left. The layout is written if the
+# router left no net unrouted, no leaf net is off its layers and fewer
+# violations are left than were found, and the verdict gives the count
+# left.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
@@ -99,6 +99,16 @@ proc wire_boxes {wire} {
   return $boxes
 }
 
+# A wire's boxes in a fixed order, since the router can write the same
+# shapes in another order
+proc box_set {wire} {
+  set boxes {}
+  foreach {layer x0 y0 x1 y1} [wire_boxes $wire] {
+    lappend boxes "$layer $x0 $y0 $x1 $y1"
+  }
+  return [lsort -unique $boxes]
+}
+
 # Signal nets with a wire box that overlaps a clock wire's box on the same
 # layer: a dict from the signal net's name to its net, and a list of
 # findings for the log. Clock boxes are binned by micrometre.
@@ -160,10 +170,297 @@ proc signal_guides {net} {
 }
 
 # ----------------------------------------------------------------------------
+# Violations
+# ----------------------------------------------------------------------------
+
+# The router's checker over the whole die or a box of it (in database
+# units), as a list of violations, each a list of type, layer, named nets
+# and box in um. A report line that does not parse stops the step.
+proc check_report {report args} {
+  file delete $report
+  drt::check_drc {*}$args -output_file $report
+  if {![file exists $report]} {
+    error "route_eco: the checker wrote no report at $report"
+  }
+  set found {}
+  set item {}
+  foreach line [split [read [open $report]] \n] {
+    set line [string trim $line]
+    if {$line eq ""} {
+      continue
+    }
+    if {[regexp {^violation type: (.*)$} $line - type]} {
+      set item [list $type]
+    } elseif {[regexp {^srcs:(.*)$} $line - sources]} {
+      set nets {}
+      foreach source [split [string trim $sources]] {
+        if {[regexp {^net:(.+)$} $source - net_name]} {
+          lappend nets $net_name
+        }
+      }
+      lappend item $nets
+    } elseif {[regexp {^bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)$} \
+               $line - x0 y0 x1 y1 layer]} {
+      if {[llength $item] != 2} {
+        error "route_eco: bbox line out of order in $report: $line"
+      }
+      lappend found [list [lindex $item 0] $layer [lindex $item 1] $x0 $y0 $x1 $y1]
+      set item {}
+    } else {
+      error "route_eco: unknown line in $report: $line"
+    }
+  }
+  if {[llength $item]} {
+    error "route_eco: last violation in $report has no bbox"
+  }
+  return $found
+}
+
+# Violations that name a clock net and a signal net, which only the clock
+# wires encoded again after the repair's router pass can make, since every
+# router run ended clean. The checker's other markers are counted and left
+# to sign-off's routing check: on a layout that the router left clean it
+# reports hundreds of them along the edges of its own tiles (a bare
+# drt::check_drc does), so they are no guide to what needs routing.
+proc violations {name clock_nets} {
+  set block [ord::get_db_block]
+  set faults {}
+  set others 0
+  foreach violation [check_report [file join $::env(REPORTS_DIR) 5_2_route_eco_$name.rpt]] {
+    set clock 0
+    set signal 0
+    foreach net_name [lindex $violation 2] {
+      set net [$block findNet $net_name]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      if {[dict exists $clock_nets $net_name]} {
+        set clock 1
+      } else {
+        set signal 1
+      }
+    }
+    if {$clock && $signal} {
+      lappend faults $violation
+    } else {
+      incr others
+    }
+  }
+  utl::info FLW 990 "route_eco: $name: [llength $faults] violations between a clock net and a signal net, $others other markers"
+  return [list $faults $others]
+}
+
+# The signal nets named in a list of violations
+proc violation_nets {found clock_nets} {
+  set block [ord::get_db_block]
+  set signals {}
+  foreach violation $found {
+    foreach name [lindex $violation 2] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $clock_nets $name]} {
+        dict set signals $name $net
+      }
+    }
+  }
+  return $signals
+}
+
+proc log_violations {label found} {
+  set shown 0
+  foreach violation $found {
+    lassign $violation type layer names x y
+    if {$shown < 40} {
+      utl::info FLW 980 "route_eco: $label: $type on $layer at $x $y um: [join $names {, }]"
+    }
+    incr shown
+  }
+  if {$shown > 40} {
+    utl::info FLW 980 "route_eco: $label: [expr {$shown - 40}] more violations"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Routes the given nets again, each with its own guides, up to the given
+# layer. Returns the router's violation count, or -1 where it stopped, and
+# the signal nets that it routed besides.
+proc route_nets {targets kinds top} {
+  upvar #0 clock_nets clock_nets
+  set block [ord::get_db_block]
+  set extra {}
+  foreach net [$block getNets] {
+    $net clearGuides
+  }
+  dict for {name net} $targets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    switch [dict get $kinds $name] {
+      signal { signal_guides $net }
+      leaf   { own_layer_guides $net 1 }
+      trunk  { own_layer_guides $net 0 }
+    }
+  }
+  utl::info FLW 982 "route_eco: routing [dict size $targets] nets again up to $top: [lrange [dict keys $targets] 0 19]"
+  set report [file join $::env(REPORTS_DIR) 5_2_route_eco_drc.rpt]
+  file delete $report
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top
+
+  # A pin without an access point (DRT-1231) stops the router. Every net of
+  # that pin's cell is then routed again too, once.
+  for {set attempt 1} {$attempt <= 2} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    utl::warn FLW 985 "route_eco: the router stopped: $message"
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {$attempt == 2 || ![llength $pins]} {
+      return [list -1 $extra]
+    }
+    foreach {- pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} {
+        utl::warn FLW 985 "route_eco: no pin $pin in the block"
+        return [list -1 $extra]
+      }
+      foreach other [[$iterm getInst] getITerms] {
+        set net [$other getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [dict exists $targets [$net getName]]
+            || [dict exists $clock_nets [$net getName]]} {
+          continue
+        }
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        signal_guides $net
+        dict set targets [$net getName] $net
+        dict set extra [$net getName] $net
+        utl::info FLW 982 "route_eco: [$net getName] on the cell of $pin routed again too"
+      }
+    }
+  }
+  if {![file exists $report]} {
+    utl::warn FLW 985 "route_eco: no violation report at $report"
+    return [list -1 $extra]
+  }
+  return [list [regexp -all -line {^\s*violation type:} [read [open $report]]] $extra]
+}
+
+# Clock wires that a router run dropped or changed are encoded again as saved
+proc restore_clock_wires {clock_ops} {
+  set block [ord::get_db_block]
+  set restored 0
+  dict for {name ops} $clock_ops {
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL"} {
+      encode_wire $net $ops FIXED
+      incr restored
+    } elseif {[wire_geometry [wire_ops [$net getWire]]] ne [wire_geometry $ops]} {
+      odb::dbWire_destroy [$net getWire]
+      encode_wire $net $ops FIXED
+      incr restored
+    }
+  }
+  return $restored
+}
+
+# ----------------------------------------------------------------------------
+# Transitions
+# ----------------------------------------------------------------------------
+
+# The repair's buffers drive nets that have no wires until they are routed,
+# so the repair after routing times them too fast (EST-0027), and some of
+# its test-enable pins end over the transition limit once routed. The
+# layout's own extraction (route_extract.tcl, since extraction here would
+# drop the router's patches) is read, and the transition repair runs again
+# on it. Only new and resized cells may move, and their nets are routed
+# again. Returns those nets.
+proc repair_transitions {spef} {
+  set block [ord::get_db_block]
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  set count [sta::max_slew_violation_count]
+  utl::info FLW 988 "route_eco: $count transition violations in the extracted layout"
+  if {!$count} {
+    return {}
+  }
+  report_check_types -max_slew -violators
+
+  foreach inst [$block getInsts] {
+    set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  set_dont_use $::env(DONT_USE_CELLS)
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+
+  # New and resized cells keep a site clear on each side, since one placed
+  # against a flop left its scan-enable pin without an access point for the
+  # router (DRT-1231).
+  set locked {}
+  set moving {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex $before($name) 1] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    } else {
+      lappend moving $name
+    }
+  }
+  if {[llength $moving]} {
+    set_placement_padding -instances [lmap name $moving {sta::find_instance $name}] -left 1 -right 1
+  }
+  set failed [catch {detailed_placement} message]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {$failed} {
+    verdict "unchanged, the transition repair's cells found no legal place: $message"
+  }
+
+  set changed 0
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists before($name)] || $before($name) ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      incr changed
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  global_connect
+  utl::info FLW 989 "route_eco: transition repair changed $changed cells, [dict size $touched] nets to route again"
+  return $touched
+}
+
+# ----------------------------------------------------------------------------
 # Faults
 # ----------------------------------------------------------------------------
 
 set clock_nets [clock_tree_nets]
+
+# Every net's wire before any change, to compare afterwards
+set before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    dict set before [$net getName] [box_set [$net getWire]]
+  }
+}
+
+lassign [violations before $clock_nets] found others_before
+set found_before [llength $found]
+log_violations "before" $found
+set repaired_nets [repair_transitions $::env(ROUTE_SPEF)]
 lassign [clock_overlaps $clock_nets] overlap_nets findings
 dict for {key place} $findings {
   utl::info FLW 980 "route_eco: signal wire over a clock wire: $key at $place um"
@@ -176,107 +473,138 @@ foreach {net leaf} $strays {
   }
   dict set leaf_strays [$net getName] $net
 }
-utl::info FLW 981 "route_eco: [dict size $overlap_nets] signal nets over clock wires, [dict size $leaf_strays] leaf clock nets off M2 to M5"
-if {![dict size $overlap_nets] && ![dict size $leaf_strays]} {
-  verdict "unchanged, nothing to route"
-}
-set targets [dict merge $overlap_nets $leaf_strays]
-
-# Every other net's wire, to compare after routing. Clock wires are kept as
-# operations too, since a router pass can drop fixed wires (T14, T17).
-set before {}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![$net isSpecial] && ![dict exists $targets $name] && [$net getWire] ne "NULL"} {
-    dict set before $name [wire_boxes [$net getWire]]
-  }
-}
-set clock_ops {}
-dict for {name item} $clock_nets {
-  set net [lindex $item 0]
-  if {![dict exists $targets $name] && [$net getWire] ne "NULL"} {
-    dict set clock_ops $name [wire_ops [$net getWire]]
-  }
+utl::info FLW 981 "route_eco: $found_before violations, [dict size $overlap_nets] signal nets over clock wires, [dict size $leaf_strays] leaf clock nets off M2 to M5, [dict size $repaired_nets] nets of the transition repair"
+if {!$found_before && ![dict size $overlap_nets] && ![dict size $leaf_strays] && ![dict size $repaired_nets]} {
+  verdict "clean, nothing to route"
 }
 
 # ----------------------------------------------------------------------------
-# Routing
+# Rounds
 # ----------------------------------------------------------------------------
 
-foreach net [$block getNets] {
-  $net clearGuides
-}
-dict for {name net} $targets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+set rounds 3
+set routed {}
+set router_violations 0
+set stopped 0
+for {set round 1} {$round <= $rounds} {incr round} {
+  set signals [violation_nets $found $clock_nets]
+  set clocks {}
+  if {$round == 1} {
+    set signals [dict merge $signals $overlap_nets]
+    set clocks [dict merge $clocks $leaf_strays]
+    dict for {name net} $repaired_nets {
+      if {[dict exists $clock_nets $name]} {
+        dict set clocks $name $net
+      } else {
+        dict set signals $name $net
+      }
+    }
   }
-  if {[dict exists $leaf_strays $name]} {
-    own_layer_guides $net 1
-  } else {
-    signal_guides $net
+  set low {}
+  set high {}
+  set kinds {}
+  dict for {name net} $signals {
+    dict set low $name $net
+    dict set kinds $name signal
   }
-}
-utl::info FLW 982 "route_eco: routing [dict size $targets] nets again: [dict keys $targets]"
+  dict for {name net} $clocks {
+    if {[lindex [dict get $clock_nets $name] 1]} {
+      dict set low $name $net
+      dict set kinds $name leaf
+    } else {
+      dict set high $name $net
+      dict set kinds $name trunk
+    }
+  }
+  if {![dict size $low] && ![dict size $high]} {
+    break
+  }
+  set routed [dict merge $routed $low $high]
+  set targets [dict merge $low $high]
 
-set report [file join $::env(REPORTS_DIR) 5_2_route_eco_drc.rpt]
-file delete $report
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M5
-if {[catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1} message]} {
-  verdict "unchanged, the router stopped: $message"
-}
-if {![file exists $report]} {
-  verdict "unchanged, no violation report at $report"
-}
-set violations [regexp -all -line {^\s*violation type:} [read [open $report]]]
-
-# Clock wires that the pass dropped or changed are encoded again as saved
-set restored 0
-dict for {name ops} $clock_ops {
-  set net [$block findNet $name]
-  if {[$net getWire] eq "NULL"} {
-    encode_wire $net $ops FIXED
-    incr restored
-  } elseif {[wire_geometry [wire_ops [$net getWire]]] ne [wire_geometry $ops]} {
-    odb::dbWire_destroy [$net getWire]
-    encode_wire $net $ops FIXED
-    incr restored
+  # the clock wires that stay, as operations
+  set clock_ops {}
+  dict for {name item} $clock_nets {
+    set net [lindex $item 0]
+    if {![dict exists $targets $name] && [$net getWire] ne "NULL"} {
+      dict set clock_ops $name [wire_ops [$net getWire]]
+    }
+  }
+  foreach {group top} [list $low M5 $high $::env(MAX_ROUTING_LAYER)] {
+    if {![dict size $group]} {
+      continue
+    }
+    lassign [route_nets $group $kinds $top] count extra
+    dict for {name net} $extra {
+      dict set routed $name $net
+      dict set targets $name $net
+      dict set kinds $name signal
+    }
+    if {$count < 0} {
+      set stopped 1
+      break
+    }
+    set router_violations $count
+  }
+  set restored [restore_clock_wires $clock_ops]
+  dict for {name net} $targets {
+    if {[dict get $kinds $name] ne "signal" && [$net getWire] ne "NULL"} {
+      fix_wire $net
+    }
+  }
+  if {$stopped} {
+    break
+  }
+  lassign [violations round$round $clock_nets] found others
+  log_violations "after round $round" $found
+  utl::info FLW 984 "route_eco: round $round: [dict size $targets] nets routed again, router left $router_violations, $restored clock wires encoded again, [llength $found] violations"
+  if {![llength $found]} {
+    break
   }
 }
-set unrouted {}
-dict for {name net} $targets {
-  if {[$net getWire] eq "NULL"} {
-    lappend unrouted $name
-  } elseif {[dict exists $leaf_strays $name]} {
-    fix_wire $net
-  }
-}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
 
+if {$stopped} {
+  verdict "unchanged, the router stopped, $found_before violations as found"
+}
+set unrouted {}
+dict for {name net} $routed {
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted $name
+  }
+}
 set changed {}
 foreach net [$block getNets] {
   set name [$net getName]
-  if {[$net isSpecial] || [dict exists $targets $name]} {
+  if {[$net isSpecial] || [dict exists $routed $name]} {
     continue
   }
-  set boxes [expr {[$net getWire] eq "NULL" ? "" : [wire_boxes [$net getWire]]}]
+  set boxes [expr {[$net getWire] eq "NULL" ? "" : [box_set [$net getWire]]}]
   if {![dict exists $before $name] && $boxes ne ""} {
     lappend changed $name
   } elseif {[dict exists $before $name] && [dict get $before $name] ne $boxes} {
     lappend changed $name
   }
 }
-lassign [clock_overlaps $clock_nets] overlap_after findings_after
-dict for {key place} $findings_after {
-  utl::info FLW 983 "route_eco: after routing, signal wire over a clock wire: $key at $place um"
-}
 set strays_after [expr {[llength [stray_clock_nets $clock_nets]] / 2}]
-utl::info FLW 984 "route_eco: $violations violations, $restored clock wires encoded again, [llength $unrouted] nets unrouted, [llength $changed] other nets changed, [dict size $overlap_after] signal nets over clock wires, $strays_after clock nets off their layers"
-if {$violations || [llength $unrouted] || [llength $changed] || [dict size $overlap_after] || $strays_after} {
-  verdict "unchanged, the nets did not route clean (changed: [lrange $changed 0 9])"
+set left [llength $found]
+if {![info exists others]} {
+  set others $others_before
+}
+utl::info FLW 987 "route_eco: [dict size $routed] nets routed again, [llength $unrouted] unrouted, [llength $changed] other nets changed, $strays_after clock nets off their layers, $left of $found_before violations left, $others other markers ($others_before before)"
+if {[llength $changed]} {
+  utl::info FLW 987 "route_eco: other nets that the router changed: [lrange $changed 0 19]"
+}
+if {[llength $unrouted] || $strays_after || ($left && $left >= $found_before)} {
+  verdict "unchanged, $found_before violations as found (unrouted: [lrange $unrouted 0 9])"
 }
 global_connect
 orfs_write_db $output
-verdict "rerouted [dict size $targets] nets"
+if {$left} {
+  verdict "rerouted [dict size $routed] nets, $left violations left"
+}
+verdict "clean, rerouted [dict size $routed] nets"
