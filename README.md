@@ -47,6 +47,18 @@ final netlists passed. The project's own checks in T18's `make signoff`
 passed, and against T18's views in `handoff/` the model check (0.1 ps at
 SS and FF) and the pin check pass. The run record gives T18 in section 24.
 
+The layout depends on the router's thread count. `make signoff` runs on
+`NUM_CORES` = 8 threads unless told otherwise, and T17 and T18 ran on
+twelve, so T18 is rebuilt by `make signoff NUM_CORES=12` at `cef2b98` to
+`2a9ed62` and by no later commit. At eight threads `2a9ed62` gives another
+routing, T19 (run record section 25), whose repaired layout has 11
+scan-enable pins of the cipher's clock gates over 120 ps and 15 violations
+of the router's checker between restored clock wires and signal nets,
+two of them shorts. The route_fix stage at `1a1eb8f` repairs the
+transitions on its own extraction and routes again the signal net of each
+such violation. `make signoff` at eight threads has not yet run to the end
+with it, so the default build is not signed off.
+
 The earlier plan to add the revocation as an ECO on T16's layout did not
 route (runs E0 to E2, run record section 21). Its scripts and patches
 (`flow/eco*.tcl`, `scripts/eco_*`, `eco/key_revocation/`) stay in the tree
@@ -138,14 +150,25 @@ A smaller RESEED written while a reseed is pending ends a longer interval at
 once.
 
 Open:
-- The cause of T17's two shorts between clock and signal nets is not
-  proved. T17's routing log shows that the repair's router pass wrote the
-  block back with none of the 2,677 clock wires, which were then encoded
-  again as saved, and the two shorted signal nets were routed by that
-  pass, so it likely routed them where it saw no clock wire. The restore
-  is unchanged; the route_fix stage's last step (`flow/route_eco.tcl`)
-  finds any signal wire over a clock wire and routes that net again, and
-  T18 has none.
+- `make signoff` at its default of eight threads is not signed off. T19
+  has run it through routing. On T19's repaired layout the route_fix stage
+  at `1a1eb8f` repaired the 11 transitions and, in its first round, routed
+  again the nets of 13 of the 15 clock/signal violations clean. Two corner
+  spacings on M3 between a signal net and a clock wire were left after
+  that round, and the stage's later rounds, the final stage and sign-off
+  have not been run to the end, so no sign-off figure exists for it.
+- The repair's router pass writes the block back with none of the 2,677
+  clock wires, which are then encoded again as saved, so signal nets that
+  the pass routed can end over or beside a clock wire. The restore is
+  unchanged, and the route_fix stage finds such violations with the
+  router's checker and routes those nets again. The router's checker also
+  reports about 500 markers without a clock net on layouts that the router
+  left clean, most along the edges of its own tiles, and the stage leaves
+  them to sign-off's routing check.
+- The repair after routing times its new buffers' nets without wires, so
+  a routed layout can end with transitions over the limit (11 scan-enable
+  pins at eight threads). The route_fix stage repairs them again on its
+  own extraction.
 - The bench's weaknesses on the revoke: a revoke at exactly the port
   load's acceptance edge is reached only by a sweep within one edge; where
   `key_ready` is already low with the unit idle the registering edge is not
