@@ -22,7 +22,9 @@
 # the nets being routed keep guides. It can still move a neighbour's wire
 # to clear a violation, and those nets are listed. Clock wires that it
 # moved are encoded again as saved, and the checker then runs again. Up to
-# three rounds run while violations are left. The layout is written if the
+# three rounds run while violations are left; from the second on, the
+# clock net of a violation left is routed again with its signal net. The
+# layout is written if the
 # router left no net unrouted, no leaf net is off its layers and fewer
 # violations are left than were found, and the verdict gives the count
 # left.
@@ -265,6 +267,19 @@ proc violation_nets {found clock_nets} {
   return $signals
 }
 
+# The clock nets named in a list of violations
+proc violation_clock_nets {found clock_nets} {
+  set clocks {}
+  foreach violation $found {
+    foreach name [lindex $violation 2] {
+      if {[dict exists $clock_nets $name]} {
+        dict set clocks $name [lindex [dict get $clock_nets $name] 0]
+      }
+    }
+  }
+  return $clocks
+}
+
 proc log_violations {label found} {
   set shown 0
   foreach violation $found {
@@ -489,6 +504,12 @@ set stopped 0
 for {set round 1} {$round <= $rounds} {incr round} {
   set signals [violation_nets $found $clock_nets]
   set clocks {}
+  if {$round > 1} {
+    # A violation left after a round had its signal net routed again
+    # there, and the router, with the clock wire as a fixed shape, put it
+    # back the same way: its clock net is routed again with it.
+    set clocks [violation_clock_nets $found $clock_nets]
+  }
   if {$round == 1} {
     set signals [dict merge $signals $overlap_nets]
     set clocks [dict merge $clocks $leaf_strays]
