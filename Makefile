@@ -226,7 +226,8 @@ do-route:
 # On the layout chosen, route_eco.tcl repairs the transitions that the
 # extraction before it shows, and routes again every net in the router's
 # own violations and any leaf clock net above M5. Extraction and ECO take
-# turns until the layout has neither, at most twice.
+# turns, at most twice, until the layout has neither or the violations
+# left are ones that the ECO's last round did not move.
 .PHONY: route_fix do-route_fix
 route_fix: route
 	$(call run_stage,route_fix,cat flow/route_fix.tcl flow/route_extract.tcl flow/route_eco.tcl; $(LATE_SETTINGS),route,$(BUILD)/route.odb)
@@ -248,7 +249,7 @@ do-route_fix:
 	    ROUTE_SPEF=$(RESULTS)/5_2_route_fix_$$pass.spef > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
 	  grep "^route_extract: " $$log || { echo "route_extract: no count in $$log"; exit 1; }; \
 	  if [ $$pass -gt 1 ] && grep -q "^route_extract: 0 transition" $$log \
-	    && grep -q "^route_eco: clean" $(BUILD)/route_eco_$$((pass - 1)).log; then break; fi; \
+	    && grep -q "^route_eco: clean\|^route_eco: .*unmoved" $(BUILD)/route_eco_$$((pass - 1)).log; then break; fi; \
 	  [ $$pass -lt 3 ] || break; \
 	  log=$(BUILD)/route_eco_$$pass.log; \
 	  $(ORFS) run RUN_LOG_NAME_STEM=5_2_route_eco_$$pass RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl \

@@ -23,9 +23,10 @@
 # to clear a violation, and those nets are listed. Clock wires that it
 # moved are encoded again as saved, and the checker then runs again. Up to
 # three rounds run while violations are left; from the second on, the
-# clock net of a violation left is routed again with its signal net. The
-# layout is written if the
-# router left no net unrouted, no leaf net is off its layers and fewer
+# clock net of a violation left is routed again with its signal net, and
+# the rounds stop where a round leaves the same violations as the one
+# before. The layout is written if no net that had a wire or was routed
+# again is left without one, no leaf net is off its layers and fewer
 # violations are left than were found, and the verdict gives the count
 # left.
 
@@ -228,7 +229,22 @@ proc violations {name clock_nets} {
   set block [ord::get_db_block]
   set faults {}
   set others 0
-  foreach violation [check_report [file join $::env(REPORTS_DIR) 5_2_route_eco_$name.rpt]] {
+  # The checker writes back the nets that the last router run wrote, and a
+  # clock net routed again and then fixed comes back without a wire. Every
+  # clock wire is read before it and encoded again where it changed.
+  set saved {}
+  dict for {net_name item} $clock_nets {
+    set net [lindex $item 0]
+    if {[$net getWire] ne "NULL"} {
+      dict set saved $net_name [wire_ops [$net getWire]]
+    }
+  }
+  set report [check_report [file join $::env(REPORTS_DIR) 5_2_route_eco_$name.rpt]]
+  set restored [restore_clock_wires $saved]
+  if {$restored} {
+    utl::info FLW 990 "route_eco: $name: $restored clock wires encoded again after the checker"
+  }
+  foreach violation $report {
     set clock 0
     set signal 0
     foreach net_name [lindex $violation 2] {
@@ -501,7 +517,10 @@ set rounds 3
 set routed {}
 set router_violations 0
 set stopped 0
+set unmoved 0
+set rerouted_clocks {}
 for {set round 1} {$round <= $rounds} {incr round} {
+  set previous $found
   set signals [violation_nets $found $clock_nets]
   set clocks {}
   if {$round > 1} {
@@ -571,6 +590,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   dict for {name net} $targets {
     if {[dict get $kinds $name] ne "signal" && [$net getWire] ne "NULL"} {
       fix_wire $net
+      dict set rerouted_clocks $name [wire_ops [$net getWire]]
     }
   }
   if {$stopped} {
@@ -580,6 +600,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
   log_violations "after round $round" $found
   utl::info FLW 984 "route_eco: round $round: [dict size $targets] nets routed again, router left $router_violations, $restored clock wires encoded again, [llength $found] violations"
   if {![llength $found]} {
+    break
+  }
+  # The same violations after a round that routed their clock nets too
+  if {$round > 1 && [lsort $found] eq [lsort $previous]} {
+    set unmoved 1
     break
   }
 }
@@ -592,9 +617,22 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 if {$stopped} {
   verdict "unchanged, the router stopped, $found_before violations as found"
 }
+# The clock nets routed again keep the wires that their round gave them
+set lost [restore_clock_wires $rerouted_clocks]
+if {$lost} {
+  utl::info FLW 987 "route_eco: $lost clock nets routed again had lost or changed their wires and were encoded again"
+}
+
+# Every net routed again, and every net that had a wire before
 set unrouted {}
 dict for {name net} $routed {
   if {[$net getWire] eq "NULL"} {
+    lappend unrouted $name
+  }
+}
+dict for {name boxes} $before {
+  set net [$block findNet $name]
+  if {![dict exists $routed $name] && ($net eq "NULL" || [$net getWire] eq "NULL")} {
     lappend unrouted $name
   }
 }
@@ -625,6 +663,9 @@ if {[llength $unrouted] || $strays_after || ($left && $left >= $found_before)} {
 }
 global_connect
 orfs_write_db $output
+if {$left && $unmoved} {
+  verdict "rerouted [dict size $routed] nets, $left violations left, unmoved by a round that routed their clock nets too"
+}
 if {$left} {
   verdict "rerouted [dict size $routed] nets, $left violations left"
 }
