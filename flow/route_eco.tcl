@@ -179,9 +179,24 @@ proc signal_guides {net} {
 # The router's checker over the whole die or a box of it (in database
 # units), as a list of violations, each a list of type, layer, named nets
 # and box in um. A report line that does not parse stops the step.
+#
+# The checker runs in a session of its own on the layout as it stands. On
+# T19, router runs that followed it in the same session left every clock
+# net given to them without a wire, where a session without it routed the
+# same net.
 proc check_report {report args} {
   file delete $report
-  drt::check_drc {*}$args -output_file $report
+  set stem [file rootname $report]
+  write_db $stem.odb
+  set script [open $stem.tcl w]
+  puts $script "read_db {$stem.odb}"
+  puts $script "set_thread_count $::env(NUM_CORES)"
+  puts $script "drt::check_drc $args -output_file {$report}"
+  close $script
+  if {[catch {exec $::env(OPENROAD_EXE) -no_init -exit $stem.tcl >& $stem.log} message]} {
+    error "route_eco: the checker's session failed, see $stem.log: $message"
+  }
+  file delete $stem.odb
   if {![file exists $report]} {
     error "route_eco: the checker wrote no report at $report"
   }
@@ -229,22 +244,7 @@ proc violations {name clock_nets} {
   set block [ord::get_db_block]
   set faults {}
   set others 0
-  # The checker writes back the nets that the last router run wrote, and a
-  # clock net routed again and then fixed comes back without a wire. Every
-  # clock wire is read before it and encoded again where it changed.
-  set saved {}
-  dict for {net_name item} $clock_nets {
-    set net [lindex $item 0]
-    if {[$net getWire] ne "NULL"} {
-      dict set saved $net_name [wire_ops [$net getWire]]
-    }
-  }
-  set report [check_report [file join $::env(REPORTS_DIR) 5_2_route_eco_$name.rpt]]
-  set restored [restore_clock_wires $saved]
-  if {$restored} {
-    utl::info FLW 990 "route_eco: $name: $restored clock wires encoded again after the checker"
-  }
-  foreach violation $report {
+  foreach violation [check_report [file join $::env(REPORTS_DIR) 5_2_route_eco_$name.rpt]] {
     set clock 0
     set signal 0
     foreach net_name [lindex $violation 2] {
