@@ -22,13 +22,14 @@
 # the nets being routed keep guides. It can still move a neighbour's wire
 # to clear a violation, and those nets are listed. Clock wires that it
 # moved are encoded again as saved, and the checker then runs again. Up to
-# three rounds run while violations are left; from the second on, the
-# clock net of a violation left is routed again with its signal net, and
-# the rounds stop where a round leaves the same violations as the one
-# before. The layout is written if no net that had a wire or was routed
-# again is left without one, no leaf net is off its layers and fewer
-# violations are left than were found, and the verdict gives the count
-# left.
+# three rounds run while violations are left, and they stop where every
+# violation that a round leaves was there before it, at the same place and
+# with the same nets. Clock nets are routed again only in the first round:
+# on T19 a clock net given to a router run that followed a finished one in
+# the same session was left without a wire. The layout is written if no
+# net that had a wire or was routed again is left without one, no leaf net
+# is off its layers and fewer violations are left than were found, and the
+# verdict gives the count left.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
@@ -283,19 +284,6 @@ proc violation_nets {found clock_nets} {
   return $signals
 }
 
-# The clock nets named in a list of violations
-proc violation_clock_nets {found clock_nets} {
-  set clocks {}
-  foreach violation $found {
-    foreach name [lindex $violation 2] {
-      if {[dict exists $clock_nets $name]} {
-        dict set clocks $name [lindex [dict get $clock_nets $name] 0]
-      }
-    }
-  }
-  return $clocks
-}
-
 proc log_violations {label found} {
   set shown 0
   foreach violation $found {
@@ -523,12 +511,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set previous $found
   set signals [violation_nets $found $clock_nets]
   set clocks {}
-  if {$round > 1} {
-    # A violation left after a round had its signal net routed again
-    # there, and the router, with the clock wire as a fixed shape, put it
-    # back the same way: its clock net is routed again with it.
-    set clocks [violation_clock_nets $found $clock_nets]
-  }
   if {$round == 1} {
     set signals [dict merge $signals $overlap_nets]
     set clocks [dict merge $clocks $leaf_strays]
@@ -602,8 +584,15 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {![llength $found]} {
     break
   }
-  # The same violations after a round that routed their clock nets too
-  if {$round > 1 && [lsort $found] eq [lsort $previous]} {
+  # Violations that were all there, at the same place and with the same
+  # nets, before the round that routed their signal nets again
+  set moved 0
+  foreach violation $found {
+    if {[lsearch -exact $previous $violation] < 0} {
+      set moved 1
+    }
+  }
+  if {!$moved} {
     set unmoved 1
     break
   }
@@ -664,7 +653,7 @@ if {[llength $unrouted] || $strays_after || ($left && $left >= $found_before)} {
 global_connect
 orfs_write_db $output
 if {$left && $unmoved} {
-  verdict "rerouted [dict size $routed] nets, $left violations left, unmoved by a round that routed their clock nets too"
+  verdict "rerouted [dict size $routed] nets, $left violations left, unmoved by routing their signal nets again"
 }
 if {$left} {
   verdict "rerouted [dict size $routed] nets, $left violations left"
