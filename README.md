@@ -50,14 +50,19 @@ SS and FF) and the pin check pass. The run record gives T18 in section 24.
 The layout depends on the router's thread count. `make signoff` runs on
 `NUM_CORES` = 8 threads unless told otherwise, and T17 and T18 ran on
 twelve, so T18 is rebuilt by `make signoff NUM_CORES=12` at `cef2b98` to
-`2a9ed62` and by no later commit. At eight threads `2a9ed62` gives another
+`2a9ed62` and by no later commit. At eight threads the flow gives another
 routing, T19 (run record section 25), whose repaired layout has 11
 scan-enable pins of the cipher's clock gates over 120 ps and 15 violations
-of the router's checker between restored clock wires and signal nets,
-two of them shorts. The route_fix stage at `1a1eb8f` repairs the
-transitions on its own extraction and routes again the signal net of each
-such violation. `make signoff` at eight threads has not yet run to the end
-with it, so the default build is not signed off.
+of the router's checker between restored clock wires and signal nets.
+Sign-off's routing check fails 8 of its 10 items on it, at 9 of those 15
+places, two of them shorts. The route_fix stage repairs the transitions
+on its own extraction and routes again the signal net of each such
+violation. At `015c654` that stage on T19's repaired layout left no
+transition over the limit and 2 of the 15 violations, corner spacings
+that were there before it unchanged and that sign-off's routing check
+does not report, and sign-off's routing check on T19's final database
+passes (5 of 5 items). The views, the full sign-off run and the own
+checks have not yet run on it, so the default build is not signed off.
 
 The earlier plan to add the revocation as an ECO on T16's layout did not
 route (runs E0 to E2, run record section 21). Its scripts and patches
@@ -150,13 +155,21 @@ A smaller RESEED written while a reseed is pending ends a longer interval at
 once.
 
 Open:
-- `make signoff` at its default of eight threads is not signed off. T19
-  has run it through routing. On T19's repaired layout the route_fix stage
-  at `1a1eb8f` repaired the 11 transitions and, in its first round, routed
-  again the nets of 13 of the 15 clock/signal violations clean. Two corner
-  spacings on M3 between a signal net and a clock wire were left after
-  that round, and the stage's later rounds, the final stage and sign-off
-  have not been run to the end, so no sign-off figure exists for it.
+- `make signoff` at its default of eight threads is not signed off.
+  T19's final database at `015c654` passes sign-off's routing check, and
+  its flow extraction shows no transition over the limit, setup +27.3 ps
+  and hold +7.3 ps with both corners loaded. Its views are not written,
+  `handoff/` still holds T18's (which sign-off's rebuilt check compares),
+  and neither the full sign-off run nor the own checks have run on it.
+- The route_fix stage routes clock nets again in its first round only,
+  since a clock net given to a later router run in the same session was
+  left without a wire; a violation whose signal net comes back unchanged
+  is left as it is. Its checker counts six markers on T19 that sign-off's
+  routing check does not report, two of which stay after the stage.
+- A `make signoff` of `2a9ed62` on eight threads elsewhere reported a
+  third short (`u_aes/byte_clk[41]_clone_1` to `u_aes/u_share2/net24333`),
+  a cut short on V2 and a corner spacing at 133.519/54.612 um that T19's
+  repaired layout does not have. Where they came from is not known.
 - The repair's router pass writes the block back with none of the 2,677
   clock wires, which are then encoded again as saved, so signal nets that
   the pass routed can end over or beside a clock wire. The restore is
