@@ -49,8 +49,9 @@ SS and FF) and the pin check pass. The run record gives T18 in section 24.
 
 The layout depends on the router's thread count. `make signoff` runs on
 `NUM_CORES` = 8 threads unless told otherwise, and T17 and T18 ran on
-twelve, so T18 is rebuilt by `make signoff NUM_CORES=12` at `cef2b98` to
-`2a9ed62` and by no later commit. At eight threads the flow gives another
+twelve, so T18 is the layout of `make signoff NUM_CORES=12` at `cef2b98`
+to `2a9ed62` on the machine that built it, and of no later commit. Another
+machine may route it differently even at twelve threads (T20 below). At eight threads the flow gives another
 routing, T19 (run record section 25), whose repaired layout has 11
 scan-enable pins of the cipher's clock gates over 120 ps and 15 violations
 of the router's checker between restored clock wires and signal nets.
@@ -63,6 +64,13 @@ that were there before it unchanged and that sign-off's routing check
 does not report, and sign-off's routing check on T19's final database
 passes (5 of 5 items). The views, the full sign-off run and the own
 checks have not yet run on it, so the default build is not signed off.
+The routing at eight threads also differs between machines: T20, `make
+final` on eight threads from a clean checkout of `d061c5c` on another
+machine (run record section 26), repeats T19 up to global routing and
+then routes another layout, whose repaired state has 19 checker
+violations between clock and signal nets, among them T19's two shorts and
+the third short, V2 cut short and M4 corner spacing reported elsewhere.
+T20's route_fix stage had not ended when the run was stopped.
 
 The earlier plan to add the revocation as an ECO on T16's layout did not
 route (runs E0 to E2, run record section 21). Its scripts and patches
@@ -74,7 +82,8 @@ patches carry both mends.
 signoff/aydin_gcm.toml --release` at `4a12bf7`, ended **SIGNOFF PASS**
 with 30 checks passed and all six planted faults caught. Release 1.4
 carries both defects above. Its views are at `3e61715` in `handoff/`, and
-`make signoff` rebuilds it at that commit. The release notes are in
+`make signoff` on eight threads built it at that commit (on another
+machine the router may route it differently). The release notes are in
 `doc/release_notes.rst`, and the run records of T16 and its views are
 sections 19 and 20 of `runs/README.rst`.
 
@@ -169,7 +178,9 @@ Open:
 - A `make signoff` of `2a9ed62` on eight threads elsewhere reported a
   third short (`u_aes/byte_clk[41]_clone_1` to `u_aes/u_share2/net24333`),
   a cut short on V2 and a corner spacing at 133.519/54.612 um that T19's
-  repaired layout does not have. Where they came from is not known.
+  repaired layout does not have. T20's repaired layout has all three,
+  with the same nets. Whether the route_fix stage clears them on T20 is
+  not yet known.
 - The repair's router pass writes the block back with none of the 2,677
   clock wires, which are then encoded again as saved, so signal nets that
   the pass routed can end over or beside a clock wire. The restore is
